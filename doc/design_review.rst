@@ -1,0 +1,115 @@
+Pohang-FRC design review
+========================
+
+The plan was reviewed against the requirements before any design work,
+from three sides: ordinary operation, limits with errors and mode changes,
+and the budgets. Each finding was worked as a concrete failing case and
+checked against the plan and the ASAP7 views, and the plan was fixed as
+stated below. Each fix is covered by a test or a run of this project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-1
+     - serious
+     - The top clock gate was enabled only by ``enable`` or the sweep. A
+       disable mid-frame, or 0 to 10 cycles after the last beat, froze up
+       to 9 beats in the pipeline: their final bins never left,
+       ``out_valid`` stayed high, and on re-enable the frozen beats wrote
+       old partial sums during the sweep. Tables and registers behind that
+       gate could not be loaded while disabled.
+     - The top gate also opens for any stage valid, a table access and the
+       reset. Registers, the handshake, valids, the frame tracker and the
+       pass-through are outside it. Disable clears ``ready`` and the frame.
+     - Bench run ``test=disable`` (disable at offsets 0 to 10 after a
+       frame's last beat and mid-frame, re-enable, next frame bit-exact);
+       ``test=half_load`` (``out_valid`` low in empty slots);
+       ``test=registers`` (all 1024 table words written and read back
+       while disabled).
+   * - DR-2
+     - serious
+     - After a core reset with the engine disabled, the reset cleared
+       ``enable`` first, which closed the gates, so flops behind them never
+       saw a reset edge and ``out_valid`` stayed unknown.
+     - The synchronized core reset opens every gate. The minimum core reset
+       length covers the synchronizer and one gated edge.
+     - Bench run ``test=core_reset`` (200 idle cycles with ``out_valid`` 0
+       after reset); the four-state reset check from all X (first full
+       pass); gate-level simulation from random and all-ones starts in
+       sign-off.
+   * - DR-3
+     - serious
+     - A cfg reset in mid-transfer cleared the held address, data and write
+       flag while the core was about to use them, so the core wrote zeros to
+       another row or register with no error flag. The "acknowledge low"
+       rule read a synchronizer that the same reset cleared.
+     - Held request registers have no reset and load only when a request is
+       taken. The core copies the request when it first sees it. The
+       acknowledge synchronizer has no reset, so the front end waits for a
+       true low acknowledge after a cfg reset.
+     - Bench run ``test=cfg_reset`` (reset at its minimum length in each cfg
+       cycle of a table write and a STEP write at several phase offsets,
+       then every table slot and register read back; a request in the
+       first cycle after release).
+   * - DR-4
+     - serious
+     - A core reset after the core raised the acknowledge of a STEP read,
+       but before the front end registered ``reg_rdata``, returned an
+       acknowledge with data 0.
+     - The core-side acknowledge and read data are held until the
+       synchronized request falls and are not cleared by a core reset once
+       set. The interface document states each outcome.
+     - Bench run ``test=core_reset`` (STEP read with the reset asserted in
+       each core cycle from request to acknowledge).
+   * - DR-5
+     - serious
+     - Table reads were served while enabled. At 8 lanes table 0 serves
+       every even beat, so a host read gave a beat the wrong row or
+       returned the beat's row.
+     - Table reads and writes and configuration writes are refused while
+       enabled or while the pipeline is not empty, with zero data and an
+       error flag.
+     - Bench run ``test=access_enabled`` (full load with back-to-back table
+       and configuration accesses, outputs bit-exact, each access refused).
+   * - DR-6
+     - serious
+     - The bank band (54 um) could not hold four banks of 8.36 um with
+       10 um channels and halos (about 82 um), and four banks stacked need
+       128 um of height against 112 um.
+     - Bank band derived from the macro pitch: four columns of two banks at
+       about 20.4 um.
+     - Floorplan run, the floorplan check in CI (macros inside the die, no
+       overlap, keep-outs, pin sides), the early sign-off run on the placed
+       design, and the sign-off macros check at the first full pass.
+   * - DR-7
+     - minor
+     - A core reset left STEP and FOLD at 0, outside their ranges, and
+       enable was accepted, so bank addresses aliased and eight tap A
+       contributions met on one position.
+     - Reset loads legal values (STEP 0x8000, FOLD 64, SHIFT 0).
+     - Bench run ``test=registers`` (reset values, then enable and one
+       frame compared with the model).
+   * - DR-8
+     - minor
+     - At 5, 6 or 7 lanes the last beat carries bins 1024 and up, which
+       wrapped to row 0 and took the taps and final flags of bins 0 and 1.
+     - Lanes beyond bin 1023 are masked: no table read, no contribution,
+       no final flag.
+     - ``make lanes6``: the model against the RTL at 6 lanes with row 0
+       flagged final and nonzero data on the unused lanes, each output
+       index once per frame.
+
+The review also worked through the bypass depth with gaps between beats,
+the number of relative positions and contributions at both STEP limits, the
+product, merge and accumulator widths, SHIFT 0 and 7, the fold across a
+frame boundary (M = 408 and 512), the latency count, pin pitch on every
+edge, the port budgets, the macro paths and the accumulator loop, the
+pass-through wire and the clock gating share, and found them to hold. SLVT
+share, idle and half-load power and static IR drop were not shown to fail,
+since they depend on choices left to the implementation.

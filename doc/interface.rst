@@ -1,0 +1,440 @@
+Pohang-FRC interface
+====================
+
+Pohang-FRC takes FFT bins on its west edge, weights and spreads them over
+the output grid, and sends finished output bins to the IFFT on its east
+edge. A register port on the north edge configures it and loads its two tap
+tables. A 321-bit equalizer bus passes through the block from south to north
+with two register stages. This document gives what is seen at the ports and
+registers, which is enough to build a testbench from. The arithmetic is in
+the specification (Pohang-FRC specification, sections "Arithmetic" and
+"Pipeline").
+
+Widths below are for ``LANES`` = 8. ``LANES`` may be set from 4 to 8; only
+the widths of ``in_re`` and ``in_im`` follow it. Lane ``i`` of a bus
+occupies bits ``[w*i +: w]``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 8 60
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - engine clock, 941.2 ps
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 4.0 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - engine reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - core
+     - a beat of ``LANES`` bins is present
+   * - ``in_sof``
+     - in
+     - 1
+     - core
+     - with ``in_valid``, the beat is the first of a frame
+   * - ``in_re``, ``in_im``
+     - in
+     - 12 x LANES
+     - core
+     - signed I and Q of bin ``beat*LANES + i`` on lane ``i``
+   * - ``out_valid``
+     - out
+     - 8
+     - core
+     - lane ``j`` carries a finished output bin
+   * - ``out_index``
+     - out
+     - 9 x 8
+     - core
+     - output bin number on lane ``j`` (always a bin of bank ``j``)
+   * - ``out_re``, ``out_im``
+     - out
+     - 16 x 8
+     - core
+     - signed I and Q of that bin
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg
+     - request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - cfg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - cfg
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg
+     - acknowledge, four-phase
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg
+     - read data, valid while ``reg_ack`` is high
+   * - ``eq_in_coef``, ``eq_in_valid``
+     - in
+     - 320, 1
+     - core
+     - equalizer bus from the south
+   * - ``eq_out_coef``, ``eq_out_valid``
+     - out
+     - 320, 1
+     - core
+     - the same bus, two ``core_clk`` cycles later, to the north
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - shift
+     - scan chains; ``scan_out`` reads 0 in the RTL, where no chain exists yet
+
+All ports of the core domain are sampled and driven on the rising edge of
+``core_clk``, and those of the register port on the rising edge of
+``cfg_clk``.
+
+Input stream
+------------
+
+A frame is ``F = ceil(1024/LANES)`` beats (128 at eight lanes). Beat ``n``
+of a frame carries bins ``n*LANES`` to ``n*LANES + LANES - 1``. Where
+``LANES`` does not divide 1024, the lanes of the last beat that would carry
+bin 1024 or higher are ignored.
+
+A frame starts on a beat with ``in_sof`` and ``in_valid`` both high, if at
+that edge the engine is enabled and ready (``CTRL.enable`` and
+``STATUS.ready``). Beats are counted on ``in_valid``, and gaps of any
+length between the beats of a frame are allowed. The frame is complete
+after its ``F``-th beat. There is no backpressure.
+
+.. list-table:: Input cases
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - ``in_valid`` without ``in_sof`` and no frame open
+     - the beat is ignored
+   * - ``in_sof`` without ``in_valid``
+     - ignored
+   * - frame start while the engine is disabled
+     - the frame is ignored, with no error flag
+   * - frame start while enabled but not ready (clear sweep running or
+       pending)
+     - the whole frame is dropped and ``STATUS.drop_error`` is set
+   * - frame start while a frame is open (before its ``F``-th beat)
+     - ``STATUS.frame_error`` is set and the new frame starts with this
+       beat. The bins of the cut frame that were not finished keep their
+       partial sums, which are added into the next frames' bins at the
+       same positions until each is finished and cleared.
+   * - beats while the core is in reset
+     - ignored
+
+Output stream
+-------------
+
+Each beat adds its weighted bins into up to eight consecutive output bins.
+When a bin receives a contribution marked final, its updated sum leaves on
+the lane of its bank (``j = bin mod 8``) and its accumulator is cleared. At
+most one bin per lane leaves in a cycle. ``out_index`` gives the bin number,
+from 0 to ``M - 1``.
+
+The latency is fixed at 9 ``core_clk`` cycles. Count the cycle in which a
+beat is at the input pins as cycle 0, so that the first rising edge after it
+samples the beat. The bins that this beat finishes are driven by the ninth
+edge and are at the output pins in cycle 9. Bins leave in the order of the
+beats that finish them. The limit is 10 cycles from the last input bin of a
+frame to its last output bin.
+
+While ``out_valid[j]`` is low, ``out_index``, ``out_re`` and ``out_im`` of
+lane ``j`` hold the values of the last bin that left on that lane. After a
+core reset they are unknown until the first bin leaves on that lane.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``cfg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a
+   write, ``reg_wdata``, and holds them until ``reg_ack`` rises.
+2. The block raises ``reg_ack`` when the access is done. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it is 0.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host may raise ``reg_req`` again in
+   the cycle after it sees ``reg_ack`` low.
+
+Every request is acknowledged, including refused and unmapped ones. A
+transfer takes about 6 ``cfg_clk`` cycles from request to acknowledge,
+because the request and the acknowledge each cross a two-flop synchronizer.
+``reg_ack`` does not rise while the register port's synchronized reset is
+active. The port takes no new request while the core's synchronized reset is
+active, and an acknowledge that the core has already given is held through a
+core reset.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. All registers sit in the core
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 14 54
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ``enable``; other bits read 0
+   * - 0x001
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 ``ready``, bit 1 ``empty``, bit 8 ``access_error``, bit 9
+       ``range_error``, bit 10 ``frame_error``, bit 11 ``drop_error``
+   * - 0x002
+     - STEP
+     - RW
+     - 0x8000
+     - 1/rho as UQ0.16, legal 0x8000 to 0xCCCD
+   * - 0x003
+     - FOLD
+     - RW
+     - 64
+     - M/8, legal 16 to 64
+   * - 0x004
+     - SHIFT
+     - RW
+     - 0
+     - output shift, legal 0 to 7
+   * - 0x005
+     - INFO
+     - RO
+     - LANES
+     - bits 3:0 ``LANES``
+   * - 0x006
+     - FRAMES
+     - RO
+     - 0
+     - frames started since the core reset, wraps at 2^32
+   * - 0x800 to 0x9FF
+     - TABLE0
+     - RW
+     - none
+     - tap table 0, word ``w`` is row ``w div 8``, slot ``w mod 8``
+   * - 0xA00 to 0xBFF
+     - TABLE1
+     - RW
+     - none
+     - tap table 1, laid out as table 0
+
+Every other address is unmapped: a read returns 0 and a write does nothing.
+Writes to STATUS bits 0 and 1, INFO and FRAMES do nothing and set no flag.
+
+A table word holds tap A in bits 11:0 with its final flag in bit 12, and
+tap B in bits 27:16 with its final flag in bit 28. Other bits are not
+stored and read as 0. Bin ``k`` of a frame uses row-space index
+``R = k div 8``, which is table ``R mod 2``, row ``R div 2`` and slot
+``k mod 8``. Its table word address is therefore
+``0x800 + 0x200*(R mod 2) + 8*(R div 2) + (k mod 8)``.
+
+Status bits
+~~~~~~~~~~~
+
+``ready`` is high while the engine is enabled and its clear sweep is done.
+``empty`` is high while no beat is in the pipeline. The four error flags are
+sticky and are cleared by writing 1 to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - flag
+     - set by
+   * - ``access_error``
+     - a table read or write, or a write of STEP, FOLD or SHIFT, while
+       ``CTRL.enable`` is 1 or ``empty`` is 0
+   * - ``range_error``
+     - a write of STEP, FOLD or SHIFT with a value (all 32 bits) outside
+       its legal range, when it is not refused for ``access_error``
+   * - ``frame_error``
+     - a frame start while a frame is open
+   * - ``drop_error``
+     - a frame start while enabled and not ready
+
+A refused write changes nothing. A refused read returns 0. STEP, FOLD, SHIFT,
+CTRL, STATUS, INFO and FRAMES can be read at any time.
+
+Enable, clear sweep and disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write that raises ``CTRL.enable`` from 0 to 1 starts a clear sweep, which
+writes zero to all 64 addresses of every bank in 64 cycles. The sweep waits
+until ``empty`` is high if beats are still draining. ``ready`` rises when
+the sweep ends, and from then on frames are accepted. Writing 1 while
+``enable`` is already 1 does nothing.
+
+A write that clears ``CTRL.enable`` takes effect at once: the input stops,
+``ready`` falls, an open frame is closed, and a sweep in progress stops. The
+beats already in the pipeline drain, and every bin that they finish leaves
+within the 9-cycle latency. ``out_valid`` then stays low. Bank contents are
+left as they are, and the next enable clears them.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - table read or write against the data path
+     - cannot meet: the access is refused with ``access_error`` while the
+       engine is enabled or draining
+   * - configuration write against the data path
+     - cannot meet, refused as above; configuration reads return the
+       current value
+   * - clear sweep against the data path
+     - cannot meet: frames that start during the sweep are dropped, and the
+       sweep waits for the pipeline to drain
+   * - disable while beats are in flight
+     - the beats drain and their finished bins leave; beats after the
+       disable edge are ignored
+   * - frame start during the sweep
+     - dropped whole, ``drop_error`` set
+   * - a write of 1 to an error flag in the cycle in which the same flag
+       is set again
+     - the flag stays set
+
+Resets
+------
+
+Each reset passes a two-flop synchronizer in its own domain and then acts
+synchronously. The memories are not reset: tap tables keep their contents
+through every reset, and the banks are cleared by the sweep that the next
+enable starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Clears CTRL, STATUS and FRAMES, loads STEP 0x8000, FOLD 64 and
+       SHIFT 0, closes the frame and empties the pipeline. ``out_valid``
+       and ``eq_out_valid`` are 0 from the second edge after the reset
+       falls until the first output of new traffic. Beats in flight are
+       lost. The core serves no request while in reset.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - Clears ``reg_ack``, ``reg_rdata`` and the handshake state of the
+       register port. The engine and its registers are not affected.
+
+The minimum lengths cover the two synchronizer stages, one clock edge
+through every clock gate after the synchronizer (the synchronized core
+reset opens every gate) and one cycle of margin for a metastable first
+stage. The port clocks must run during a reset. Both resets may be
+asserted together, in any order and overlap, each for at least its own
+minimum length.
+
+At power-up both resets must be asserted, and ``core_rst_n`` must stay low
+until ``cfg_rst_n`` has been low for at least 4 ``cfg_clk`` cycles. The
+register port powers up with an unknown request level, and this order lets
+the port's reset clear it before the core can serve it. The same order
+applies whenever both resets are asserted together.
+
+A reset in the middle of a register transfer has the outcomes below. The
+request that the register port has taken (address, write flag and data) is
+held in registers that no reset clears, and the core copies it in the cycle
+in which it first sees the synchronized request, so no reset can change
+what the core does with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - core reset before the core has served the request
+     - the request is served after the core reset ends, against the reset
+       values (a read of STEP returns 0x8000), and acknowledged
+   * - core reset after the core has served the request (its acknowledge
+       has been raised)
+     - the acknowledge and the read data are held through the reset until
+       the request falls, so the host sees the value that was served (a
+       read of STEP returns the value before the reset); a write that was
+       served is then undone by the reset if the register has a reset value
+   * - cfg reset before the core has seen the request
+     - the request may be served once or not at all: the addressed
+       register or table word holds its old or its new value, and no other
+       state changes; no acknowledge is given
+   * - cfg reset after the core has seen the request
+     - the core completes the access; no acknowledge is given
+   * - any request after a cfg reset ends
+     - taken once the reset has ended and the core's acknowledge of the
+       previous request has fallen, then served normally
+   * - any request after a core reset ends
+     - taken once the synchronized core reset has ended, then served
+       normally
+
+Because an interrupted transfer may or may not have been performed, a host
+that resets the register port in mid-transfer repeats the transfer, or reads
+the register back.
+
+Equalizer bus
+-------------
+
+``eq_out_valid`` equals ``eq_in_valid`` exactly two ``core_clk`` cycles
+earlier, and with each valid beat ``eq_out_coef`` equals the ``eq_in_coef``
+of that beat. While ``eq_out_valid`` is low, ``eq_out_coef`` holds the
+coefficients of the last valid beat. The bus does not depend on
+``CTRL.enable``. A core reset clears both valid stages, and beats on the bus
+during a core reset are lost. After a core reset ``eq_out_coef`` is unknown
+until the first valid beat leaves, because the reset opens the stage gates.

@@ -1,0 +1,364 @@
+Pohang-FRC specification
+========================
+
+Pohang-FRC is one engine of the frequency-domain polyphase rate converter
+in a coherent optical DSP. It takes the bins of every 32nd overlapped
+1024-point FFT frame, weights each bin by two taps, spreads the weighted
+bins over the output grid at a step of 1/rho, folds the output positions
+modulo M into eight banks of accumulators, and streams each finished output
+bin to the IFFT. The block is hardened flat on ASAP7 at 1.0625 GHz
+(941.2 ps) at the SS corner (0.63 V, 100 C), with ten SRAM macros.
+
+The ports, registers and every outcome seen from outside are given in the
+Pohang-FRC interface document. This document explains how the engine works
+inside, and derives its sizes, budgets and floorplan.
+
+Rates
+-----
+
+The ADC samples at 136 GS/s and the DSP works on 128-sample words, so the
+core clock is 136 / 128 = 1.0625 GHz. The FFT hops by 512 samples, which is
+4 clock cycles, and the DSP has 32 engines per polarization. Each engine
+therefore sees one frame every 32 x 4 = 128 cycles. At 8 lanes a frame of
+1024 bins takes exactly 128 cycles, so at full load the input is busy in
+every cycle and frames arrive back to back. With fewer lanes a frame takes
+``ceil(1024/LANES)`` cycles and the DSP uses more engines.
+
+Arithmetic
+----------
+
+All quantities below are integers, and every step is exact, so the
+reference model (``model/frc_model.py``) and the RTL agree bit for bit.
+
+Position
+  STEP is 1/rho as UQ0.16, from 0x8000 (rho = 2.0) to 0xCCCD (rho = 1.25).
+  Bin ``k`` of a frame lies at position ``p(k) = floor(k * STEP / 2^16)``.
+  Its tap A contribution lands on ``p(k)`` and its tap B contribution on
+  ``p(k) + 1``. The output bin is ``b = position mod M``, with ``M = 8 *
+  FOLD`` from 128 to 512.
+
+Taps
+  Bin ``k`` reads row-space index ``R = k div 8``: table ``R mod 2``, row
+  ``R div 2``, slot ``k mod 8``. A slot holds tap A (unsigned Q1.11) with a
+  final flag and tap B with a final flag. Consecutive beats alternate
+  between the two tables, and a beat of 4 to 8 lanes spans at most two
+  consecutive row-space indexes, which lie in different tables. Each table
+  is therefore read at most once per beat.
+
+Products
+  A 12-bit signed sample times a Q1.11 tap has 11 fractional bits. It is
+  truncated (rounded toward minus infinity) to 4 fractional bits, which
+  gives a 17-bit signed value in units of 2^-4.
+
+Merge
+  In one beat the 2 x LANES contributions land on at most 8 consecutive
+  positions, because 7 x 0xCCCD / 2^16 is below 6 and tap B adds one. At
+  most four contributions meet on one position. They are added exactly into
+  a 19-bit sum per relative position.
+
+Fold and accumulate
+  Eight consecutive output bins lie in eight different banks, because M is
+  a multiple of 8. Bin ``b`` lives in bank ``b mod 8`` at address ``b div
+  8``. The bank adds the beat's sum to its 24-bit signed accumulator and
+  saturates to [-2^23, 2^23 - 1].
+
+Final flag
+  A bin is final in a beat when any contribution that lands on it carries a
+  final flag. Its updated sum goes to the output lane of its bank, and zero
+  is written back.
+
+Output
+  ``out = sat16(floor((acc + 2^(SHIFT-1)) / 2^SHIFT))`` with SHIFT from 0
+  to 7, and no rounding term at SHIFT = 0. The output index is the bin
+  number ``b``.
+
+Masked lanes
+  When ``LANES`` does not divide 1024 (5, 6 or 7 lanes), the last beat of a
+  frame carries lanes for bins 1024 and up. These lanes read no table, make
+  no contribution and carry no final flag.
+
+As an example, take STEP = 0xCCCD (rho = 1.25), M = 408 and beat 127 at
+8 lanes, which carries bins 1016 to 1023. Bin 1016 lies at position
+``floor(1016 * 52429 / 65536) = 812``, and bin 1023 at 818. The beat's
+contributions land on positions 812 to 819, which are output bins 404 to
+407 and 0 to 3 after the fold. The first beat of the next frame lands on
+positions 0 to 6, so bins 0 to 3 can be finished in one frame's last beat
+and updated again in the next frame's first beat, which exercises the
+bank bypass.
+
+Pipeline
+--------
+
+Edges are counted from the cycle in which a beat is at the west pins
+(cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - stage
+   * - 1
+     - input register and beat counter; both tap tables sample the row
+       address, which comes from the beat counter and is forced to row 0
+       by ``in_sof`` with ``in_valid`` at the pins
+   * - 2
+     - tap register, straight from the macro outputs; lane positions
+   * - 3
+     - multiplier stage 1 (partial products reduced to carry-save)
+   * - 4
+     - multiplier stage 2 (final adders, truncation to 4 fractional bits)
+   * - 5
+     - merge stage 1 (select and add up to four contributions per relative
+       position); bank read address presented
+   * - 6
+     - merge stage 2 (rotation into bank order); banks sample the read
+       address
+   * - 7
+     - bank read data registered at once
+   * - 8
+     - accumulator update (bypass select, 24-bit add, saturation); write
+       back presented
+   * - 9
+     - output shift, round and saturate into the output register
+
+The plan of record had ten stages, which is exactly the limit of 10 cycles
+from the last input bin to the last output bin. We read the tap row one
+beat ahead, on the edge that registers the beat, to gain one cycle of
+margin. The address path then starts at the input pins (``in_sof`` and
+``in_valid``, 376 ps of input delay) and ends at the table address pins,
+which sit at the west edge next to those pins. It holds a 2:1 multiplexer
+and leaves about 450 ps for wire and the macro setup of 55 ps.
+
+Accumulator update
+~~~~~~~~~~~~~~~~~~
+
+The bank macro registers the read address on one edge and gives its data
+218 ps later (typical view, 240 ps with the 10% derate). That data is
+registered at once, so the one-cycle update loop runs from the read data
+register and the forwarding registers, through a select, a 24-bit add and
+the saturation, to the write data pins and back to the forwarding
+registers. Reads for the next beats are sampled before the current beat's
+write lands, so the update selects between the read data and the results of
+the last few updates to the same address. The address compares are made one
+cycle ahead, so the loop itself holds only the select, the add and the
+saturation. A read and a write of the same address on the same edge return
+the old word. A final contribution writes zero, and zero is what is
+forwarded.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 18 22
+
+   * - macro
+     - count
+     - use
+     - size (um)
+     - note
+   * - ``fakeram7_64x256``
+     - 2
+     - tap tables, single port
+     - 33.25 x 46.8
+     - pins on the left edge (M4)
+   * - ``fakeregfile_64x64``
+     - 8
+     - accumulator banks, 1R1W
+     - 8.36 x 28.0
+     - pins on the left edge (M4)
+
+Both macros have typical timing views only. They carry a 10% derate, and
+every figure that rests on them is an estimate. We wrote our own behavioral
+models of both (``rtl/macros``), with the pins of their LEF views, because
+the kit ships none for the table and a model with other ports for the
+register file. A table row holds eight 32-bit slots and has no write mask,
+so a register write of one slot reads the row, replaces the slot and writes
+the row back. A bank word holds I in bits 23:0 and Q in bits 47:24, and the
+write mask is tied to all ones.
+
+Control
+-------
+
+All engine state, the configuration registers included, is in the core
+domain. The configuration domain holds only the front end of the register
+port. Table accesses and configuration writes are refused while the engine
+is enabled or beats are still in the pipeline, because the tables have one
+port that the data path uses in almost every beat. Raising ``enable``
+starts a 64-cycle sweep that writes zero to every bank address, and
+``ready`` rises when it ends. Frames that start during the sweep are
+dropped whole.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - drives
+   * - ``core_clk``
+     - 941.2 ps
+     - the engine, the registers, the pass-through
+   * - ``cfg_clk``
+     - 4.0 ns
+     - the register port front end
+
+The two clocks are asynchronous. A register request crosses into the core
+as a level through a two-flop synchronizer, with its address, write flag
+and data held stable until the acknowledge returns, so the core may take
+them without synchronizing. The acknowledge returns the same way, and the
+read data is held while it is visible. The core also passes its
+synchronized reset to the front end through a synchronizer, so that the
+front end takes no request while the core is in reset. These three
+synchronizers have no reset of their own, so that each always follows its
+source.
+
+Each reset passes a two-flop synchronizer in its own domain and then acts
+synchronously on every flop that needs it. The minimum reset length is four
+cycles of the reset's own clock: two for the synchronizer, one edge for the
+clock gates to open (the synchronized core reset is part of every gate's
+enable) and one of margin for a metastable first stage. The held request
+registers have no reset, and the core copies the request in the cycle in
+which it first sees it, so neither reset can change what an access does
+once the core has started it.
+
+Clock gating
+~~~~~~~~~~~~
+
+The data path sits behind a top clock gate, whose enable is ``enable``, a
+pending or running sweep, a table access, any beat in the pipeline, or the
+synchronized core reset. Under it, each pipeline stage's data registers
+have a gate enabled by that stage's valid or the reset. The multiplier
+input registers are held by their stage gate, which is the operand
+isolation, so no gates sit on the multiplier inputs. Valid flops, the frame
+tracker, the configuration registers, the handshake and the pass-through
+valids run on the free clock. The pass-through data registers are gated by
+their stage's valid. Every gate has its test enable on ``scan_en``. At
+least 90% of the flops must be behind a gate.
+
+Scan
+~~~~
+
+Every flop is replaced by a scan flop (SDFH, which has an inverting output)
+after the floorplan, and the chains are stitched by location after the
+first global placement. There are 16 chains. Chains do not mix clock
+domains, and no chain ends on a synchronizer's first stage. In the
+``shift`` mode both clocks run at 5.0 ns and ``scan_en`` is 1.
+
+Floorplan
+---------
+
+Data flows from west to east, in bands whose widths follow from the macro
+sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - band
+     - contents
+   * - tables
+     - the tap tables at the north-west and south-west corners, pins facing
+       east, inset from the west edge by a strip that holds the input
+       registers
+   * - kernel
+     - the multipliers, lanes in order from north to south, with the
+       position unit in the middle
+   * - banks
+     - four columns of two banks (bank ``j`` north, bank ``j+4`` south)
+       with pins facing west, each with its update logic in a channel in
+       front of its pins; merge and rotation between the two rows
+   * - output
+     - output formatting and output registers, lanes in order from north
+       to south
+
+The bank band is derived from the macro pitch. A bank is 8.36 um wide and
+needs a channel of about 10 um in front of its pins, plus 2 um halos, so a
+column takes about 20.4 um and four columns about 82 um. Four banks stacked
+would need about 128 um of height, which is why the banks stand in two rows.
+
+The equalizer bus enters on the south edge and leaves on the north edge in
+one column over the east part of the bank array. Its first register stage
+sits in a strip along the south edge and its second in a strip along the
+north edge. The wires between them run on M5 and M7 over the banks, which
+block only M1 to M4.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, grids over the macros, and M8 and M9 straps, which are the block's
+supply pins. Static IR drop must stay within 3% per rail, with 2.5 mW for
+each bank and 4 mW for each table.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - edge
+     - ports
+     - order
+   * - west
+     - ``in_``
+     - by lane from north to south
+   * - east
+     - ``out_``
+     - by lane from north to south
+   * - north
+     - clocks, resets, ``reg_``, ``eq_out_``, ``scan_``
+     - ``eq_out_`` above the bank array, the rest toward the west
+   * - south
+     - ``eq_in_``
+     - above the bank array, below the ``eq_out_`` column
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - interface
+     - outside
+     - inside
+     - note
+   * - ``in_`` (west)
+     - 376 ps
+     - 565 ps
+     - less 28 ps uncertainty; first register or table address
+   * - ``out_`` (east)
+     - 425 ps
+     - 516 ps
+     - less 28 ps uncertainty; from the output register
+   * - ``eq_in_``, ``eq_out_``
+     - 520 ps each
+     - 421 ps each
+     - registers at the south and north edges
+   * - ``reg_``
+     - 2.0 ns
+     - 2.0 ns
+     - on the 4.0 ns configuration clock
+
+Budgets count from the mean clock arrival at the registers, so the clock
+tree's insertion delay does not eat into them.
+
+Sizing
+------
+
+``LANES`` sets the size of the kernel and of the input. It is counted at the
+first synthesis and then chosen within 4 to 8 to come nearest 48,000 placed
+cells.
+
+Verification
+------------
+
+The reference model (``model/frc_model.py``) was written from this
+document and the interface document before the RTL, and generates the
+expected data in ``tests/cases/``. The self-checking testbench
+(``tb/pohang_frc_tb.sv``) was written from the same documents by an
+engineer who did not write the RTL. Its runs are listed in the design
+review document and in ``design.json``.
