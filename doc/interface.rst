@@ -369,7 +369,7 @@ enable starts.
      - 4 ``core_clk`` cycles
      - Clears CTRL, STATUS and FRAMES, loads STEP 0x8000, FOLD 64 and
        SHIFT 0, closes the frame and empties the pipeline. ``out_valid``
-       and ``eq_out_valid`` are 0 from the second edge after the reset
+       and ``eq_out_valid`` are 0 from the third edge after the reset
        falls until the first output of new traffic. Beats in flight are
        lost. The core serves no request while in reset.
    * - ``cfg_rst_n``

@@ -99,26 +99,31 @@ Edges are counted from the cycle in which a beat is at the west pins
    * - edge
      - stage
    * - 1
-     - input register and beat counter; both tap tables sample the row
-       address, which comes from the beat counter and is forced to row 0
-       by ``in_sof`` with ``in_valid`` at the pins
+     - input register and frame tracker; both tap tables sample the row
+       of this beat, which comes from the beat counter and is forced to
+       row 0 by ``in_sof`` with ``in_valid`` at the pins
    * - 2
-     - tap register, straight from the macro outputs; lane positions
+     - tap row register, straight from the macro outputs; sample delay;
+       position fraction
    * - 3
-     - multiplier stage 1 (partial products reduced to carry-save)
+     - per-lane tap select into the multiplier input registers (which are
+       the operand isolation); base bin modulo M
    * - 4
-     - multiplier stage 2 (final adders, truncation to 4 fractional bits)
+     - multiplier stage 1 (products reduced to carry-save form); relative
+       position of each lane
    * - 5
-     - merge stage 1 (select and add up to four contributions per relative
-       position); bank read address presented
+     - multiplier stage 2 (final add, truncation to 4 fractional bits);
+       lane selects, bank read addresses and read enables registered onto
+       the macro pins
    * - 6
-     - merge stage 2 (rotation into bank order); banks sample the read
-       address
+     - merge stage 1 (per-position sums and final flags); banks sample the
+       read address
    * - 7
-     - bank read data registered at once
+     - merge stage 2 (rotation into bank order); bank read data registered
+       at once; bypass selects registered
    * - 8
-     - accumulator update (bypass select, 24-bit add, saturation); write
-       back presented
+     - accumulator update (select, 24-bit add, saturation); the bank macro
+       is written straight from the update, with zero on a final bin
    * - 9
      - output shift, round and saturate into the output register
 
@@ -138,11 +143,13 @@ The bank macro registers the read address on one edge and gives its data
 registered at once, so the one-cycle update loop runs from the read data
 register and the forwarding registers, through a select, a 24-bit add and
 the saturation, to the write data pins and back to the forwarding
-registers. Reads for the next beats are sampled before the current beat's
-write lands, so the update selects between the read data and the results of
-the last few updates to the same address. The address compares are made one
-cycle ahead, so the loop itself holds only the select, the add and the
-saturation. A read and a write of the same address on the same edge return
+registers. A bank samples the read address of a beat two edges before that
+beat's write-back, so a read misses the update in the update stage and the
+one in the result stage (the second of these writes on the same edge as the
+read, which returns the old word). The update therefore selects between the
+read data and the results of the last two updates, and the bypass depth is
+two. The address compares are made one cycle ahead, so the loop itself
+holds only the select, the add and the saturation. A read and a write of the same address on the same edge return
 the old word. A final contribution writes zero, and zero is what is
 forwarded.
 

@@ -20,11 +20,11 @@ module frc_cfg_port (
     output wire [31:0] request_data,
     input  wire        acknowledge,
     input  wire [31:0] acknowledge_data,
-    input  wire        core_reset_active
+    input  wire        core_reset_n
 );
 
     wire        acknowledge_sync;
-    wire        core_reset_sync;
+    wire        core_reset_n_sync;
 
     reg         request_level;
     reg         held_write;
@@ -40,11 +40,15 @@ module frc_cfg_port (
         .q   (acknowledge_sync)
     );
 
+    // The core's synchronized reset crosses as it is, straight from its flop,
+    // and is inverted only after the synchronizer.
     sync_2ff u_core_reset_sync (
         .clk (clk),
-        .d   (core_reset_active),
-        .q   (core_reset_sync)
+        .d   (core_reset_n),
+        .q   (core_reset_n_sync)
     );
+
+    wire core_reset_sync = !core_reset_n_sync;
 
     // Handshake steps
     wire take_request        = rst_n && reg_req && !request_level && !port_ack && !acknowledge_sync && !core_reset_sync;

@@ -71,7 +71,7 @@ module pohang_frc #(
         .request_data      (request_data),
         .acknowledge       (acknowledge),
         .acknowledge_data  (acknowledge_data),
-        .core_reset_active (!core_reset_n)
+        .core_reset_n      (core_reset_n)
     );
 
     // Control and status
