@@ -1,0 +1,132 @@
+# Pohang-FRC: synthesis, layout, equivalence and checks
+
+BUILD ?= build/flow
+.DEFAULT_GOAL := place
+export FLOW_DIR := $(BUILD)
+export SYNTH_DIR := $(BUILD)/synth
+
+include flow/settings.mk
+include tools/tools.mk
+-include tb/tb.mk
+
+export SYNTH_NETLIST := $(BUILD)/1_synth.v
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+FLOW_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(SDC_FUNC)
+
+.PHONY: synth floorplan grid place picture ci-flow eqcheck early check-floorplan check-floorplan-test \
+	cts route eco finish versions
+.DELETE_ON_ERROR:
+FORCE:
+
+# Content stamps
+# A stamp is rewritten only when the checksums of its inputs change, so a stage runs again when
+# what it reads changes and not when a file is merely touched or rebuilt the same.
+define stamp
+	@mkdir -p $(dir $@) $(LOGS) $(REPORTS)
+	@{ sha256sum $(1); echo "LANES=$(LANES) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk flow/settings.mk)
+
+$(SYNTH_NETLIST): $(BUILD)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)/stages
+	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	@grep -E "^(area|worst slack|total negative slack)" $(SYNTH_DIR)/results.rpt
+	@cat $(SYNTH_DIR)/summary.rpt
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages
+# Each script reads the database of the stage before it and writes its own .odb and .def.
+# The stage runs again when that database, its script or the shared flow files change.
+define layout_stage
+$(BUILD)/$(1).stamp: $(2) flow/$(1).tcl FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $$(FLOW_COMMON))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$$(LAYOUT) flow/$(1).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -40 $$(LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,power_grid,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,scan_insert,$(BUILD)/power_grid.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_insert.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/route.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/eco.odb))
+
+floorplan: $(BUILD)/floorplan.odb
+grid: $(BUILD)/power_grid.odb
+ci-flow: $(BUILD)/scan_stitch.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/finish.odb
+
+# Placed timing at the slow corner, and the picture
+$(BUILD)/place_report.stamp: $(BUILD)/detail_place.odb flow/place_report.tcl FORCE
+	$(call stamp,$(BUILD)/detail_place.odb flow/place_report.tcl $(FLOW_COMMON))
+
+$(REPORTS)/place_timing.rpt: $(BUILD)/place_report.stamp
+	$(LAYOUT) flow/place_report.tcl > $(LOGS)/place_report.log 2>&1 || { tail -40 $(LOGS)/place_report.log; exit 1; }
+	@grep -E "^(wns|tns|whs|cells|flops|utilization|slvt|gated|scan_en)" $@
+
+$(BUILD)/place.png: $(BUILD)/detail_place.odb flow/picture.tcl
+	$(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+place: $(REPORTS)/place_timing.rpt $(BUILD)/place.png
+
+# Picture of another stage, for example make picture PICTURE_STAGE=floorplan
+export PICTURE_STAGE ?= detail_place
+picture:
+	$(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Equivalence of the stitched netlist with the RTL, scan held off
+EQUIV_DIR := $(BUILD)/equivalence
+
+$(BUILD)/equivalence.stamp: $(BUILD)/scan_stitch.odb FORCE
+	$(call stamp,$(BUILD)/scan_stitch.v $(RTL_FILES) $(EQUIV_FILES))
+
+$(EQUIV_DIR)/job.yaml: $(BUILD)/equivalence.stamp
+	$(EQUIV_JOB) $(EQUIV_DIR) $(BUILD)/scan_stitch.v $(SYNTH_DIR)/stages $(RTL_FILES) \
+		> $(LOGS)/equivalence_job.log 2>&1 || { tail -20 $(LOGS)/equivalence_job.log; exit 1; }
+
+eqcheck: $(EQUIV_DIR)/job.yaml
+	cd $(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+# Constraints and taps of the placed design, judged by the sign-off command
+early: $(BUILD)/scan_stitch.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/scan_stitch.def --out $(BUILD)/early
+
+# Floorplan and scan targets of the placed design; CHECK_STAGE=detail_place judges the legalized one
+CHECK_STAGE ?= scan_stitch
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(BUILD)/floorplan.def
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	$(CHECK_FLOORPLAN) $(BUILD)/$(CHECK_STAGE).def $(BUILD)/scan_chains.txt
+
+# The check must fail on a design whose in_valid pin sits on the east edge, and on a missing file
+$(BUILD)/bad_pin.def: $(BUILD)/scan_stitch.odb
+	awk '/^DIEAREA/ { east = $$7 } \
+		/^    - in_valid / { moving = 1 } \
+		moving && /(PLACED|FIXED) \(/ { sub(/\( [0-9]+ /, "( " east " "); moving = 0 } \
+		{ print }' $(BUILD)/scan_stitch.def > $@
+	@grep -A4 "^    - in_valid " $@ | grep -q -E "(PLACED|FIXED) \( [1-9]" || { echo "in_valid was not moved"; exit 1; }
+
+check-floorplan-test: $(BUILD)/bad_pin.def
+	@if $(CHECK_FLOORPLAN) $(BUILD)/bad_pin.def $(BUILD)/scan_chains.txt > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+	@grep "MISS" $(LOGS)/check_floorplan_bad.log
+	@if $(CHECK_FLOORPLAN) $(BUILD)/missing.def $(BUILD)/scan_chains.txt >> $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a missing file"; exit 1; fi
+	@tail -1 $(LOGS)/check_floorplan_bad.log
+	@echo "check_floorplan fails on a moved pin and on a missing file, as it must"
+
+versions:
+	@$(TOOL_VERSIONS)

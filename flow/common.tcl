@@ -1,0 +1,133 @@
+# Shared steps of the layout stages
+
+set flow_dir $::env(FLOW_DIR)
+set top $::env(DESIGN_TOP)
+
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+    foreach lib [concat $::env(LIB_SS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+proc read_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_libraries
+}
+
+# Every name in the constraints must match, so a warning while reading them stops the stage
+proc read_constraints {sdc} {
+    tee -quiet -variable messages [list read_sdc $sdc]
+    set problems [lsearch -all -inline -regexp [split $messages "\n"] {WARNING|ERROR}]
+    if {[llength $problems]} {
+        error "constraints $sdc:\n[join $problems \n]"
+    }
+}
+
+proc set_layout_rules {} {
+    source $::env(RC_SETTINGS)
+    # The platform gives M8 and M9 no resistance, which stops power grid analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# A stage starts from the database of the one before it, with the functional constraints
+proc load_stage {name} {
+    read_libraries
+    read_db $::flow_dir/$name.odb
+    read_constraints $::env(SDC_FUNC)
+    set_layout_rules
+}
+
+proc save_stage {name} {
+    write_db $::flow_dir/$name.odb
+    write_def $::flow_dir/$name.def
+}
+
+proc is_flop {inst} {
+    regexp {DFF|^SDF} [[$inst getMaster] getName]
+}
+
+proc is_scan_flop {inst} {
+    string match "SDFH*" [[$inst getMaster] getName]
+}
+
+proc buffer_like {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Every supply pin of every instance is on its net
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins unconnected, first: [lrange $open 0 9]"
+    }
+    puts "supplies: every supply pin connected"
+}
+
+# Every macro is placed and fixed inside the core, on the manufacturing grid, clear of the others and their halos
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name is off the manufacturing grid at $x $y"
+        }
+        set halo [$inst getHalo]
+        set pad [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+        lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pad]
+    }
+    foreach first $macros {
+        foreach second $macros {
+            lassign $first name_a ax0 ay0 ax1 ay1 pad_a
+            lassign $second name_b bx0 by0 bx1 by1 pad_b
+            if {[string compare $name_a $name_b] >= 0} continue
+            set gap [expr {max($pad_a, $pad_b)}]
+            if {$ax0 - $gap < $bx1 && $bx0 < $ax1 + $gap && $ay0 - $gap < $by1 && $by0 < $ay1 + $gap} {
+                error "macros $name_a and $name_b are closer than their halo"
+            }
+        }
+    }
+    puts "macros: [llength $macros] fixed inside the core, apart by their halos"
+}
+
+# Every endpoint is timed and the constraints raise no complaint
+proc check_constrained {report} {
+    check_setup -verbose > $report
+    set channel [open $report]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        error "check_setup:\n[string range $text 0 2000]"
+    }
+    puts "constraints: check_setup clean"
+}

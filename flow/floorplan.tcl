@@ -1,0 +1,268 @@
+# Floorplan of the block
+
+source flow/common.tcl
+
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $top
+read_constraints $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite asap7sc7p5t]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Outline
+# The core holds the synthesized cells and the macros at the target utilization, as a rectangle long east-west.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+} else {
+    set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+    set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+    set core_height [expr {$core_area / $core_width}]
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin_x}]
+set die_y1 [expr {$core_y1 + $margin_y}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(TRACKS)
+set_layout_rules
+
+# Macros, found by master and taken in name order
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+# place_macro snaps the origin to the pin grid, which can push a corner macro past the core edge.
+# Such a macro is placed again, moved back inside by the overshoot and one M4 pitch.
+proc place_macro_at {inst x y orientation} {
+    set core [$::block getCoreArea]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        set box [$inst getBBox]
+        set over_x [microns [expr {max(0, [$box xMax] - [$core xMax])}]]
+        set over_y [microns [expr {max(0, [$box yMax] - [$core yMax])}]]
+        if {$over_x == 0 && $over_y == 0} break
+        set x [expr {$x - ($over_x > 0 ? $over_x + 0.048 : 0)}]
+        set y [expr {$y - ($over_y > 0 ? $over_y + 0.048 : 0)}]
+    }
+    set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Tap tables at the north-west and south-west corners, mirrored so their pins face the kernel.
+# The strip between them and the west edge holds the input registers.
+set tables [macros_of fakeram7_64x256]
+set table_x [expr {$core_x0 + $::env(TABLE_INSET)}]
+set table_height [expr {double([[[lindex $tables 0] getMaster] getHeight]) / $dbu}]
+set table_width [expr {double([[[lindex $tables 0] getMaster] getWidth]) / $dbu}]
+place_macro_at [lindex $tables 0] $table_x [expr {$core_y1 - $table_height}] MY
+place_macro_at [lindex $tables 1] $table_x $core_y0 MY
+set table_east [expr {$table_x + $table_width + $::env(MACRO_HALO)}]
+
+# Accumulator banks in four columns east of the kernel, bank j north and bank j+4 south.
+# Pins face west into a channel that holds each bank's update logic.
+set banks [macros_of fakeregfile_64x64]
+set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+set columns [expr {[llength $banks] / 2}]
+set bank_band_east [expr {$core_x1 - $::env(OUTPUT_BAND)}]
+set bank_band_west [expr {$bank_band_east - $columns * $::env(BANK_PITCH)}]
+set north_row_y [expr {$core_y1 - $::env(BANK_ROW_INSET) - $bank_height}]
+set south_row_y [expr {$core_y0 + $::env(BANK_ROW_INSET)}]
+for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$bank_band_west + $column * $::env(BANK_PITCH) + $::env(BANK_CHANNEL)}]
+    place_macro_at [lindex $banks $column] $x $north_row_y R0
+    place_macro_at [lindex $banks [expr {$column + $columns}]] $x $south_row_y R0
+}
+puts [format "bands: tables to %.2f, kernel to %.2f, banks to %.2f, output to %.2f um" \
+    $table_east $bank_band_west $bank_band_east $core_x1]
+
+# Soft blockages along the bank pins keep global placement off the pin escape.
+# The legalizer may still put cells there.
+if {$::env(PIN_KEEPOUT) > 0} {
+    foreach bank $banks {
+        set box [$bank getBBox]
+        set x1 [expr {[microns [$box xMin]] - $::env(MACRO_HALO)}]
+        set x0 [expr {$x1 - $::env(PIN_KEEPOUT)}]
+        create_blockage -soft -region [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]]]
+    }
+}
+
+# Pins
+# Each list is spread evenly over a span of its edge, in the order given: north to south on the
+# west and east edges, west to east on the north and south edges.
+proc bus_bits {name} {
+    set bits {}
+    foreach bterm [$::block getBTerms] {
+        if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus index] && $bus eq $name} {
+            lappend bits $index
+        }
+    }
+    lsort -integer $bits
+}
+
+proc bus_slice {name from count} {
+    set names {}
+    for {set bit $from} {$bit < $from + $count} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+
+proc place_edge_pins {names edge from to} {
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    set index 0
+    foreach name $names {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        switch $edge {
+            west  { set layer M4; set location [list 0 [expr {$to - ($along - $from)}]]; set size {0.192 0.024} }
+            east  { set layer M4; set location [list $::die_x1 [expr {$to - ($along - $from)}]]; set size {0.192 0.024} }
+            north { set layer M5; set location [list $along $::die_y1]; set size {0.024 0.192} }
+            south { set layer M5; set location [list $along 0]; set size {0.024 0.192} }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        incr index
+    }
+}
+
+# West: FFT bins, lane 0 at the north, with valid and start of frame between the two halves
+set lanes [expr {[llength [bus_bits in_re]] / 12}]
+set west_pins {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {$lane == $lanes / 2} {
+        lappend west_pins in_valid in_sof
+    }
+    lappend west_pins {*}[bus_slice in_re [expr {12 * $lane}] 12] {*}[bus_slice in_im [expr {12 * $lane}] 12]
+}
+place_edge_pins $west_pins west [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}]
+
+# East: IFFT bins, lane j beside bank j's output logic
+set east_pins {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    lappend east_pins "out_valid\[$lane\]" {*}[bus_slice out_index [expr {9 * $lane}] 9] \
+        {*}[bus_slice out_re [expr {16 * $lane}] 16] {*}[bus_slice out_im [expr {16 * $lane}] 16]
+}
+place_edge_pins $east_pins east [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}]
+
+# Equalizer bus: one column over the east bank columns, each south pin under its north twin
+set eq_x0 [expr {$bank_band_west + $::env(BANK_PITCH)}]
+set eq_x1 $bank_band_east
+set eq_bits [llength [bus_bits eq_in_coef]]
+place_edge_pins [list eq_in_valid {*}[bus_slice eq_in_coef 0 $eq_bits]] south $eq_x0 $eq_x1
+place_edge_pins [list eq_out_valid {*}[bus_slice eq_out_coef 0 $eq_bits]] north $eq_x0 $eq_x1
+
+# North, west of the equalizer column: register port over the tables, then clocks, resets and scan
+set scan_chains [llength [bus_bits scan_in]]
+set north_pins [list reg_req reg_we {*}[bus_slice reg_addr 0 12] {*}[bus_slice reg_wdata 0 32] \
+    reg_ack {*}[bus_slice reg_rdata 0 32] cfg_rst_n cfg_clk core_clk core_rst_n scan_en \
+    {*}[bus_slice scan_in 0 $scan_chains] {*}[bus_slice scan_out 0 $scan_chains]]
+place_edge_pins $north_pins north [expr {$core_x0 + 1.0}] [expr {$eq_x0 - 2.0}]
+
+# Equalizer register stages
+# The first stage sits in a strip along the south edge and the second along the north edge, both under
+# the pin column, so the bus crosses the bank band once between them. The flops are found from the ports.
+proc flops_after_port {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                } elseif {[buffer_like $inst]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc flops_before_port {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return {} }
+        if {[is_flop $driver]} { return [list $driver] }
+        if {![buffer_like $driver]} { return {} }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+proc region_for_stage {name flops x0 y0 x1 y1} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach flop [lsort -unique $flops] {
+        $group addInst $flop
+    }
+    puts "region $name: [llength [lsort -unique $flops]] flops"
+}
+
+set first_stage {}
+set second_stage {}
+foreach bterm [$block getBTerms] {
+    if {[string match eq_in_* [$bterm getName]]} {
+        lappend first_stage {*}[flops_after_port $bterm]
+    } elseif {[string match eq_out_* [$bterm getName]]} {
+        lappend second_stage {*}[flops_before_port $bterm]
+    }
+}
+region_for_stage eq_first_stage $first_stage $eq_x0 $core_y0 $eq_x1 [expr {$core_y0 + $::env(EQ_STRIP)}]
+region_for_stage eq_second_stage $second_stage $eq_x0 [expr {$core_y1 - $::env(EQ_STRIP)}] $eq_x1 $core_y1
+
+# Taps, with the rows cut back from every macro by its halo
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+check_macros
+save_stage floorplan

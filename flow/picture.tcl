@@ -1,0 +1,16 @@
+# Layout picture of a stage, from its DEF
+
+source flow/common.tcl
+
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "detail_place"}]
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $flow_dir/$stage.def
+
+# The upper supply straps would hide the cells
+save_image -width 1600 \
+    -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+    $flow_dir/[string map {detail_place place} $stage].png

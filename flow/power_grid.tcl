@@ -1,0 +1,45 @@
+# Power grid of the block
+
+source flow/common.tcl
+load_stage floorplan
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $::env(RAIL_PITCH) -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $::env(RAIL_PITCH) -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) -offset 0.513
+
+# M7 straps at the top grid's pitch carry the supplies from M6 up to M8. They take about 5% of M7,
+# which otherwise stays free for signals.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays from M6 to M7 and from M8 to M9 break the cut spacing rules, so these two get a wider cut pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macro grids: the M5 straps cross the macros' M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
+    -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage power_grid

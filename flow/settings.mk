@@ -1,0 +1,70 @@
+# Flow settings, by stage
+
+# Design
+export DESIGN_TOP := pohang_frc
+export LANES ?= 8
+export THREADS := 8
+
+# Platform
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS := R L SL
+VT_LIBS := RVT LVT SLVT
+export CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export LIB_SS := $(foreach vt,$(VT_LIBS),\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACROS := fakeram7_64x256 fakeregfile_64x64
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Sources and constraints
+export RTL_FILES := $(sort $(wildcard rtl/*.v))
+export SDC_FUNC := constraints/pohang_frc.func.sdc
+export SDC_SHIFT := constraints/pohang_frc.shift.sdc
+
+# Cells that no step may use: DFFHQx4 has no scan twin and the x1p/xp cells hurt routing
+export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Synthesis
+export SYNTH_EFFORT := medium
+
+# Floorplan, lengths in um
+# The core is sized from the synthesized netlist until CORE_WIDTH and CORE_HEIGHT fix it at RTL freeze.
+export CORE_UTILIZATION := 54
+export CORE_ASPECT := 1.6
+export CORE_MARGIN := 2.0
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
+export MACRO_HALO := 2.0
+export TABLE_INSET := 6.0
+export BANK_PITCH := 20.4
+export BANK_CHANNEL := 10.0
+export BANK_ROW_INSET := 8.0
+export OUTPUT_BAND := 12.0
+export EQ_STRIP := 4.32
+export PIN_KEEPOUT := 2.0
+export TAP_DISTANCE := 25
+
+# Power grid, pitches in um
+export RAIL_PITCH := 0.54
+export STRAP_PITCH := 5.4
+export TOP_STRAP_PITCH := 20.0
+
+# Placement
+export SIGNAL_LAYERS := M2-M7
+export CLOCK_LAYERS := M4-M7
+export PLACE_DENSITY := 0.62
+export PLACE_REPAIR_TIMING := 1
+
+# Scan chains
+# The constraints time scan_in[15] and scan_out[15] on cfg_clk, so the cfg_clk flops go in chain 15.
+export SCAN_CHAINS := 16
+export SCAN_CFG_CHAIN := 15
+export SCAN_BAND := 6.0
+export ASYNC_INPUTS := core_rst_n cfg_rst_n

@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+"""Holds the floorplan and the placed design to the floorplan and scan targets.
+
+usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS
+
+The LEF files and the flow's settings come from the environment, as make exports them.
+"""
+
+import os
+import re
+import sys
+
+UTILIZATION_TOLERANCE = 2.0   # percentage points around CORE_UTILIZATION
+ASPECT_TOLERANCE = 0.1        # around CORE_ASPECT
+BAND_TOLERANCE = 1.0          # um, for macro places against the band edges
+TOP_SIGNAL_LAYER = 7          # signals on M1 to M7, supplies above
+
+PIN_EDGES = [
+    ("in_", "west"), ("out_", "east"), ("reg_", "north"), ("eq_in_", "south"),
+    ("eq_out_", "north"), ("scan_", "north"), ("core_clk", "north"), ("cfg_clk", "north"),
+    ("core_rst_n", "north"), ("cfg_rst_n", "north"),
+]
+LANE_WIDTHS = {"in_re": 12, "in_im": 12, "out_valid": 1, "out_index": 9, "out_re": 16, "out_im": 16}
+
+
+class Miss(Exception):
+    pass
+
+
+def setting(name):
+    value = os.environ.get(name)
+    if value is None:
+        raise Miss(f"setting {name} is not in the environment (run through make)")
+    return value
+
+
+def read_lefs(paths):
+    """Sizes and pin directions of every macro in the LEF files."""
+    sizes, directions = {}, {}
+    for path in paths:
+        macro = pin = site = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SITE" and not macro:
+                    site = words[1]
+                elif words[0] == "SIZE" and (macro or site):
+                    sizes[macro or site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[(macro, pin)] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, directions
+
+
+def statements(text, section):
+    """The statements of a DEF section, each joined onto one line."""
+    match = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [" ".join(item.split()) for item in match.group(1).split(";") if item.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+    rows = re.findall(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+)", text, re.M)
+    design["rows"] = [(float(r[1]) / units, float(r[2]) / units, (float(r[1]) + int(r[3]) * float(r[4])) / units) for r in rows]
+    if rows:
+        design["site"] = rows[0][0]
+        design["core"] = (min(float(r[1]) for r in rows) / units, min(float(r[2]) for r in rows) / units,
+                          max(float(r[1]) + int(r[3]) * float(r[4]) for r in rows) / units,
+                          max(float(r[2]) for r in rows) / units)
+    design["components"] = {}
+    for item in statements(text, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(.*)", item)
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (\S+) (\S+) (\S+) (\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "place": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [float(v) / units for v in halo.groups()] if halo else None,
+        }
+    design["pins"] = {}
+    for item in statements(text, "PINS"):
+        name = item.split()[1]
+        layers = re.findall(r"\+ LAYER (\S+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", item)
+        use = re.search(r"\+ USE (\S+)", item)
+        direction = re.search(r"\+ DIRECTION (\S+)", item)
+        design["pins"][name] = {
+            "direction": direction.group(1) if direction else None,
+            "layers": layers,
+            "place": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    design["nets"] = {}
+    for item in statements(text, "NETS"):
+        name = item.split()[1]
+        design["nets"][name] = {
+            "pins": re.findall(r"\( (\S+) (\S+) \)", item),
+            "layers": re.findall(r"(?:ROUTED|NEW) (M\d+)", item),
+        }
+    return design
+
+
+def cell_area(design, sizes, with_taps):
+    cells = macros = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if master not in sizes:
+            raise Miss(f"no LEF size for {master}")
+        width, height = sizes[master]
+        if master.startswith("fake"):
+            macros += width * height
+        elif with_taps or not master.startswith("TAPCELL"):
+            cells += width * height
+    return cells, macros
+
+
+def check(misses, ok, text):
+    print(("ok    " if ok else "MISS  ") + text)
+    if not ok:
+        misses.append(text)
+
+
+def main(argv):
+    if len(argv) != 4:
+        print(__doc__)
+        return 2
+    floorplan_def, placed_def, chains_path = argv[1:]
+    misses = []
+
+    lefs = [setting("TECH_LEF")] + setting("CELL_LEFS").split() + setting("MACRO_LEFS").split()
+    sizes, directions = read_lefs(lefs)
+    floorplan = read_def(floorplan_def)
+    placed = read_def(placed_def)
+
+    # Outline and utilization at the floorplan
+    x0, y0, x1, top_row = floorplan["core"]
+    width = x1 - x0
+    height = top_row + sizes[floorplan["site"]][1] - y0
+    cells, macros = cell_area(floorplan, sizes, with_taps=False)
+    utilization = 100.0 * (cells + macros) / (width * height)
+    target = float(setting("CORE_UTILIZATION"))
+    print(f"core {width:.2f} x {height:.2f} um, cells {cells:.1f} um2, macros {macros:.1f} um2")
+    check(misses, abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          f"utilization at floorplan {utilization:.1f} %, target {target:.0f} +- {UTILIZATION_TOLERANCE}")
+    aspect = width / height
+    target_aspect = float(setting("CORE_ASPECT"))
+    check(misses, abs(aspect - target_aspect) <= ASPECT_TOLERANCE,
+          f"aspect ratio {aspect:.2f} (east-west over north-south), target {target_aspect} +- {ASPECT_TOLERANCE}")
+    placed_cells, placed_macros = cell_area(placed, sizes, with_taps=True)
+    print(f"utilization placed {100.0 * (placed_cells + placed_macros) / (width * height):.1f} % with taps, scan flops and buffers")
+
+    # Macros: orientation, band and halo
+    halo = float(setting("MACRO_HALO"))
+    components = placed["components"]
+    tables = sorted(n for n, c in components.items() if c["master"] == "fakeram7_64x256")
+    banks = sorted((n for n, c in components.items() if c["master"] == "fakeregfile_64x64"),
+                   key=lambda n: [int(d) for d in re.findall(r"\d+", n)])
+    check(misses, len(tables) == 2 and len(banks) == 8, f"{len(tables)} tap tables and {len(banks)} banks")
+    core_top = y0 + height
+    for name in tables:
+        component = components[name]
+        x, y = component["place"]
+        _, h = sizes[component["master"]]
+        corner = "north" if y + h > core_top - BAND_TOLERANCE - 0.1 else "south" if y < y0 + BAND_TOLERANCE else "none"
+        check(misses, component["orient"] == "FN" and corner != "none" and x - x0 <= float(setting("TABLE_INSET")) + BAND_TOLERANCE,
+              f"tap table {name} at the west {corner} corner, pins east ({component['orient']})")
+    corners = {("north" if components[n]["place"][1] > y0 + height / 2 else "south") for n in tables}
+    check(misses, corners == {"north", "south"}, "tap tables at both west corners")
+    bank_west = x1 - float(setting("OUTPUT_BAND")) - (len(banks) // 2) * float(setting("BANK_PITCH"))
+    columns = len(banks) // 2
+    for index, name in enumerate(banks):
+        component = components[name]
+        x, y = component["place"]
+        row = "north" if index < columns else "south"
+        twin = banks[index + columns] if index < columns else banks[index - columns]
+        in_row = (y > y0 + height / 2) == (row == "north")
+        same_column = abs(components[twin]["place"][0] - x) < 0.01
+        check(misses, component["orient"] == "N" and x >= bank_west - BAND_TOLERANCE and in_row and same_column,
+              f"bank {name} in the bank band ({x:.1f} um), {row} row, pins west ({component['orient']})")
+    for name in tables + banks:
+        component = components[name]
+        check(misses, component["halo"] is not None and min(component["halo"]) >= halo,
+              f"halo of {name}: {component['halo']}")
+
+    # Keep-outs: no row under a macro or its halo, and once legalized no cell there either
+    def macro_box(name):
+        mx, my = components[name]["place"]
+        mw, mh = sizes[components[name]["master"]]
+        return mx - halo + 0.001, my - halo + 0.001, mx + mw + halo - 0.001, my + mh + halo - 0.001
+    boxes = [macro_box(name) for name in tables + banks]
+    row_height = sizes[placed["site"]][1]
+    covered = [r for r in placed["rows"] for b in boxes
+               if r[0] < b[2] and r[2] > b[0] and r[1] < b[3] and r[1] + row_height > b[1]]
+    check(misses, not covered, f"no row under a macro or its halo ({len(covered)} found)")
+    row_ys = {round(r[1], 3) for r in placed["rows"]}
+    cells = [(n, c) for n, c in components.items() if not c["master"].startswith(("fake", "TAPCELL")) and c["place"]]
+    if all(round(c["place"][1], 3) in row_ys for _, c in cells):
+        intruders = [n for n, c in cells for b in boxes
+                     if c["place"][0] < b[2] and c["place"][0] + sizes[c["master"]][0] > b[0]
+                     and c["place"][1] < b[3] and c["place"][1] + sizes[c["master"]][1] > b[1]]
+        check(misses, not intruders, f"no cell inside a macro halo ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
+    else:
+        print("note  cells are not legalized yet, so the halos are judged by the rows alone")
+
+    # Pins: edge by prefix, lanes from north to south on the west and east edges
+    die = placed["die"]
+    edges = {}
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        x, y = pin["place"]
+        edge = "west" if x <= die[0] + 0.01 else "east" if x >= die[2] - 0.01 else "south" if y <= die[1] + 0.01 else "north" if y >= die[3] - 0.01 else "inside"
+        edges[name] = edge
+        wanted = next((side for prefix, side in PIN_EDGES if name.startswith(prefix)), None)
+        if wanted is None:
+            check(misses, False, f"pin {name} has no edge rule")
+        elif edge != wanted:
+            check(misses, False, f"pin {name} on the {edge} edge, wanted {wanted}")
+    wrong = [m for m in misses if m.startswith("pin ")]
+    check(misses, not wrong, f"{len(edges)} signal pins on their edges by prefix")
+    lane_of = {}
+    for name in edges:
+        match = re.match(r"(\w+)\\?\[(\d+)\\?\]$", name)
+        if match and match.group(1) in LANE_WIDTHS:
+            lane_of[name] = int(match.group(2)) // LANE_WIDTHS[match.group(1)]
+    for side in ("west", "east"):
+        ordered = sorted((n for n in lane_of if edges[n] == side), key=lambda n: -placed["pins"][n]["place"][1])
+        lanes = [lane_of[n] for n in ordered]
+        check(misses, lanes == sorted(lanes), f"{side} pins in lane order from north to south ({len(lanes)} pins)")
+
+    # Layers: signal pins and wires on M1 to M7, supply pins on M8 and M9
+    def level(layer):
+        return int(layer[1:]) if layer.startswith("M") else 0
+    high = [n for n, p in placed["pins"].items() if p["use"] not in ("POWER", "GROUND") and any(level(l) > TOP_SIGNAL_LAYER for l in p["layers"])]
+    high += [n for n, net in placed["nets"].items() if any(level(l) > TOP_SIGNAL_LAYER for l in net["layers"])]
+    check(misses, not high, f"signal pins and wires on M1 to M{TOP_SIGNAL_LAYER} ({len(high)} above)")
+    for variable in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
+        top = setting(variable).split("-")[-1]
+        check(misses, level(top) <= TOP_SIGNAL_LAYER, f"{variable} {setting(variable)} ends at or below M{TOP_SIGNAL_LAYER}")
+    supply_layers = {l for p in placed["pins"].values() if p["use"] in ("POWER", "GROUND") for l in p["layers"]}
+    check(misses, supply_layers and supply_layers <= {"M8", "M9"}, f"supply pins on {sorted(supply_layers)}")
+
+    # Scan chains: each wired from scan_in through SI and QN to scan_out, through buffers and
+    # inverters that repair may add, on one clock domain
+    chains = {}
+    with open(chains_path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            chain, position, inst, clock = line.split()
+            chains.setdefault(int(chain), []).append((int(position), inst, clock))
+    count = int(setting("SCAN_CHAINS"))
+    check(misses, sorted(chains) == list(range(count)), f"{len(chains)} scan chains, {count} wanted")
+
+    pin_net = {}
+    drivers = {}
+    for net_name, net in placed["nets"].items():
+        for inst, pin in net["pins"]:
+            pin_net[(inst, pin)] = net_name
+            master = components[inst]["master"] if inst in components else None
+            if (inst == "PIN" and placed["pins"].get(pin, {}).get("direction") == "INPUT") or directions.get((master, pin)) == "OUTPUT":
+                drivers[net_name] = (inst, pin)
+
+    def source_of(net_name):
+        """The flop or input port behind a net, through buffers and inverters."""
+        for _ in range(32):
+            inst, pin = drivers.get(net_name, (None, None))
+            if inst is None or inst == "PIN":
+                return pin
+            if not components[inst]["master"].startswith(("BUF", "INV")):
+                return inst
+            net_name = pin_net.get((inst, "A"))
+        return None
+
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    chained = set()
+    for chain, members in sorted(chains.items()):
+        members.sort()
+        clocks = {clock for _, _, clock in members}
+        previous = f"scan_in[{chain}]"
+        broken = 0
+        for _, inst, _ in members:
+            chained.add(inst)
+            if source_of(pin_net.get((inst, "SI"))) != previous:
+                broken += 1
+            previous = inst
+        if source_of(pin_net.get(("PIN", f"scan_out[{chain}]"))) != previous:
+            broken += 1
+        check(misses, len(clocks) == 1 and broken == 0,
+              f"scan chain {chain}: {len(members)} flops on {'/'.join(sorted(clocks))}, {broken} broken links")
+    cfg_chain = int(setting("SCAN_CFG_CHAIN"))
+    check(misses, {c for _, _, c in chains.get(cfg_chain, [])} == {"cfg_clk"}, f"chain {cfg_chain} holds the cfg_clk flops")
+    check(misses, chained == flops, f"every scan flop in a chain ({len(flops - chained)} left out, {len(chained - flops)} unknown)")
+
+    # No chain ends on a synchronizer's first stage: one whose D comes from a reset port or a flop of the other clock
+    clock_of = {inst: clock for members in chains.values() for _, inst, clock in members}
+    asynchronous = set(setting("ASYNC_INPUTS").split())
+    for chain, members in sorted(chains.items()):
+        last = members[-1][1]
+        source = source_of(pin_net.get((last, "D")))
+        first_stage = source in asynchronous or (source in clock_of and clock_of[source] != clock_of[last])
+        check(misses, not first_stage, f"scan chain {chain} ends on {last}, no synchronizer first stage")
+
+    print(f"{len(misses)} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv))
+    except (OSError, Miss, AttributeError, ValueError, KeyError) as error:
+        print(f"check_floorplan: cannot judge: {error}")
+        sys.exit(2)
