@@ -26,3 +26,6 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@$(TOOL_VERSIONS)
+
+# Simulation: four-state, with the bench's ns delays at ps precision
+SIM = poppy sim --timescale 1ns/1ps
