@@ -51,11 +51,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/pohang_frc_bench.svh"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=half_load",
+      "+test=idle",
+      "+test=registers",
+      "+test=access_enabled",
+      "+test=disable",
+      "+test=frames",
+      "+test=fold",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
@@ -68,8 +80,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/pohang_frc.func.sdc",
-      "constraints/pohang_frc.shift.sdc"
+      "constraints/pohang_frc.func.sdc"
     ]
   },
   "goal": {

@@ -232,7 +232,7 @@ domain.
    * - 0x001
      - STATUS
      - RO, W1C
-     - 0
+     - 0x002
      - bit 0 ``ready``, bit 1 ``empty``, bit 8 ``access_error``, bit 9
        ``range_error``, bit 10 ``frame_error``, bit 11 ``drop_error``
    * - 0x002
