@@ -5,7 +5,12 @@ The plan was reviewed against the requirements before any design work,
 from three sides: ordinary operation, limits with errors and mode changes,
 and the budgets. Each finding was worked as a concrete failing case and
 checked against the plan and the ASAP7 views, and the plan was fixed as
-stated below. Each fix is covered by a test or a run of this project.
+stated below. Each fix is covered by a test or a run of this project. The changes that
+the implementation made to the plan (the 9-cycle pipeline, the bypass depth
+of two, the crossing of the core reset into the register port and the
+power-up order) were reviewed again in the same way, against the
+requirements and the specification documents only, which gave DR-9 to
+DR-13.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +109,63 @@ stated below. Each fix is covered by a test or a run of this project.
      - ``make lanes6``: the model against the RTL at 6 lanes with row 0
        flagged final and nonzero data on the unused lanes, each output
        index once per frame.
+
+   * - DR-9
+     - serious
+     - Second review, of the 9-cycle pipeline. The specification forced the
+       table address to row 0 on ``in_sof`` with ``in_valid`` at the pins,
+       unqualified. A frame start while the engine is disabled, in the
+       cycle before the write of a register read-modify-write of row 5,
+       would write row 5's slots into row 0.
+     - The RTL already ANDs the counter's row with the inverse of
+       ``in_sof`` and ORs the access row, qualifies the table enables by an
+       accepted beat, and holds the counter's row at 0 with no frame open,
+       so the force cannot move a register access. The specification now
+       states this.
+     - Bench run ``test=registers``: table writes and reads while disabled
+       with a frame start at every cycle offset of the access, then every
+       word read back.
+   * - DR-10
+     - minor
+     - A cfg reset falling after the core has seen a request, but before
+       ``reg_ack`` rises, still lets ``reg_ack`` rise at the next edges,
+       because the reset acts only after its synchronizer. The outcome
+       table said no acknowledge is given.
+     - The interface states that ``reg_ack`` may rise or stay high until
+       the third ``cfg_clk`` edge after ``cfg_rst_n`` falls, and is 0 from
+       then on.
+     - Bench run ``test=cfg_reset``, which asserts the reset in each cfg
+       cycle of a transfer and allows ``reg_ack`` only in that window.
+   * - DR-11
+     - minor
+     - A core reset of 4 core cycles (3.8 ns) can fall between two
+       ``cfg_clk`` edges, so the register port may never see it, and the
+       rule "the port takes no new request while the core is in reset" did
+       not hold.
+     - The interface states that the port stops taking requests within
+       three ``cfg_clk`` edges of the core reset, and that a request taken
+       in between is served after the reset. The minimum length stays 4
+       core cycles, which covers the core's own pipeline and gates.
+     - Bench run ``test=core_reset`` (a STEP read with the reset in each
+       core cycle from request to acknowledge).
+   * - DR-12
+     - minor
+     - "Both resets may be asserted together, in any order" allowed a core
+       reset that ends before the cfg reset clears a random request level
+       at power-up, so a random register write was served after reset.
+     - Both resets together follow the power-up order: ``core_rst_n`` stays
+       low until ``cfg_rst_n`` has been low for 4 ``cfg_clk`` cycles.
+     - Bench run ``test=both_resets`` in that order; gate-level simulation
+       from random and all-ones starts in sign-off.
+   * - DR-13
+     - minor
+     - The interface gave the edge where the equalizer bus stops at a core
+       reset but not the edge where it starts again, so a checker could
+       count two lost beats after release as missing.
+     - The interface states that beats sampled at the first two edges after
+       ``core_rst_n`` rises are lost (three with a metastable first stage).
+     - Bench runs ``test=core_reset`` and ``test=both_resets``, which check
+       the bus across reset release.
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the

@@ -205,9 +205,12 @@ Every request is acknowledged, including refused and unmapped ones. A
 transfer takes about 6 ``cfg_clk`` cycles from request to acknowledge,
 because the request and the acknowledge each cross a two-flop synchronizer.
 ``reg_ack`` does not rise while the register port's synchronized reset is
-active. The port takes no new request while the core's synchronized reset is
-active, and an acknowledge that the core has already given is held through a
-core reset.
+active, which is from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
+(the fourth with a metastable first synchronizer stage). An acknowledge that
+the core has already given is held through a core reset. The port stops
+taking new requests within three ``cfg_clk`` edges after the core's
+synchronized reset becomes active. A request taken in that window, or
+pending when the core reset starts, is served after the core reset ends.
 
 Registers
 ---------
@@ -381,14 +384,15 @@ The minimum lengths cover the two synchronizer stages, one clock edge
 through every clock gate after the synchronizer (the synchronized core
 reset opens every gate) and one cycle of margin for a metastable first
 stage. The port clocks must run during a reset. Both resets may be
-asserted together, in any order and overlap, each for at least its own
-minimum length.
+asserted together, each for at least its own minimum length, in the order
+given below.
 
 At power-up both resets must be asserted, and ``core_rst_n`` must stay low
 until ``cfg_rst_n`` has been low for at least 4 ``cfg_clk`` cycles. The
 register port powers up with an unknown request level, and this order lets
 the port's reset clear it before the core can serve it. The same order
-applies whenever both resets are asserted together.
+applies whenever both resets are asserted together. A core reset alone, or
+a cfg reset alone, may come at any time.
 
 A reset in the middle of a register transfer has the outcomes below. The
 request that the register port has taken (address, write flag and data) is
@@ -416,7 +420,9 @@ what the core does with it.
        register or table word holds its old or its new value, and no other
        state changes; no acknowledge is given
    * - cfg reset after the core has seen the request
-     - the core completes the access; no acknowledge is given
+     - the core completes the access; ``reg_ack`` may still rise, or stay
+       high, until the port's synchronized reset acts (the third
+       ``cfg_clk`` edge after ``cfg_rst_n`` falls), and is 0 from then on
    * - any request after a cfg reset ends
      - taken once the reset has ended and the core's acknowledge of the
        previous request has fallen, then served normally
@@ -436,5 +442,9 @@ earlier, and with each valid beat ``eq_out_coef`` equals the ``eq_in_coef``
 of that beat. While ``eq_out_valid`` is low, ``eq_out_coef`` holds the
 coefficients of the last valid beat. The bus does not depend on
 ``CTRL.enable``. A core reset clears both valid stages, and beats on the bus
-during a core reset are lost. After a core reset ``eq_out_coef`` is unknown
-until the first valid beat leaves, because the reset opens the stage gates.
+during a core reset are lost. The bus stops passing beats from the third
+``core_clk`` edge after ``core_rst_n`` falls. After ``core_rst_n`` rises,
+beats sampled at the first two ``core_clk`` edges (three with a metastable
+first synchronizer stage) are lost, and the bus passes beats from the next
+edge on. After a core reset ``eq_out_coef`` is unknown until the first valid
+beat leaves, because the reset opens the stage gates.

@@ -101,7 +101,10 @@ Edges are counted from the cycle in which a beat is at the west pins
    * - 1
      - input register and frame tracker; both tap tables sample the row
        of this beat, which comes from the beat counter and is forced to
-       row 0 by ``in_sof`` with ``in_valid`` at the pins
+       row 0 by ``in_sof`` with ``in_valid`` at the pins. The table enables
+       are qualified by an accepted beat, and the beat counter's row is 0
+       while no frame is open, so while the engine is disabled the register
+       port alone drives the table address
    * - 2
      - tap row register, straight from the macro outputs; sample delay;
        position fraction
