@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Utilization of cells and macros over the core, and the outline's aspect ratio."""
+
+import argparse
+import sys
+
+from netlist import Unreadable, read_def, read_lefs
+
+START_UTILIZATION_PCT = 54.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT_RANGE = (1.5, 1.7)
+NOT_COUNTED = ("CORE WELLTAP", "CORE SPACER")
+
+
+# Taps, fill and decap are not counted.
+def areas(design, masters):
+    cells = taps = macros = 0.0
+    for name, instance in design.instances.items():
+        master = masters.get(instance["master"])
+        if master is None or master["size"] is None:
+            raise Unreadable(f"no LEF size for {instance['master']} of {name}")
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macros += area
+        elif master["class"] in NOT_COUNTED:
+            taps += area
+        else:
+            cells += area
+    return cells, taps, macros
+
+
+# The core is the bounding box of the rows, which are cut only around macros.
+def core_box(design, sites):
+    if not design.rows:
+        raise Unreadable("the DEF has no rows")
+    heights = {sites[site][1] for site, *_ in design.rows if site in sites}
+    if len(heights) != 1:
+        raise Unreadable(f"rows of unknown or mixed sites: {sorted({site for site, *_ in design.rows})}")
+    x0 = min(x for _, x, _, _ in design.rows)
+    y0 = min(y for _, _, y, _ in design.rows)
+    x1 = max(end for _, _, _, end in design.rows)
+    y1 = max(y for _, _, y, _ in design.rows) + heights.pop()
+    return x0, y0, x1, y1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("start_def", help="the floorplan, before any cell is added")
+    parser.add_argument("placed_def")
+    parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEF files")
+    options = parser.parse_args()
+
+    masters, sites = read_lefs(options.lefs)
+    start = read_def(options.start_def, with_nets=False)
+    placed = read_def(options.placed_def, with_nets=False)
+
+    x0, y0, x1, y1 = core_box(start, sites)
+    if core_box(placed, sites) != (x0, y0, x1, y1) or placed.die != start.die:
+        raise Unreadable("the placed DEF has another core or die than the floorplan")
+    core_area = (x1 - x0) * (y1 - y0)
+    die_width = start.die[2] - start.die[0]
+    die_height = start.die[3] - start.die[1]
+    print(f"die {die_width:.3f} x {die_height:.3f} um, core {x1 - x0:.3f} x {y1 - y0:.3f} um ({core_area:.1f} um2)")
+
+    cells, _, macros = areas(start, masters)
+    start_pct = 100.0 * (cells + macros) / core_area
+    print(f"floorplan: cells {cells:.1f} um2, macros {macros:.1f} um2")
+    placed_cells, placed_taps, placed_macros = areas(placed, masters)
+    placed_pct = 100.0 * (placed_cells + placed_macros) / core_area
+    print(f"placed: cells {placed_cells:.1f} um2, taps and fill {placed_taps:.1f} um2, macros {placed_macros:.1f} um2, "
+          f"{100.0 * (placed_cells + placed_taps + placed_macros) / core_area:.2f} % with taps and fill")
+
+    aspect = die_width / die_height
+    core_aspect = (x1 - x0) / (y1 - y0)
+    print(f"core aspect ratio {core_aspect:.3f}")
+
+    print(f"FIGURE utilization_start_pct {start_pct:.2f}")
+    print(f"FIGURE utilization_placed_pct {placed_pct:.2f}")
+    print(f"FIGURE aspect_ratio {aspect:.3f}")
+    misses = []
+    if abs(start_pct - START_UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
+        misses.append(f"utilization at the floorplan {start_pct:.2f} %, wanted "
+                      f"{START_UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE:.0f} %")
+    if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+        misses.append(f"outline aspect ratio {aspect:.3f} (east-west over north-south), wanted "
+                      f"{ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    for miss in misses:
+        print(f"MISS {miss}")
+    if not misses:
+        print(f"PASS utilization {START_UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE:.0f} % at the floorplan, "
+              f"aspect ratio within {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, Unreadable, ValueError, KeyError, IndexError) as error:
+        print(f"check_outline: cannot judge: {type(error).__name__}: {error}")
+        sys.exit(2)

@@ -1,0 +1,31 @@
+# Power of one simulated run on the placed or routed design, at the typical corner
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(POWER_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_def $::env(POWER_DEF)
+
+# The simulation runs the netlist of this DEF, so that every activity finds its pin
+if {[info exists ::env(POWER_NETLIST_OUT)]} {
+    write_verilog $::env(POWER_NETLIST_OUT)
+    exit
+}
+
+read_sdc $::env(SDC_FUNC)
+
+# Parasitics as extracted, or else estimated from the placement
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+} else {
+    source $::env(RC_SETTINGS)
+    estimate_parasitics -placement
+}
+
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+report_activity_annotation
+report_power -format json > $::env(POWER_REPORT)
+report_power

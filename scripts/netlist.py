@@ -1,0 +1,349 @@
+"""Readers of LEF, DEF and flat structural Verilog for the checks."""
+
+import re
+
+
+class Unreadable(Exception):
+    pass
+
+
+class Design:
+    """Instances with their masters and pin nets, ports with their directions."""
+
+    def __init__(self):
+        self.instances = {}
+        self.ports = {}
+        self.aliases = {}
+        self.port_nets = {}
+        self.die = None
+        self.rows = []
+        self.units = None
+
+    def resolve(self, net):
+        """The net that an assign joins this one to."""
+        for _ in range(64):
+            if net not in self.aliases:
+                return net
+            net = self.aliases[net]
+        raise Unreadable(f"assign loop at {net}")
+
+    def nets(self):
+        members = {}
+        for name, instance in self.instances.items():
+            for pin, net in instance["pins"].items():
+                members.setdefault(net, []).append((name, pin))
+        return members
+
+
+# Names are kept without escapes, so that a DEF's u_x\[0\] and a netlist's \u_x[0] are one
+# instance, and a bus bit in_re[3] is one net in both.
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LEF
+
+def read_lefs(paths):
+    """Masters by name: class, size in um and pin directions; sites by name: size."""
+    masters, sites = {}, {}
+    for path in paths:
+        macro = pin = site = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    masters[macro] = {"class": "", "size": None, "pins": {}}
+                elif words[0] == "SITE" and macro is None:
+                    site = words[1]
+                elif words[0] == "CLASS" and macro and pin is None:
+                    masters[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE" and macro and pin is None:
+                    masters[macro]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "SIZE" and site:
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    masters[macro]["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+                    elif words[1] == site:
+                        site = None
+    if not masters:
+        raise Unreadable(f"no MACRO in the LEF files {paths}")
+    return masters, sites
+
+
+# DEF
+
+def def_statements(handle, section):
+    """Statements of a DEF section, each joined onto one line, read as the file streams by."""
+    statement = []
+    for line in handle:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            return
+        statement.extend(words)
+        if words[-1] == ";":
+            yield statement
+            statement = []
+    raise Unreadable(f"DEF section {section} has no end")
+
+
+def read_def(path, with_nets=True):
+    design = Design()
+    seen = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                design.units = float(words[3])
+            elif keyword == "DIEAREA":
+                numbers = [float(w) for w in words if re.fullmatch(r"-?\d+(\.\d+)?", w)]
+                if len(numbers) != 4:
+                    raise Unreadable(f"{path}: DIEAREA is not a rectangle: {line.strip()}")
+                design.die = [n / design.units for n in numbers]
+            elif keyword == "ROW":
+                # ROW name site x y orient DO nx BY ny STEP sx sy
+                x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+                design.rows.append((words[2], x / design.units, y / design.units,
+                                    (x + count * step) / design.units))
+            elif keyword == "COMPONENTS":
+                seen.add(keyword)
+                for statement in def_statements(handle, keyword):
+                    name, master = unescape(statement[1]), statement[2]
+                    place = None
+                    for index, word in enumerate(statement):
+                        if word in ("PLACED", "FIXED", "COVER"):
+                            place = (float(statement[index + 2]) / design.units,
+                                     float(statement[index + 3]) / design.units, statement[index + 5])
+                    design.instances[name] = {"master": master, "pins": {}, "place": place}
+            elif keyword == "PINS":
+                seen.add(keyword)
+                for statement in def_statements(handle, keyword):
+                    name = unescape(statement[1])
+                    direction = statement[statement.index("DIRECTION") + 1] if "DIRECTION" in statement else None
+                    use = statement[statement.index("USE") + 1] if "USE" in statement else "SIGNAL"
+                    if use not in ("POWER", "GROUND"):
+                        design.ports[name] = direction
+            elif keyword == "NETS" and with_nets:
+                seen.add(keyword)
+                for statement in def_statements(handle, keyword):
+                    net = unescape(statement[1])
+                    # connections come before the first '+', routing points after it
+                    end = statement.index("+") if "+" in statement else len(statement) - 1
+                    words = statement[2:end]
+                    for index in range(0, len(words), 4):
+                        group = words[index:index + 4]
+                        if len(group) != 4 or group[0] != "(" or group[3] != ")":
+                            raise Unreadable(f"{path}: net {net}: connection not understood: {' '.join(words)}")
+                        instance, pin = unescape(group[1]), unescape(group[2])
+                        if instance == "PIN":
+                            design.port_nets[unescape(pin)] = net
+                            continue
+                        if instance not in design.instances:
+                            raise Unreadable(f"{path}: net {net} names an unknown instance {instance}")
+                        design.instances[instance]["pins"][pin] = net
+    wanted = {"COMPONENTS", "PINS"} | ({"NETS"} if with_nets else set())
+    if design.units is None or design.die is None or wanted - seen:
+        raise Unreadable(f"{path}: no {', '.join(sorted(wanted - seen)) or 'UNITS or DIEAREA'} section")
+    return design
+
+
+# Verilog
+
+TOKEN = re.compile(r"""
+    \\(?P<escaped>\S+)\s
+  | (?P<number>\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)
+  | (?P<word>[A-Za-z_][A-Za-z0-9_$]*)
+  | (?P<integer>\d+)
+  | (?P<symbol>[()\[\]{}.,;:=])
+  | (?P<space>\s+)
+  | (?P<other>.)
+""", re.X)
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    for match in TOKEN.finditer(text + " "):
+        kind = match.lastgroup
+        if kind == "space":
+            continue
+        if kind == "other":
+            raise Unreadable(f"unexpected character {match.group()!r}")
+        if kind == "escaped":
+            yield "name", match.group("escaped")
+        elif kind == "word":
+            yield "name", match.group()
+        else:
+            yield kind, match.group()
+
+
+class Parser:
+    def __init__(self, text):
+        self.stream = list(tokens(text))
+        self.position = 0
+
+    def peek(self):
+        return self.stream[self.position] if self.position < len(self.stream) else ("end", "")
+
+    def take(self, value=None):
+        kind, text = self.peek()
+        if kind == "end" or (value is not None and text != value):
+            raise Unreadable(f"expected {value or 'more text'}, found {text or 'the end'} at token {self.position}")
+        self.position += 1
+        return text
+
+    def skip_to(self, value):
+        while self.take() != value:
+            pass
+
+    def net(self):
+        """A scalar, a bus bit or a constant; part selects and concatenations are refused."""
+        kind, text = self.peek()
+        if kind == "number":
+            self.take()
+            value = text.split("'")[1][1:].replace("_", "")
+            if len(value) != 1 or value not in "01":
+                raise Unreadable(f"constant {text} wider than one bit")
+            return f"1'b{value}"
+        if text == "{":
+            raise Unreadable("concatenation in a connection")
+        name = self.take()
+        if self.peek()[1] == "[":
+            self.take("[")
+            bit = self.take()
+            if self.peek()[1] == ":":
+                raise Unreadable(f"part select of {name}")
+            self.take("]")
+            name = f"{name}[{bit}]"
+        return name
+
+
+def read_verilog(path, top=None):
+    """The top module of a flat netlist: instances with their pin nets, and the ports."""
+    with open(path) as handle:
+        parser = Parser(handle.read())
+    modules = {}
+    while parser.peek()[0] != "end":
+        parser.take("module")
+        name = parser.take()
+        design = Design()
+        widths = {}
+        aliases = {}
+        parser.skip_to(";")
+        while parser.peek()[1] != "endmodule":
+            keyword = parser.take()
+            if keyword in ("input", "output", "inout", "wire"):
+                bits = None
+                if parser.peek()[1] == "[":
+                    parser.take("[")
+                    high = int(parser.take())
+                    parser.take(":")
+                    low = int(parser.take())
+                    parser.take("]")
+                    bits = range(min(high, low), max(high, low) + 1)
+                while True:
+                    signal = parser.take()
+                    if keyword != "wire":
+                        names = [f"{signal}[{bit}]" for bit in bits] if bits is not None else [signal]
+                        for port in names:
+                            design.ports[port] = keyword.upper()
+                    widths[signal] = bits
+                    if parser.take() == ";":
+                        break
+            elif keyword == "assign":
+                target = parser.net()
+                parser.take("=")
+                source = parser.net()
+                parser.take(";")
+                aliases[target] = source
+            else:
+                instance = parser.take()
+                pins = {}
+                parser.take("(")
+                while parser.peek()[1] != ")":
+                    parser.take(".")
+                    pin = parser.take()
+                    parser.take("(")
+                    if parser.peek()[1] == "{":
+                        # a bus pin, most significant bit first
+                        parser.take("{")
+                        bits = [parser.net()]
+                        while parser.take() == ",":
+                            bits.append(parser.net())
+                        for index, net in enumerate(bits):
+                            pins[f"{pin}[{len(bits) - 1 - index}]"] = net
+                    elif parser.peek()[1] != ")":
+                        pins[pin] = parser.net()
+                    parser.take(")")
+                    if parser.peek()[1] == ",":
+                        parser.take(",")
+                parser.take(")")
+                parser.take(";")
+                design.instances[instance] = {"master": keyword, "pins": pins, "place": None}
+        parser.take("endmodule")
+        design.aliases = aliases
+        modules[name] = design
+    if not modules:
+        raise Unreadable(f"{path}: no module")
+    if top is None:
+        instantiated = {i["master"] for d in modules.values() for i in d.instances.values()}
+        tops = [name for name in modules if name not in instantiated]
+        if len(tops) != 1:
+            raise Unreadable(f"{path}: cannot tell the top module among {tops}")
+        top = tops[0]
+    if top not in modules:
+        raise Unreadable(f"{path}: no module {top}")
+    design = modules[top]
+    instantiated = {i["master"] for i in design.instances.values()}
+    if instantiated & set(modules):
+        raise Unreadable(f"{path}: {top} is not flat, it instantiates {sorted(instantiated & set(modules))[:3]}")
+
+    # An assign joins two nets, so every pin on the target moves to its source
+    if design.aliases:
+        for instance in design.instances.values():
+            instance["pins"] = {pin: design.resolve(net) for pin, net in instance["pins"].items()}
+    design.port_nets = {port: design.resolve(port) for port in design.ports}
+    return design
+
+
+def read_design(path, top=None):
+    if path.endswith(".def"):
+        return read_def(path)
+    if path.endswith(".v"):
+        return read_verilog(path, top)
+    raise Unreadable(f"{path}: neither a DEF nor a Verilog netlist")
+
+
+def drivers(design, masters):
+    """The driver of every net: an input port, or an instance and its output pin."""
+    driven = {}
+    for port, direction in design.ports.items():
+        if direction == "INPUT" and port in design.port_nets:
+            driven[design.port_nets[port]] = ("port", port)
+    for name, instance in design.instances.items():
+        master = masters.get(instance["master"])
+        if master is None:
+            raise Unreadable(f"no LEF for {instance['master']} of {name}")
+        for pin, net in instance["pins"].items():
+            direction = master["pins"].get(pin)
+            if direction is None:
+                raise Unreadable(f"{instance['master']} has no pin {pin} in its LEF ({name})")
+            if direction == "OUTPUT":
+                if net in driven:
+                    raise Unreadable(f"net {net} has two drivers: {driven[net]} and {name}/{pin}")
+                driven[net] = (name, pin)
+    return driven
