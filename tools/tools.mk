@@ -7,8 +7,10 @@ EQUIV_TOOL := eqcheck
 # Synthesis runs the script with the settings in its environment
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 
-# Layout stages take OpenROAD's command line
+# Layout stages take OpenROAD's command line. Options that only laypnr has are given in the
+# hooks, which a stage sources by name where this folder has one.
 LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+export LAYOUT_HOOKS := tools/hooks
 
 # Pictures need OpenROAD's own viewer, which the layout tool lacks
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
@@ -29,3 +31,9 @@ check-tools:
 
 # Simulation: four-state, with the bench's ns delays at ps precision
 SIM = poppy sim --timescale 1ns/1ps
+
+# Netlists from X with the kit's cell models, without specify blocks
+SIM_NETLIST = $(SIM) -nospecify
+# SAIF of scope $(2) into $(1) from time $(3), the run stopping at time $(4), both in ps.
+# A run stopped this way exits with status 1.
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
