@@ -8,14 +8,15 @@ export SYNTH_DIR := $(BUILD)/synth
 include flow/settings.mk
 include tools/tools.mk
 -include tb/tb.mk
+include scripts/checks.mk
 
 export SYNTH_NETLIST := $(BUILD)/1_synth.v
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-FLOW_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(SDC_FUNC)
+FLOW_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(wildcard tools/hooks/*.tcl) $(SDC_FUNC)
 
 .PHONY: synth floorplan grid place picture ci-flow eqcheck early check-floorplan check-floorplan-test \
-	cts route eco finish versions
+	cts route eco finish handoff signoff versions
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -60,7 +61,6 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb))
-$(eval $(call layout_stage,finish,$(BUILD)/eco.odb))
 
 floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/power_grid.odb
@@ -68,7 +68,56 @@ ci-flow: $(BUILD)/scan_stitch.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
-finish: $(BUILD)/finish.odb
+
+# Fill and the final database, DEF and netlist
+$(BUILD)/finish.stamp: $(BUILD)/eco.odb flow/finish.tcl FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON))
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	$(LAYOUT) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -40 $(LOGS)/finish.log; exit 1; }
+
+# GDS with the platform's cell layouts, merged by KLayout
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
+		> $(LOGS)/stream_gds.log 2>&1 || { tail -20 $(LOGS)/stream_gds.log; exit 1; }
+
+# Routed layout, small
+$(BUILD)/route.png: $(BUILD)/route.odb flow/picture.tcl
+	PICTURE_STAGE=route PICTURE_WIDTH=800 $(PICTURE) flow/picture.tcl > $(LOGS)/picture_route.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture_route.log; exit 1; }
+
+finish: $(BUILD)/6_final.gds $(BUILD)/route.png
+
+# Hand-off views: GDS, abstract, a Liberty view per corner, netlist, parasitics and constraints
+export HANDOFF_DIR := $(dir $(BUILD))handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .lef .v .spef _slow.lib _fast.lib .func.sdc .shift.sdc)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(BUILD)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/6_final.v $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).spef &: $(BUILD)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(LAYOUT) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
+
+# Each corner's view is written in a session of its own, with that corner's Liberty alone
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_TOP).spef flow/timing_view.tcl $(SDC_FUNC)
+	VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
+		|| { tail -20 $(LOGS)/timing_view_$*.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+
+# The whole sign-off of the final layout
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN_TOP).toml
 
 # Placed timing at the slow corner, and the picture
 $(BUILD)/place_report.stamp: $(BUILD)/detail_place.odb flow/place_report.tcl FORCE

@@ -19,10 +19,13 @@ proc read_views {} {
     read_libraries
 }
 
-# Every name in the constraints must match, so a warning while reading them stops the stage
+# Every name in the constraints must match, so a warning while reading them stops the stage.
+# With the tree built, reading them times the design, and the fast Liberty then warns of arcs
+# that its XOR and XNOR cells lack (STA-1122); those are no fault of the constraints.
 proc read_constraints {sdc} {
     tee -quiet -variable messages [list read_sdc $sdc]
     set problems [lsearch -all -inline -regexp [split $messages "\n"] {WARNING|ERROR}]
+    set problems [lsearch -all -inline -not $problems {*STA-1122*}]
     if {[llength $problems]} {
         error "constraints $sdc:\n[join $problems \n]"
     }
@@ -43,6 +46,78 @@ proc load_stage {name} {
     read_db $::flow_dir/$name.odb
     read_constraints $::env(SDC_FUNC)
     set_layout_rules
+}
+
+# Commands and options that only the layout tool in use has stand in its hooks, sourced by name
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+        return
+    }
+    set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+# Slow and fast corners. The macros have a typical view only, which stands in at both.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIB_SS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(LIB_FF) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# From the clock tree on, the functional constraints are read with the tree built, so port
+# budgets count from the mean register arrival. scan_en is held in both sign-off modes. Here it
+# is left free so that hold repair also sees the scan paths, and its own paths are not timed.
+# A second reading in one session replaces the port delays with harmless warnings, so it is not checked.
+proc read_clocked_constraints {{again 0}} {
+    set ::clock_tree_built 1
+    if {$again} {
+        read_sdc $::env(SDC_FUNC)
+    } else {
+        read_constraints $::env(SDC_FUNC)
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
+# A stage after the clock tree starts from its database at both corners
+proc load_clocked_stage {name} {
+    read_corner_libraries
+    read_db $::flow_dir/$name.odb
+    read_clocked_constraints
+    set_layout_rules
+}
+
+# Insertion delay at the registers of a clock at one corner: count, earliest, latest and mean of the
+# midpoints of early and late arrival. Clock gates and macros are left out, as in the port budgets.
+proc register_latency {clock corner} {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_property $pin instance]
+        if {[string match fake* [get_property $cell ref_name]]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    set sorted [lsort -real $times]
+    list [llength $times] [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Markers in a router or congestion report, one for each "violation type" line
+proc count_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [llength [lsearch -all [split [read $channel] "\n"] "violation type:*"]]
+    close $channel
+    return $count
 }
 
 proc save_stage {name} {

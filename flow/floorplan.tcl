@@ -123,9 +123,20 @@ if {$::env(PIN_KEEPOUT) > 0} {
     }
 }
 
+# The gap between the two tables is left to the wires from the input strip to the kernel. Cells
+# placed there, the tap registers above all, drew the table outputs round the tables' inner corners,
+# where global routing overflowed. The blockage is soft, so the legalizer may still use it.
+set north_table [[lindex $tables 0] getBBox]
+set south_table [[lindex $tables 1] getBBox]
+create_blockage -soft -region [list [expr {$table_x - $::env(MACRO_HALO)}] \
+    [expr {[microns [$south_table yMax]] + $::env(MACRO_HALO)}] $table_east \
+    [expr {[microns [$north_table yMin]] - $::env(MACRO_HALO)}]]
+
 # Pins
 # Each list is spread evenly over a span of its edge, in the order given: north to south on the
-# west and east edges, west to east on the north and south edges.
+# west and east edges, west to east on the north and south edges. Every pin goes onto a track of
+# its layer and inside the die, since the router reaches an M4 or M5 pin off the grid only
+# against the layers' right-way rule.
 proc bus_bits {name} {
     set bits {}
     foreach bterm [$::block getBTerms] {
@@ -156,7 +167,7 @@ proc place_edge_pins {names edge from to} {
             north { set layer M5; set location [list $along $::die_y1]; set size {0.024 0.192} }
             south { set layer M5; set location [list $along 0]; set size {0.024 0.192} }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }

@@ -10,7 +10,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $flow_dir/$stage.def
 
 # The upper supply straps would hide the cells
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
     -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
     $flow_dir/[string map {detail_place place} $stage].png

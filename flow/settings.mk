@@ -17,10 +17,17 @@ export LIB_SS := $(foreach vt,$(VT_LIBS),\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+export LIB_FF := $(foreach vt,$(VT_LIBS),\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 MACROS := fakeram7_64x256 fakeregfile_64x64
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Sources and constraints
@@ -68,3 +75,42 @@ export SCAN_CHAINS := 16
 export SCAN_CFG_CHAIN := 15
 export SCAN_BAND := 6.0
 export ASYNC_INPUTS := core_rst_n cfg_rst_n
+
+# Clock tree
+# LVT buffers on a tree priced at M5, skew bounded for the port registers and the macros
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 24
+export CTS_MAX_SLEW := 60
+export CTS_MAX_SKEW := 30
+# Each macro gets a driver of its own on the tree, hooked at least MACRO_CLOCK_LEAD ps ahead of the
+# mean register arrival, and delay buffers of about MACRO_CLOCK_STEP ps until it reaches that mean
+export MACRO_CLOCK_DRIVER := BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER := BUFx2_ASAP7_75t_L
+export MACRO_CLOCK_STEP := 15
+export MACRO_CLOCK_LEAD := 60
+export MACRO_CLOCK_MAX_BUFFERS := 8
+
+# Repair after the tree, in ps
+export CTS_SETUP_MARGIN := 10
+export HOLD_MARGIN := 10
+export HOLD_MAX_BUFFER_PERCENT := 30
+
+# Routing
+export ROUTE_LAYER_ADJUSTMENTS := M2-M3 0.2 M4-M7 0.15
+export ROUTE_CONGESTION_ITERATIONS := 100
+export ROUTE_SETUP_MARGIN := 5
+export ROUTE_BOTTOM_LAYER := M2
+export ROUTE_TOP_LAYER := M7
+
+# Finish
+# Decaps first, then plain fillers for the gaps that are left, in each Vt, since a gap takes the
+# implant of the cells beside it
+FILL_MASTERS := $(foreach size,10 6 4 2 1,DECAPx$(size)) FILLER FILLERxp5
+export FILL_CELLS := $(foreach tag,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)_ASAP7_75t_$(tag)))
+export NETLIST_LEAVE_OUT := $(FILL_CELLS) TAPCELL_ASAP7_75t_R
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+# The macros have no layout and stand in the GDS as black boxes
+export GDS_ALLOW_EMPTY := fake.*

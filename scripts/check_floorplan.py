@@ -13,6 +13,7 @@ import sys
 UTILIZATION_TOLERANCE = 2.0   # percentage points around CORE_UTILIZATION
 ASPECT_TOLERANCE = 0.1        # around CORE_ASPECT
 BAND_TOLERANCE = 1.0          # um, for macro places against the band edges
+PIN_EDGE_TOLERANCE = 0.2      # um, pins stand inside the die by half their length
 TOP_SIGNAL_LAYER = 7          # signals on M1 to M7, supplies above
 
 PIN_EDGES = [
@@ -226,7 +227,8 @@ def main(argv):
         if pin["use"] in ("POWER", "GROUND"):
             continue
         x, y = pin["place"]
-        edge = "west" if x <= die[0] + 0.01 else "east" if x >= die[2] - 0.01 else "south" if y <= die[1] + 0.01 else "north" if y >= die[3] - 0.01 else "inside"
+        edge = ("west" if x <= die[0] + PIN_EDGE_TOLERANCE else "east" if x >= die[2] - PIN_EDGE_TOLERANCE
+                else "south" if y <= die[1] + PIN_EDGE_TOLERANCE else "north" if y >= die[3] - PIN_EDGE_TOLERANCE else "inside")
         edges[name] = edge
         wanted = next((side for prefix, side in PIN_EDGES if name.startswith(prefix)), None)
         if wanted is None:
