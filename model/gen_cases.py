@@ -39,6 +39,8 @@ OP_WINDOW = 21
 OP_PARAM = 22
 OP_TRANSFER_BOTH_RESET = 23
 OP_HEADER = 24
+OP_FRAME_START = 25
+OP_FRAME_START_REPORT = 26
 
 HEADER_MAGIC = 0x46524331
 
@@ -50,6 +52,15 @@ RESET_CFG = 2
 
 CORE_RESET_CYCLES = 4
 CFG_RESET_CYCLES = 4
+
+# When both resets overlap, core_rst_n stays low until cfg_rst_n has been low
+# for four cfg_clk cycles (17 core cycles). The bench may start the cfg reset
+# up to eight core cycles after the core reset, which this length covers.
+BOTH_CORE_RESET_CYCLES = 28
+
+# A table transfer lasts 36 to 41 core cycles from reg_req to reg_ack low, and
+# the frame starts are swept a little past that.
+TRANSFER_CORE_CYCLES = 44
 
 
 class Case:
@@ -229,6 +240,30 @@ def random_finals(rng, density):
     return [[1 if rng.random() < density else 0 for _ in range(2)] for _ in range(m.FRAME_BINS)]
 
 
+def frame_starts_in_transfers(case):
+    """Table writes and reads away from row 0 while disabled, each with a frame start in one core cycle of it."""
+    rng = case.rng
+    previous = m.TABLE1 + 8 * 63 + 7
+    for offset in range(TRANSFER_CORE_CYCLES):
+        table = (m.TABLE0, m.TABLE1)[offset % 2]
+        address = table + 8 * rng.randint(1, 63) + rng.randrange(8)
+        case.op(OP_FRAME_START, offset, 1)
+        case.write(address, rng.getrandbits(32))
+        case.op(OP_FRAME_START, offset, 1)
+        case.read(previous)
+        previous = address
+    for table in (m.TABLE0, m.TABLE1):
+        address = table + 8 * rng.randint(1, 63) + rng.randrange(8)
+        case.op(OP_FRAME_START, 0, 0)
+        case.write(address, rng.getrandbits(32))
+        case.op(OP_FRAME_START, 0, 0)
+        case.read(address)
+    case.op(OP_FRAME_START_REPORT)
+    case.read(m.STATUS)
+    case.read(m.FRAMES)
+    case.check_tables()
+
+
 def start(case, eq_mode=1):
     """Common start: the bench has held both resets and released them."""
     case.eq(eq_mode)
@@ -297,6 +332,9 @@ def case_registers():
     # every table word written and read back while disabled
     case.load_tables(physical_tables(rng, 0x8000, 64, shape="random", finals=random_finals(rng, 0.5)))
     case.check_tables()
+
+    # frame starts while disabled move no table access to row 0
+    frame_starts_in_transfers(case)
 
     # reset values; the tables keep their contents
     case.write(m.STEP, 0xB000)
@@ -397,6 +435,12 @@ def case_registers():
     case.read(m.FRAMES)
     case.read(m.STATUS)
     case.disable()
+
+    # the same after a disable that cut a frame 77 beats in
+    case.enable()
+    case.segment(case.frame_lines(amplitude=500)[:77])
+    case.disable()
+    frame_starts_in_transfers(case)
     return case
 
 
@@ -853,7 +897,7 @@ def case_both_resets():
 
         def both(i, offset=offset):
             case.model.core_reset()
-            case.op(OP_BOTH_RESET, CORE_RESET_CYCLES, CFG_RESET_CYCLES, offset, i)
+            case.op(OP_BOTH_RESET, BOTH_CORE_RESET_CYCLES, CFG_RESET_CYCLES, offset, i)
 
         case.segment(lines, events=[(150, both)])
         case.idle(100)
@@ -861,7 +905,7 @@ def case_both_resets():
 
     # both resets in each cycle of a table write
     address = m.TABLE1 + 8 * 5 + 7
-    case.op(OP_TRANSFER_BOTH_RESET, address, case.model.tables[1][47], CORE_RESET_CYCLES, CFG_RESET_CYCLES)
+    case.op(OP_TRANSFER_BOTH_RESET, address, case.model.tables[1][47], BOTH_CORE_RESET_CYCLES, CFG_RESET_CYCLES)
     case.model.core_reset()
     case.check_tables()
     case.read_all()
