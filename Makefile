@@ -116,8 +116,16 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(HANDOFF_DIR)/$(DESIGN
 handoff: $(HANDOFF_VIEWS)
 
 # The whole sign-off of the final layout
+# The whole sign-off of the final layout, then the project's own checks on the same layout with the
+# typical-corner parasitics that sign-off extracted. Both always run; either failing fails the target.
+SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN_TOP).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks FINAL_NETLIST=$(BUILD)/6_final.v FINAL_DEF=$(BUILD)/6_final.def \
+		SCAN_NETLIST=$(BUILD)/6_final.v FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1; \
+	exit $$status
 
 # Placed timing at the slow corner, and the picture
 $(BUILD)/place_report.stamp: $(BUILD)/detail_place.odb flow/place_report.tcl FORCE

@@ -39,9 +39,9 @@ check-simulator:
 		{ echo "SIM, SIM_NETLIST and SIM_ACTIVITY must be set in tools/tools.mk"; exit 1; }
 
 # The kit models RVT cells only, so the LVT and SLVT cells get wrappers of their RVT twins.
-$(CHECKS)/vt_models.v: scripts/vt_models.py $(RVT_MODELS)
+$(CHECKS)/vt_models.v: scripts/vt_models.py $(RVT_MODELS) $(CELL_MODEL_DIR)/empty.v
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/vt_models.py $@ $(RVT_MODELS)
+	$(PYTHON) scripts/vt_models.py $@ $(RVT_MODELS) $(CELL_MODEL_DIR)/empty.v
 
 # A bad input must make its check report a miss (exit 1). A pass fails, and so does exit 2,
 # with which a check says that it could not judge.

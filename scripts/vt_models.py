@@ -6,6 +6,7 @@ import sys
 
 FLAVORS = ("L", "SL")
 HEADER = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\)\s*;", re.M)
+PHYSICAL = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*;", re.M)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.M)
 
 
@@ -26,10 +27,16 @@ def read_cells(paths):
             if missing:
                 raise ValueError(f"{path}: no direction for {name} ports {missing}")
             cells[name] = [(port, directions[port]) for port in ports]
+
+        # fill, decap and tap cells have no pins
+        for match in PHYSICAL.finditer(text):
+            cells[match.group(1)] = []
     return cells
 
 
 def wrapper(name, flavor, ports):
+    if not ports:
+        return f"module {name}_ASAP7_75t_{flavor};\nendmodule"
     lines = [f"module {name}_ASAP7_75t_{flavor} ({', '.join(port for port, _ in ports)});"]
     lines += [f"  {kind} {port};" for port, kind in ports]
     connections = ", ".join(f".{port}({port})" for port, _ in ports)
