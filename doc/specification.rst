@@ -262,6 +262,30 @@ domains, and no chain ends on a synchronizer's first stage. In the
 Floorplan
 ---------
 
+The RTL is frozen, and with it the outline. The core was sized from the
+first synthesis (4,937 um2 of standard cells and 4,985 um2 of macros) at
+54% utilization and a ratio of 1.6, and snapped to the placement grid.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 175.5
+     - 110.97
+     - 19,475.2
+   * - core
+     - 171.504
+     - 107.19
+     - 18,383.5
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
 Data flows from west to east, in bands whose widths follow from the macro
 sizes.
 
@@ -359,9 +383,14 @@ tree's insertion delay does not eat into them.
 Sizing
 ------
 
-``LANES`` sets the size of the kernel and of the input. It is counted at the
-first synthesis and then chosen within 4 to 8 to come nearest 48,000 placed
-cells.
+``LANES`` sets the size of the kernel and of the input. It was counted at
+the first synthesis and then chosen within 4 to 8 to come nearest 48,000
+placed cells. At 8 lanes the engine synthesizes to 33,799 cells (6,668
+flops and 96 clock gates) and places and routes to 41,362 standard cells
+plus 3,980 taps. The largest value that the plan allows is therefore also
+the nearest to 48,000, and ``LANES`` is 8. The kernel came out at about
+12,700 cells against the 15,000 estimated, which accounts for most of the
+difference.
 
 Verification
 ------------

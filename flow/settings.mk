@@ -42,12 +42,13 @@ export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 export SYNTH_EFFORT := medium
 
 # Floorplan, lengths in um
-# The core is sized from the synthesized netlist until CORE_WIDTH and CORE_HEIGHT fix it at RTL freeze.
+# The core was sized from the first synthesized netlist at 54% utilization and a ratio of 1.6, and is
+# fixed here since RTL freeze (die 175.5 x 110.97 um).
 export CORE_UTILIZATION := 54
 export CORE_ASPECT := 1.6
 export CORE_MARGIN := 2.0
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+export CORE_WIDTH ?= 171.504
+export CORE_HEIGHT ?= 107.19
 export MACRO_HALO := 2.0
 export TABLE_INSET := 6.0
 export BANK_PITCH := 20.4
