@@ -61,8 +61,11 @@ export TAP_DISTANCE := 25
 
 # Power grid, pitches in um
 export RAIL_PITCH := 0.54
-export STRAP_PITCH := 5.4
-export TOP_STRAP_PITCH := 20.0
+# At the sustained workload the banks draw about 8 mW each by their Liberty view and estimate, and
+# straps at 5.4 and 20 um let the drop under them reach 4.5%.
+export M5_STRAP_PITCH := 2.16
+export M6_STRAP_PITCH := 4.32
+export TOP_STRAP_PITCH := 10.0
 
 # Placement
 export SIGNAL_LAYERS := M2-M7

@@ -71,3 +71,8 @@ scheme = "reset"
 from = ["u_core_reset.stage2"]
 modes = ["func"]
 reason = "the synchronized core reset crosses into the register port through u_cfg_port.u_core_reset_sync, so that the port takes no request while the core is in reset"
+
+# Power and IR at the sustained workload: the window of back-to-back frames that the workload run marks
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
