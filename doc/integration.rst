@@ -86,6 +86,10 @@ Power
 -----
 
 The static IR drop of the block's own grid is budgeted at 3% of each rail,
-with 2.5 mW for each bank macro and 4 mW for each table macro. The top's
-own drop adds to this. Power figures from the sustained workload are in
-the README's table of results, with the run that gave them.
+with 2.5 mW for each bank macro and 4 mW for each table macro. The routed
+block drops 1.07% at the sustained workload, fed over its M9 straps, and
+the top's own drop adds to this. At the sustained workload (TT, routed
+parasitics) the block draws 111.7 mW, of which the macros take 80.9 mW by
+their typical views and the estimates, and the standard cells 31.0 mW
+(17.8 mW at half load and 0.66 mW idle). The README gives these figures
+with the run that measured them.

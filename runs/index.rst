@@ -1,9 +1,12 @@
 Runs
 ====
 
-One row for each layout run that decided something. Slack is at the SS
-corner in the functional mode, in ps. Placement runs use ideal clocks and
-estimated wires.
+One row for each layout run that decided something. Setup slack is at the
+SS corner in the functional mode and hold slack the worst of all modes and
+corners, in ps. Placement runs use ideal clocks and estimated wires, and
+routed runs are the sign-off command's figures with extracted parasitics.
+``signoff.csv`` holds the figures that the sign-off command recorded for
+r03.
 
 .. list-table::
    :header-rows: 1
@@ -29,3 +32,23 @@ estimated wires.
      - not routed
      - 5851.5
      - ``r01_trial_placement.rst``
+   * - r02
+     - 4ddfdac
+     - routed, sign-off
+     - +39.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 6118
+     - ``r02_clock_tree_and_route.rst``
+   * - r03
+     - ae5018d
+     - routed, SIGNOFF PASS
+     - +38.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6075
+     - ``r03_release_signoff.rst``
