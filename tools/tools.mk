@@ -3,6 +3,7 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
 
 # Synthesis runs the script with the settings in its environment
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
@@ -20,17 +21,17 @@ EQUIV_JOB = tools/eqcheck_job.sh
 EQUIV_FILES = tools/eqcheck_job.sh tools/eqcheck.yaml.in tools/tools.mk
 EQUIV = $(EQUIV_TOOL) --config
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
 
 .PHONY: check-tools
 check-tools:
-	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL); do \
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@$(TOOL_VERSIONS)
 
 # Simulation: four-state, with the bench's ns delays at ps precision
-SIM = poppy sim --timescale 1ns/1ps
+SIM = $(SIM_TOOL) sim --timescale 1ns/1ps
 
 # Netlists from X with the kit's cell models, without specify blocks
 SIM_NETLIST = $(SIM) -nospecify
