@@ -398,6 +398,6 @@ Verification
 The reference model (``model/frc_model.py``) was written from this
 document and the interface document before the RTL, and generates the
 expected data in ``tests/cases/``. The self-checking testbench
-(``tb/pohang_frc_tb.sv``) was written from the same documents by an
-engineer who did not write the RTL. Its runs are listed in the design
-review document and in ``design.json``.
+(``tb/pohang_frc_tb.sv``) was written from the same documents,
+independently of the RTL. Its runs are listed in the design review document
+and in ``design.json``.
