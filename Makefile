@@ -15,7 +15,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 FLOW_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(wildcard tools/hooks/*.tcl) $(SDC_FUNC)
 
-.PHONY: synth floorplan grid place picture ci-flow eqcheck early check-floorplan check-floorplan-test \
+.PHONY: synth floorplan grid place picture ci-flow equivalence early check-floorplan check-floorplan-test \
 	cts route eco finish handoff signoff versions
 .DELETE_ON_ERROR:
 FORCE:
@@ -155,7 +155,7 @@ $(EQUIV_DIR)/job.yaml: $(BUILD)/equivalence.stamp
 	$(EQUIV_JOB) $(EQUIV_DIR) $(BUILD)/scan_stitch.v $(SYNTH_DIR)/stages $(RTL_FILES) \
 		> $(LOGS)/equivalence_job.log 2>&1 || { tail -20 $(LOGS)/equivalence_job.log; exit 1; }
 
-eqcheck: $(EQUIV_DIR)/job.yaml
+equivalence: $(EQUIV_DIR)/job.yaml
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 
 # Constraints and taps of the placed design, judged by the sign-off command
