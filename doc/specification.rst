@@ -287,44 +287,110 @@ After freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
 Data flows from west to east, in bands whose widths follow from the macro
-sizes.
+sizes. The core's west edge is at x = 2.0 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 14 70
 
    * - band
+     - east edge (um)
      - contents
    * - tables
+     - 43.3
      - the tap tables at the north-west and south-west corners, pins facing
        east, inset from the west edge by a strip that holds the input
        registers
    * - kernel
+     - 79.9
      - the multipliers, lanes in order from north to south, with the
        position unit in the middle
    * - banks
+     - 161.5
      - four columns of two banks (bank ``j`` north, bank ``j+4`` south)
        with pins facing west, each with its update logic in a channel in
        front of its pins; merge and rotation between the two rows
    * - output
+     - 173.5
      - output formatting and output registers, lanes in order from north
        to south
 
 The bank band is derived from the macro pitch. A bank is 8.36 um wide and
 needs a channel of about 10 um in front of its pins, plus 2 um halos, so a
-column takes about 20.4 um and four columns about 82 um. Four banks stacked
-would need about 128 um of height, which is why the banks stand in two rows.
+column takes 20.4 um and four columns 81.6 um. Four banks stacked would need
+about 128 um of height against a core of 107.2 um, which is why the banks
+stand in two rows, inset 8 um from the north and south edges. The tables
+are inset 6 um from the west edge, which leaves the strip for the input
+registers. A soft placement blockage fills the gap between the two tables,
+because the placer otherwise put the table 0 tap registers there and pulled
+that table's wires round its corner, which left the last congested gcells
+of global routing.
 
 The equalizer bus enters on the south edge and leaves on the north edge in
 one column over the east part of the bank array. Its first register stage
 sits in a strip along the south edge and its second in a strip along the
-north edge. The wires between them run on M5 and M7 over the banks, which
-block only M1 to M4.
+north edge, each held there by a placement region. The router takes the
+wires between them over the banks on M5 and M7 (the banks block only M1 to
+M4), with short pieces on M6 where a wire changes track. No routing rule
+forces this.
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
-straps, grids over the macros, and M8 and M9 straps, which are the block's
-supply pins. Static IR drop must stay within 3% per rail, with 2.5 mW for
-each bank and 4 mW for each table.
+Signals route on M2 to M7, with M1 left to the cells, and M8 and M9 carry
+only the supplies. Static IR drop must stay within 3% per rail, with 2.5 mW
+for each bank and 4 mW for each table.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the cell rows
+   * - M5
+     - 0.12, in pairs
+     - 2.16
+     - straps; they also cross the M4 supply rails of every macro
+   * - M6
+     - 0.288, in pairs
+     - 4.32
+     - straps
+   * - M7
+     - 0.544, in pairs
+     - 10
+     - straps that carry the supplies from M6 up to M8
+   * - M8, M9
+     - 1.6, in pairs
+     - 10
+     - straps; the M9 straps are the block's supply pins
+
+The M5 pitch is set by the banks. At the sustained workload each bank draws
+about 8.4 mW in the sign-off analysis (its Liberty view plus the 2.5 mW
+estimate), and its supply rails are M4 stripes across the macro 1.5 um
+apart. With M5 straps at 5.4 um only one or two crossed each bank, and the
+drop under the banks reached 4.5%. At 2.16 um, with the upper straps at
+10 um, the worst drop is 1.07%. The vias between M6 and M7 and between M8
+and M9 use a wider cut pitch than the default arrays, which break the cut
+spacing rules.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from LVT buffers (BUFx4 to BUFx12f, a BUFx16f at the
+root) with clusters of 24 sinks, priced with M5 wires, and bounded to 30 ps
+of skew and 60 ps of slew. The macros' clock pins are taken off the net
+before the tree is built, because the tree builder would otherwise put them
+on a tree of their own, far ahead of the registers. Each macro then gets a
+BUFx6f driver of its own, hooked onto the register tree at least 60 ps
+ahead of the mean register arrival, and BUFx2 delay buffers until it
+reaches that mean. After the tree the constraints are read again with the
+clock marked as built, so the port budgets count from the mean arrival, and
+hold is repaired at FF with SS kept and ``scan_en`` free, which covers the
+shift mode. The routed tree has a latency of 284 ps at SS, 20.5 ps of skew
+and a clock slew of 37 ps at TT.
 
 Pins
 ~~~~
