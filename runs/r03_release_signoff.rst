@@ -78,3 +78,9 @@ own passed on the same layout.
 Figures that involve the SRAM macros rest on their typical-only views and
 are estimates. The half-load ratio has 2.6 points of margin, and hold at
 FF has 10 ps.
+
+The same release run at commit 05d1761, after changes to documents, tool names
+and make target names only (the final DEF is identical byte for byte),
+gave SIGNOFF PASS pohang_frc: 29 passed, this time with the record
+check comparing every figure with signoff.csv, and every own check
+passed again.
