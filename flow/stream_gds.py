@@ -56,5 +56,9 @@ for cell in final.each_cell():
 if errors:
     sys.exit(f"stream_gds: {errors} errors")
 
-final.write(gds_file)  # noqa: F821 (given by -rd)
+# Without the writer's time stamps, two builds of one commit give the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)  # noqa: F821 (given by -rd)
 print(f"stream_gds: wrote {gds_file} with {sum(1 for _ in final.each_cell())} cells")  # noqa: F821
