@@ -58,14 +58,15 @@ $(eval $(call layout_stage,power_grid,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,scan_insert,$(BUILD)/power_grid.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_insert.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
-$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
+$(eval $(call layout_stage,spare_cells,$(BUILD)/scan_stitch.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/spare_cells.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb))
 
 floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/power_grid.odb
-ci-flow: $(BUILD)/scan_stitch.odb
+ci-flow: $(BUILD)/spare_cells.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
@@ -121,35 +122,35 @@ export PICTURE_STAGE ?= detail_place
 picture:
 	$(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# Equivalence of the stitched netlist with the RTL, scan held off
+# Equivalence of the placed netlist with scan chains and spares against the RTL, scan held off
 EQUIV_DIR := $(BUILD)/equivalence
 
-$(BUILD)/equivalence.stamp: $(BUILD)/scan_stitch.odb FORCE
-	$(call stamp,$(BUILD)/scan_stitch.v $(RTL_FILES) $(EQUIV_FILES))
+$(BUILD)/equivalence.stamp: $(BUILD)/spare_cells.odb FORCE
+	$(call stamp,$(BUILD)/spare_cells.v $(RTL_FILES) $(EQUIV_FILES))
 
 $(EQUIV_DIR)/job.yaml: $(BUILD)/equivalence.stamp
-	$(EQUIV_JOB) $(EQUIV_DIR) $(BUILD)/scan_stitch.v $(SYNTH_DIR)/stages $(RTL_FILES) \
+	$(EQUIV_JOB) $(EQUIV_DIR) $(BUILD)/spare_cells.v $(SYNTH_DIR)/stages $(RTL_FILES) \
 		> $(LOGS)/equivalence_job.log 2>&1 || { tail -20 $(LOGS)/equivalence_job.log; exit 1; }
 
 equivalence: $(EQUIV_DIR)/job.yaml
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 
 # Constraints and taps of the placed design, judged by the sign-off command
-early: $(BUILD)/scan_stitch.odb
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/scan_stitch.def --out $(BUILD)/early
+early: $(BUILD)/spare_cells.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/spare_cells.def --out $(BUILD)/early
 
 # Floorplan and scan targets of the placed design; CHECK_STAGE=detail_place judges the legalized one
-CHECK_STAGE ?= scan_stitch
+CHECK_STAGE ?= spare_cells
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(BUILD)/floorplan.def
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	$(CHECK_FLOORPLAN) $(BUILD)/$(CHECK_STAGE).def $(BUILD)/scan_chains.txt
 
 # The check must fail on a design whose in_valid pin sits on the east edge, and on a missing file
-$(BUILD)/bad_pin.def: $(BUILD)/scan_stitch.odb
+$(BUILD)/bad_pin.def: $(BUILD)/$(CHECK_STAGE).odb
 	awk '/^DIEAREA/ { east = $$7 } \
 		/^    - in_valid / { moving = 1 } \
 		moving && /(PLACED|FIXED) \(/ { sub(/\( [0-9]+ /, "( " east " "); moving = 0 } \
-		{ print }' $(BUILD)/scan_stitch.def > $@
+		{ print }' $(BUILD)/$(CHECK_STAGE).def > $@
 	@grep -A4 "^    - in_valid " $@ | grep -q -E "(PLACED|FIXED) \( [1-9]" || { echo "in_valid was not moved"; exit 1; }
 
 check-floorplan-test: $(BUILD)/bad_pin.def

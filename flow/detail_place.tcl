@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source flow/common.tcl
-load_stage scan_stitch
+load_stage spare_cells
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

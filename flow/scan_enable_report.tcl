@@ -96,7 +96,17 @@ foreach clock {core_clk cfg_clk} {
     }
 }
 
-set se_pins [get_pins */SE]
+# Spare flops and clock gates have SE tied low through their own tie cells, so they are counted apart
+set se_pins {}
+set spare_se_pins 0
+foreach pin [get_pins */SE] {
+    if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+        incr spare_se_pins
+    } else {
+        lappend se_pins $pin
+    }
+}
+puts "SE pins: [llength $se_pins] on the scan enable, $spare_se_pins of spare cells left out"
 set pin_objects [dict create]
 foreach pin $se_pins {
     dict set pin_objects [get_full_name $pin] $pin

@@ -84,6 +84,17 @@ export SCAN_CFG_CHAIN := 15
 export SCAN_BAND := 6.0
 export ASYNC_INPUTS := core_rst_n cfg_rst_n
 
+# Spare cells, in clusters on a grid at the bank pitch east-west and SPARE_GRID_ROWS rows from
+# the south equalizer strip to the north one. Each cluster holds one of each entry of SPARE_MIX.
+export SPARE_GRID_ROWS := 6
+export SPARE_CHANNEL_OFFSET := 2.0
+export SPARE_REGPORT_DEPTH := 16.0
+export SPARE_TIE := TIELOx1_ASAP7_75t_R
+export SPARE_MIX := sdfh=SDFHx1_ASAP7_75t_R icg=ICGx1_ASAP7_75t_R \
+	nand2=NAND2x1_ASAP7_75t_R nand2=NAND2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R \
+	inv=INVx2_ASAP7_75t_R inv=INVx2_ASAP7_75t_R aoi22=AOI22x1_ASAP7_75t_R oai22=OAI22x1_ASAP7_75t_R \
+	ao21=AO21x1_ASAP7_75t_R oa21=OA21x2_ASAP7_75t_R xor2=XOR2x1_ASAP7_75t_R buf=BUFx4_ASAP7_75t_R
+
 # Clock tree
 # LVT buffers on a tree priced at M5, skew bounded for the port registers and the macros
 export CTS_WIRE_LAYER := M5
