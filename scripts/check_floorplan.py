@@ -10,6 +10,8 @@ import os
 import re
 import sys
 
+from netlist import Unreadable, spare_summary, spare_type, split_spares
+
 UTILIZATION_TOLERANCE = 2.0   # percentage points around CORE_UTILIZATION
 ASPECT_TOLERANCE = 0.1        # around CORE_ASPECT
 BAND_TOLERANCE = 1.0          # um, for macro places against the band edges
@@ -78,6 +80,7 @@ def read_def(path):
     design["die"] = die
     rows = re.findall(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+)", text, re.M)
     design["rows"] = [(float(r[1]) / units, float(r[2]) / units, (float(r[1]) + int(r[3]) * float(r[4])) / units) for r in rows]
+    design["site_step"] = float(rows[0][4]) / units if rows else None
     if rows:
         design["site"] = rows[0][0]
         design["core"] = (min(float(r[1]) for r in rows) / units, min(float(r[2]) for r in rows) / units,
@@ -91,6 +94,7 @@ def read_def(path):
         halo = re.search(r"\+ HALO (\S+) (\S+) (\S+) (\S+)", rest)
         design["components"][name] = {
             "master": master,
+            "status": place.group(1) if place else None,
             "place": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
             "orient": place.group(4) if place else None,
             "halo": [float(v) / units for v in halo.groups()] if halo else None,
@@ -165,7 +169,7 @@ def main(argv):
     check(misses, abs(aspect - target_aspect) <= ASPECT_TOLERANCE,
           f"aspect ratio {aspect:.2f} (east-west over north-south), target {target_aspect} +- {ASPECT_TOLERANCE}")
     placed_cells, placed_macros = cell_area(placed, sizes, with_taps=True)
-    print(f"utilization placed {100.0 * (placed_cells + placed_macros) / (width * height):.1f} % with taps, scan flops and buffers")
+    print(f"utilization placed {100.0 * (placed_cells + placed_macros) / (width * height):.1f} % with taps, scan flops, buffers and spares")
 
     # Macros: orientation, band and halo
     halo = float(setting("MACRO_HALO"))
@@ -219,6 +223,36 @@ def main(argv):
         check(misses, not intruders, f"no cell inside a macro halo ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
     else:
         print("note  cells are not legalized yet, so the halos are judged by the rows alone")
+
+    # Spare cells: fixed on a row's sites, clear of the macro halos
+    _, spares = split_spares(components)
+    spare_area = 0.0
+    for name in spares:
+        w, h = sizes[components[name]["master"]]
+        spare_area += w * h
+    print(f"{len(spares)} spare cells, {spare_area:.1f} um2: {spare_summary(spares)}" if spares else "no spare cells")
+    print(f"FIGURE spare_cells {len(spares)}")
+    step = placed["site_step"]
+
+    def on_sites(name):
+        x, y = components[name]["place"]
+        w = sizes[components[name]["master"]][0]
+        return any(abs(r[1] - y) < 0.001 and r[0] - 0.001 <= x and x + w <= r[2] + 0.001
+                   and abs((x - r[0]) / step - round((x - r[0]) / step)) < 0.001 for r in placed["rows"])
+
+    def in_halo(name):
+        x, y = components[name]["place"]
+        w, h = sizes[components[name]["master"]]
+        return any(x < b[2] and x + w > b[0] and y < b[3] and y + h > b[1] for b in boxes)
+
+    loose = [n for n in spares if components[n]["status"] != "FIXED"]
+    check(misses, not loose, f"every spare cell FIXED ({len(loose)} not{': ' + ', '.join(loose[:5]) if loose else ''})")
+    placed_spares = [n for n in spares if components[n]["place"]]
+    off_rows = [n for n in placed_spares if not on_sites(n)]
+    halo_spares = [n for n in placed_spares if in_halo(n)]
+    astray = sorted(set(off_rows + halo_spares))
+    check(misses, not astray, f"every spare cell on a row's sites and clear of the macro halos "
+          f"({len(off_rows)} off the sites, {len(halo_spares)} in a halo{': ' + ', '.join(astray[:5]) if astray else ''})")
 
     # Pins: edge by prefix, lanes from north to south on the west and east edges
     die = placed["die"]
@@ -292,6 +326,7 @@ def main(argv):
         return None
 
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    spare_flops = {n for n in flops if spare_type(n)}
     chained = set()
     for chain, members in sorted(chains.items()):
         members.sort()
@@ -309,7 +344,15 @@ def main(argv):
               f"scan chain {chain}: {len(members)} flops on {'/'.join(sorted(clocks))}, {broken} broken links")
     cfg_chain = int(setting("SCAN_CFG_CHAIN"))
     check(misses, {c for _, _, c in chains.get(cfg_chain, [])} == {"cfg_clk"}, f"chain {cfg_chain} holds the cfg_clk flops")
-    check(misses, chained == flops, f"every scan flop in a chain ({len(flops - chained)} left out, {len(chained - flops)} unknown)")
+    design_flops = flops - spare_flops
+    check(misses, chained - spare_flops == design_flops,
+          f"every design scan flop in a chain ({len(design_flops - chained)} left out, {len(chained - flops)} unknown)")
+
+    # Spare flops stay out of the chains, which are stitched before the spares are placed
+    print(f"FIGURE spare_flops {len(spare_flops)}")
+    spares_chained = sorted(chained & spare_flops)
+    check(misses, not spares_chained, f"no spare flop in a chain ({len(spares_chained)} of {len(spare_flops)} found"
+          f"{': ' + ', '.join(spares_chained[:5]) if spares_chained else ''})")
 
     # No chain ends on a synchronizer's first stage: one whose D comes from a reset port or a flop of the other clock
     clock_of = {inst: clock for members in chains.values() for _, inst, clock in members}
@@ -327,6 +370,6 @@ def main(argv):
 if __name__ == "__main__":
     try:
         sys.exit(main(sys.argv))
-    except (OSError, Miss, AttributeError, ValueError, KeyError) as error:
+    except (OSError, Miss, Unreadable, AttributeError, ValueError, KeyError) as error:
         print(f"check_floorplan: cannot judge: {error}")
         sys.exit(2)

@@ -5,13 +5,14 @@ import argparse
 import re
 import sys
 
-from netlist import Unreadable, drivers, read_design, read_lefs
+from netlist import Unreadable, drivers, read_design, read_lefs, spare_summary, split_spares
 
 GATED_MIN_PCT = 90.0
 SLVT_MAX_PCT = 28.0
 
 FLOP = re.compile(r"^(ASYNC_)?S?DFF|^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|INV|HB\d)")
 STANDARD_CLASSES = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
 MAX_DEPTH = 64
@@ -30,6 +31,8 @@ def clock_source(net, driven, design):
         master = design.instances[name]["master"]
         if CLOCK_GATE.match(master):
             return "gate", name
+        if TIE.match(master):
+            return "tie", name
         if not BUFFER.match(master):
             return "logic", name
         net = design.instances[name]["pins"].get("A")
@@ -50,25 +53,42 @@ def main():
     driven = drivers(design, masters)
 
     # Clock gating
+    # Spare flops have their clock pin on their own tie net. They count as ungated flops, and a
+    # design flop whose clock comes from a tie cell is a fault.
+    _, spares = split_spares(design.instances)
+    spares = set(spares)
     flops = sorted(name for name, instance in design.instances.items() if FLOP.match(instance["master"]))
     if not flops:
         raise Unreadable(f"{options.design}: no flops found")
+    spare_flops = [name for name in flops if name in spares]
+    design_flops = [name for name in flops if name not in spares]
     ungated = {}
-    for name in flops:
+    tied = []
+    for name in design_flops:
         clock = design.instances[name]["pins"].get("CLK")
         if clock is None:
             raise Unreadable(f"flop {name} has no clock connection")
         kind, source = clock_source(clock, driven, design)
         if kind in ("undriven", "loop"):
             raise Unreadable(f"clock of {name} cannot be traced ({kind} at {source})")
+        if kind == "tie":
+            tied.append(name)
         if kind != "gate":
             ungated.setdefault(f"{kind} {source}", []).append(name)
-    gated = len(flops) - sum(len(names) for names in ungated.values())
+    gated = len(design_flops) - sum(len(names) for names in ungated.values())
     gated_pct = 100.0 * gated / len(flops)
-    gates = sum(1 for instance in design.instances.values() if CLOCK_GATE.match(instance["master"]))
-    print(f"{len(flops)} flops, {gated} behind {gates} clock gates")
+    design_gated_pct = 100.0 * gated / len(design_flops) if design_flops else 0.0
+    gates = [name for name, instance in design.instances.items() if CLOCK_GATE.match(instance["master"])]
+    spare_gates = [name for name in gates if name in spares]
+    print(f"{len(flops)} flops, {gated} behind {len(gates) - len(spare_gates)} clock gates")
     for source, names in sorted(ungated.items(), key=lambda item: -len(item[1]))[:8]:
         print(f"  ungated: {len(names):5d} flops clocked from {source}, for example {names[0]}")
+    if spare_flops:
+        print(f"  ungated: {len(spare_flops):5d} spare flops, never clocked, for example {spare_flops[0]}")
+    if spares:
+        print(f"{len(spares)} spare cells ({spare_summary(spares)}), whose {len(spare_gates)} clock gates are not counted")
+    else:
+        print("no spare cells")
 
     # Threshold voltage flavors over standard cells
     flavors = {}
@@ -87,10 +107,14 @@ def main():
     print(f"{cells} standard cells: " + ", ".join(f"{flavors[f]} {f}" for f in sorted(flavors)))
 
     print(f"FIGURE gated_flop_pct {gated_pct:.2f}")
+    print(f"FIGURE gated_flop_pct_without_spares {design_gated_pct:.2f}")
+    print(f"FIGURE spare_flops {len(spare_flops)}")
     print(f"FIGURE slvt_cell_pct {slvt_pct:.2f}")
     misses = []
     if gated_pct < GATED_MIN_PCT:
-        misses.append(f"gated flops {gated_pct:.2f} % below {GATED_MIN_PCT:.0f} %")
+        misses.append(f"gated flops {gated_pct:.2f} % below {GATED_MIN_PCT:.0f} %, spare flops counted as ungated")
+    if tied:
+        misses.append(f"design flops clocked from a tie cell: {len(tied)} ({', '.join(tied[:5])})")
     if slvt_pct > SLVT_MAX_PCT:
         misses.append(f"SLVT cells {slvt_pct:.2f} % above {SLVT_MAX_PCT:.0f} %")
     for miss in misses:

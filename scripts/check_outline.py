@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from netlist import Unreadable, read_def, read_lefs
+from netlist import Unreadable, read_def, read_lefs, spare_summary, split_spares
 
 START_UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
@@ -69,6 +69,16 @@ def main():
     placed_pct = 100.0 * (placed_cells + placed_macros) / core_area
     print(f"placed: cells {placed_cells:.1f} um2, taps and fill {placed_taps:.1f} um2, macros {placed_macros:.1f} um2, "
           f"{100.0 * (placed_cells + placed_taps + placed_macros) / core_area:.2f} % with taps and fill")
+
+    # Spares are among the placed cells
+    _, spares = split_spares(placed.instances)
+    if spares:
+        spare_area = 0.0
+        for name in spares:
+            width, height = masters[placed.instances[name]["master"]]["size"]
+            spare_area += width * height
+        print(f"spares: {len(spares)} cells, {spare_area:.1f} um2, {100.0 * spare_area / core_area:.2f} % of the core "
+              f"({spare_summary(spares)})")
 
     aspect = die_width / die_height
     core_aspect = (x1 - x0) / (y1 - y0)

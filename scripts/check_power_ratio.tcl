@@ -29,3 +29,13 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
 report_power -format json > $::env(POWER_REPORT)
 report_power
+
+# Spare cells, one entry each
+set spares [get_cells -quiet spare_*]
+if {[llength $spares] > 0} {
+    report_power -instances $spares -format json > $::env(POWER_SPARE_REPORT)
+} else {
+    set report [open $::env(POWER_SPARE_REPORT) w]
+    puts $report "\[\]"
+    close $report
+}

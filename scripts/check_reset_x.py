@@ -8,15 +8,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+from netlist import Unreadable, read_verilog, split_spares
+
 BENCH = "tests/reset_xcheck_tb.sv"
 TOP = "reset_xcheck_tb"
 # The first cfg_clk edge comes at each of these times, which moves the release of both resets
 # against core_clk.
 CFG_PHASES_NS = (0.3, 1.3, 2.9)
-
-
-class Unreadable(Exception):
-    pass
 
 
 def simulate(label, simulator, sources, options):
@@ -69,6 +67,21 @@ def main():
         if not Path(path).is_file():
             raise Unreadable(f"missing file {path}")
     Path(options.work).mkdir(parents=True, exist_ok=True)
+
+    # Spare flops are never clocked and stay unknown in the netlist runs. A spare that shares a net
+    # with a design cell or port is listed, since only then can its unknown reach an output.
+    design = read_verilog(options.netlist)
+    _, spares = split_spares(design.instances)
+    spare_set = set(spares)
+    nets = design.nets()
+    ports = set(design.port_nets.values())
+    wired = sorted({name for name in spares for net in design.instances[name]["pins"].values()
+                    if not net.startswith("1'b")
+                    and (net in ports or any(member not in spare_set for member, _ in nets[net]))})
+    spare_flops = [name for name in spares if design.instances[name]["master"].startswith("SDF")]
+    print(f"{len(spares)} spare cells in the netlist, {len(spare_flops)} of them flops, "
+          f"{len(wired)} sharing a net with a design cell or port" + (f": {', '.join(wired[:5])}" if wired else ""))
+    print(f"FIGURE spare_flops {len(spare_flops)}")
 
     failed = {
         "rtl": simulate("rtl", options.rtl_simulator, options.rtl, options),

@@ -8,12 +8,13 @@ import subprocess
 import sys
 from pathlib import Path
 
-from netlist import Unreadable, drivers, read_lefs, read_verilog, unescape
+from netlist import Unreadable, drivers, read_lefs, read_verilog, split_spares, unescape
 
 BENCH = "tests/scan_shift_tb.sv"
 TOP = "scan_shift_tb"
 CHAINS = 16
 BUFFER = re.compile(r"^(BUF|INV|HB\d)")
+FLOP = re.compile(r"^(ASYNC_)?S?DFF|^SDF")
 
 
 # The stitching step writes one flop a line, as chain, position, instance and clock.
@@ -84,6 +85,21 @@ def main():
     design = read_verilog(options.netlist)
     inversions = polarity(chains, design, masters)
 
+    # Every design flop in a chain, and no spare flop, since spares are placed after stitching
+    chained = {name for members in chains.values() for name in members}
+    flops = {name for name, instance in design.instances.items() if FLOP.match(instance["master"])}
+    _, spare_flops = split_spares(flops)
+    unchained = sorted(flops - chained - set(spare_flops))
+    spares_chained = sorted(chained & set(spare_flops))
+    print(f"{len(flops)} flops, {len(chained)} of them in {CHAINS} chains, {len(spare_flops)} spare flops"
+          + (f" ({spare_flops[0]} to {spare_flops[-1]})" if spare_flops else ""))
+    print(f"FIGURE spare_flops {len(spare_flops)}")
+    misses = []
+    if unchained:
+        misses.append(f"design flops in no chain: {len(unchained)} ({', '.join(unchained[:5])})")
+    if spares_chained:
+        misses.append(f"spare flops in a chain: {len(spares_chained)} ({', '.join(spares_chained[:5])})")
+
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
     chain_file = work / "chains.hex"
@@ -114,11 +130,14 @@ def main():
     if figure is None:
         raise Unreadable(f"the simulation printed no figure, exit status {status} (see {log})")
     flushed = int(figure.group(1))
-    if flushed == CHAINS and status == 0 and "SHIFT PASS" in text:
-        print(f"PASS every one of {CHAINS} chains shifts the pattern through")
-        return 0
-    print(f"MISS {CHAINS - flushed} of {CHAINS} chains fail to shift the pattern (exit status {status}, see {log})")
-    return 1
+    if flushed != CHAINS or status != 0 or "SHIFT PASS" not in text:
+        misses.append(f"{CHAINS - flushed} of {CHAINS} chains fail to shift the pattern (exit status {status}, see {log})")
+    for miss in misses:
+        print(f"MISS {miss}")
+    if misses:
+        return 1
+    print(f"PASS every one of {CHAINS} chains shifts the pattern through, and every design flop is in one")
+    return 0
 
 
 if __name__ == "__main__":

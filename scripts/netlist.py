@@ -41,6 +41,43 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# Spare cells
+# Spares are found by name alone: spare_<cluster>_<type>_<n>, with the cluster a region word and an
+# index (kernel3, bank5), and each input of a spare on the net <spare>_tie of its own tie cell.
+
+SPARE_CLUSTERS = ("input", "kernel", "regport", "merge", "bank", "output", "eqnorth", "eqsouth")
+SPARE_TYPES = ("sdfh", "icg", "nand2", "nor2", "inv", "aoi22", "oai22", "ao21", "oa21", "xor2", "buf", "tie")
+SPARE = re.compile(rf"^spare_((?:{'|'.join(SPARE_CLUSTERS)})\d+)_({'|'.join(SPARE_TYPES)})_(\d+)$")
+
+
+def spare_type(name):
+    """The type word of a spare's name (sdfh, icg, tie and so on), or None for a design cell."""
+    name = unescape(name)
+    if not name.startswith("spare_"):
+        return None
+    match = SPARE.match(name)
+    if match is None:
+        raise Unreadable(f"{name} is named as a spare but not as spare_<cluster>_<type>_<n>")
+    return match.group(2)
+
+
+def split_spares(names):
+    """Design cells and spares, each as a sorted list of the names given."""
+    design, spares = [], []
+    for name in names:
+        (spares if spare_type(name) else design).append(name)
+    return sorted(design), sorted(spares)
+
+
+def spare_summary(names):
+    """Count of spares by type, as one line of text."""
+    counts = {}
+    for name in names:
+        kind = spare_type(name)
+        counts[kind] = counts.get(kind, 0) + 1
+    return ", ".join(f"{counts[kind]} {kind}" for kind in SPARE_TYPES if kind in counts) or "none"
+
+
 # LEF
 
 def read_lefs(paths):
