@@ -95,12 +95,14 @@ proc load_clocked_stage {name} {
 
 # Insertion delay at the registers of a clock at one corner: count, earliest, latest and mean of the
 # midpoints of early and late arrival. Clock gates and macros are left out, as in the port budgets.
+# With one corner loaded, corner is empty.
 proc register_latency {clock corner} {
+    set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
     set times {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_property $pin instance]
         if {[string match fake* [get_property $cell ref_name]]} continue
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
         if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
             lappend times [expr {($early + $late) / 2.0}]
         }

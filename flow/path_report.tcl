@@ -20,6 +20,18 @@ read_constraints $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(TIMING_SPEF)
 
+# Clock arrival at the registers
+set clock_lines {}
+if {$mode eq "func"} {
+    foreach clock {core_clk cfg_clk} {
+        lassign [register_latency $clock ""] registers earliest latest mean
+        set line [format "clock %s: %d registers, latency %.1f to %.1f ps, mean %.1f, spread %.1f ps" \
+            $clock $registers $earliest $latest $mean [expr {$latest - $earliest}]]
+        lappend clock_lines $line
+        puts $line
+    }
+}
+
 # Classes
 # A path belongs to the first class that takes it, in the order of this list
 set classes {crossing bank_loop macro_outputs macro_inputs ports merge rest}
@@ -285,6 +297,9 @@ set report [open $::env(TIMING_REPORT) w]
 puts $report "# worst paths, $mode mode, $corner, [file tail $::env(TIMING_DB)] with [file tail $::env(TIMING_SPEF)]"
 puts $report "# the $::env(TIMING_PATHS_PER_ENDPOINT) worst paths to each endpoint are classified; times in ps"
 puts $report "# stages are the largest cell and wire delays, in path order"
+foreach line $clock_lines {
+    puts $report $line
+}
 
 set worst_slacks [dict create]
 foreach {side check} {max setup min hold} {

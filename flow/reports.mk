@@ -35,7 +35,7 @@ timing-paths-$(1)-$(2): $$(TIMING_DB) $$(TIMING_SPEF_$(2)) $$(TIMING_SDC_$(1)) $
 		TIMING_SIGNOFF_REPORTS=$$(TIMING_SIGNOFF_REPORTS_$(1)_$(2)) TIMING_REPORT=$$(TIMING_DIR)/paths_$(1)_$(2).rpt \
 		$$(LAYOUT) flow/path_report.tcl > $$(TIMING_DIR)/paths_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $$(TIMING_DIR)/paths_$(1)_$(2).log; exit 1; }
-	@grep -E "^(setup|hold)" $$(TIMING_DIR)/paths_$(1)_$(2).rpt
+	@grep -E "^(clock|setup|hold)" $$(TIMING_DIR)/paths_$(1)_$(2).rpt
 TIMING_SIGNOFF_REPORTS_$(1)_$(2) ?= $$(TIMING_SIGNOFF)/timing/$(1)/$(2)
 endef
 
