@@ -91,6 +91,7 @@ $(BUILD)/route.png: $(BUILD)/route.odb flow/picture.tcl
 finish: $(BUILD)/6_final.gds $(BUILD)/route.png
 
 include flow/handoff.mk
+include flow/release.mk
 
 # The whole sign-off of the final layout, then the project's own checks and the timing reports on
 # the same layout with the parasitics that sign-off extracted. All run; any failing fails the target.
