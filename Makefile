@@ -17,7 +17,7 @@ REPORTS := $(BUILD)/reports
 FLOW_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(wildcard tools/hooks/*.tcl) $(SDC_FUNC)
 
 .PHONY: synth floorplan grid place picture ci-flow equivalence early check-floorplan check-floorplan-test \
-	cts route eco finish handoff signoff versions
+	cts route eco finish handoff signoff versions doc-pictures
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -90,11 +90,18 @@ $(BUILD)/route.png: $(BUILD)/route.odb flow/picture.tcl
 
 finish: $(BUILD)/6_final.gds $(BUILD)/route.png
 
+# The README's pictures, routed and placed with the spare clusters, reduced to 8-bit colour
+doc-pictures: $(BUILD)/route.png $(BUILD)/spare_cells.png
+	convert $(BUILD)/route.png -colors 128 PNG8:doc/images/pohang_frc_layout.png
+	convert $(BUILD)/spare_cells.png -colors 64 PNG8:doc/images/pohang_frc_placement.png
+
 include flow/handoff.mk
 include flow/release.mk
+include flow/metal_eco.mk
 
 # The whole sign-off of the final layout, then the project's own checks and the timing reports on
-# the same layout with the parasitics that sign-off extracted. All run; any failing fails the target.
+# the same layout with the parasitics that sign-off extracted, then the metal-only ECO on that
+# layout and its own sign-off. All run; any failing fails the target.
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds
@@ -103,6 +110,8 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) checks FINAL_NETLIST=$(BUILD)/6_final.v FINAL_DEF=$(BUILD)/6_final.def \
 		SCAN_NETLIST=$(BUILD)/6_final.v FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1; \
 	$(MAKE) timing-reports TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) metal-eco || status=1; \
+	$(MAKE) metal-eco-signoff || status=1; \
 	exit $$status
 
 # Placed timing at the slow corner, and the picture
