@@ -11,7 +11,10 @@ of two, the crossing of the core reset into the register port and the
 power-up order) were reviewed again in the same way, against the
 requirements and the specification documents only, which gave DR-9 to
 DR-13. DR-14 and DR-15 are faults that later tests and timing reports
-found in the specification.
+found in the specification. The plan of release 1.1 (spare cells in the
+base, 1.0's footprint kept, a metal-only fix rehearsed) was read once for
+faults between the flow, the tools and the checks, against the released
+flow and the built 1.0 database, which gave DR-R1 to DR-R5.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +196,64 @@ found in the specification.
        window is wide. The specification and the integration notes give
        the time before a capture edge that ``scan_en`` must settle.
      - ``make timing-reports`` (scan_en arrival at every SE pin at SS and
-       FF), run r05.
+       FF), run r05, and run r07 on the 1.1 layout (13 levels, 1,011 ps).
+   * - DR-R1
+     - serious
+     - Spare scan flops present when the chains are stitched: the
+       stitcher takes every scan flop and stops on one whose clock comes
+       from a tie cell, and the floorplan check requires every scan flop
+       to be in a chain.
+     - Spares are created after global placement and after stitching, and
+       the own scan and netlist checks report spares by name, apart from
+       the design's flops.
+     - CI's floorplan check on the spare stage (no spare flop in a chain,
+       every design scan flop in one, every spare FIXED), the scan shift
+       check and sign-off's gate-level runs on the 1.1 layout, run r07:
+       16 chains of 1.0's lengths, all flushed, gatesim passes.
+   * - DR-R2
+     - serious
+     - A spare flop made dont_touch stops the tree builder, and a spare
+       flop's clock tied to a rail is invisible to the own netlist
+       scripts, which read regular nets only, so the clock gating check
+       exits on "no clock connection".
+     - Spare flops are FIXED but not dont_touch, and every spare input, the
+       clock included, is tied through a tie cell of its own. Spare flops
+       count as ungated.
+     - The clock gating and SLVT check on the 1.1 layout, run r07: 94.49%
+       gated with the 49 spare flops counted as ungated (95.19% without),
+       5.71% SLVT. The tree built with 6,678 clock pins, 1.0's count.
+   * - DR-R3
+     - serious
+     - Two clean builds give different GDS, because the writer stamps the
+       wall-clock time into the library header, so the byte-for-byte
+       rebuild that later metal-only fixes rest on cannot be shown.
+     - The GDS is written without time stamps.
+     - Two clean builds of the 1.1 commit at 8 threads, with the DEF and GDS
+       checksums in the release record (run r08). Two builds of the same
+       inputs in run r07 gave the same DEF and GDS.
+   * - DR-R4
+     - serious
+     - A rehearsal started from the routed or ECO database, or one that
+       removes filler, re-places or refills, changes base layers (the final
+       layout holds about 50,000 filler and decap cells) and would
+       overwrite the released base's databases.
+     - The rehearsal starts from the final database, has its own stage
+       name and build folder, removes no filler, places nothing and adds no
+       fill. The router's rerouted-net figure is given beside the count of
+       nets the change touched.
+     - The rehearsal's own sign-off run with the frozen check on base
+       layers, pins and outline against the 1.1 base (run r08).
+   * - DR-R5
+     - serious
+     - The plan allowed a 'tool:' pending row for a spare item while
+       requiring SIGNOFF PASS, but a pending row gives SIGNOFF OPEN, and
+       the sign-off command needs no entry for spares.
+     - No spare entries in the sign-off configuration. A check failing on
+       spares is fixed at its cause.
+     - The 1.1 release run (run r08). In run r07 every sign-off check
+       passed on the spare layout without a spare entry, and the only
+       fault found on spares was in the project's own ``scan_en`` report,
+       fixed there.
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the

@@ -4,8 +4,8 @@ Pohang-FRC integration notes
 Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
-interface document, and the figures below come from run r05 unless a row
-says otherwise.
+interface document. The figures below are those of release 1.1 and come
+from run r07, whose layout the release run rebuilds byte for byte.
 
 Views
 -----
@@ -107,12 +107,12 @@ block's origin. The M8 straps under them run east to west at the same
 pitch. The top's grid lands on the block by running its own M9 straps of
 each net straight over the block's pins of that net (same x, same width),
 which keeps every one of the 34 straps fed. The block's static drop was analysed with every M9 strap as an ideal
-source: 1.34% (9.4 mV) at the sustained workload, at a bank. The top's own
+source: 1.34% (9.35 mV) at the sustained workload, at a bank. The top's own
 drop adds to this, and the 3% budget of the requirements is shared between
 the two levels.
 
 Power at the sustained workload is given in the README's table, with the
-standard cells at 29.95 mW (full load), 17.27 mW (half load) and 0.64 mW
+standard cells at 31.21 mW (full load), 17.97 mW (half load) and 0.68 mW
 (idle), and the macros at the specification's estimate of 28 mW.
 
 Clocks and timing
@@ -131,15 +131,15 @@ block's insertion delay.
      - ``core_clk``
      - ``cfg_clk``
    * - SS
-     - 210.0 to 275.9 ps, midpoint 242.9
-     - 46.4 to 56.0 ps, midpoint 51.2
+     - 235.3 to 267.4 ps, midpoint 251.3
+     - 54.5 to 60.5 ps, midpoint 57.5
    * - FF
-     - 123.5 to 165.2 ps, midpoint 144.4
-     - 29.1 to 36.9 ps, midpoint 33.0
+     - 137.4 to 165.4 ps, midpoint 151.4
+     - 34.2 to 38.9 ps, midpoint 36.5
 
 These are the Liberty views' figures, from the clock pin without a port
 driver. The sign-off command, which puts a BUFx2 in front of each port,
-reads a mean of 268 ps at SS and 157 ps at FF for ``core_clk``.
+reads a mean of 270 ps at SS and 163 ps at FF for ``core_clk``.
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -164,15 +164,15 @@ reads a mean of 268 ps at SS and 157 ps at FF for ``core_clk``.
 The Liberty views fold each register's own insertion into its arcs. Timed
 with an ideal clock at the top, a port's slack then counts from the
 earliest insertion for setup and the latest for hold, which is optimistic
-by up to the insertion spread (66 ps at SS for ``core_clk``). The hand-off
+by up to the insertion spread (32 ps at SS for ``core_clk``). The hand-off
 check therefore also judges each port's slack less that spread. In the
 one-instance top, every port meets its budget on both counts at SS and at
-FF. The smallest bounds are 74 ps for setup at SS (``eq_in_``) and
-4.8 ps for hold at FF (scan inputs), and the run record gives the table. A
+FF. The smallest bounds are 81 ps for setup at SS (``in_``) and
+9.5 ps for hold at FF (scan inputs), and the run record gives the table. A
 top that times the block flat from the netlist, the SPEF and the resolved
 SDC gets the block's own figures and needs no such allowance. Such a top
 reads hold inside the block a few ps worse than the block alone, which is
-why the block repairs hold to 16 ps and keeps 12.4 ps at FF after
+why the block repairs hold to 16 ps and keeps 9.8 ps at FF after
 extraction.
 
 Resets
@@ -203,12 +203,26 @@ flops have an inverting output, so a chain inverts once for each flop. In
 shift mode both clocks run at 5.0 ns with ``scan_en`` at 1.
 
 ``scan_en`` reaches 6,764 SE pins (flops and clock gates) through a tree
-of 10 levels. At SS it must settle at the block's pin at least 794 ps
-before a capture edge of ``core_clk`` (765 ps for ``cfg_clk``), and must
-not change earlier than 182 ps after the edge before it. At FF these are
-396 ps and 121 ps. Changing ``scan_en`` in the middle of a 5.0 ns shift
-cycle leaves more than 1.6 ns on either side. Launch-off-shift at the
+of 13 levels. At SS it must settle at the block's pin at least 1,011 ps
+before a capture edge of ``core_clk`` (869 ps for ``cfg_clk``), and must
+not change earlier than 232 ps after the edge before it. At FF these are
+480 ps and 150 ps. Changing ``scan_en`` in the middle of a 5.0 ns shift
+cycle leaves more than 1.4 ns on either side. Launch-off-shift at the
 functional clock is not possible.
+
+Spare cells
+-----------
+
+From release 1.1 the block carries 686 spare cells in 49 clusters, each
+with its own tie cell, for fixes in metal alone (the specification gives
+the mix and the grid). They change nothing at the ports. Release 1.1 has
+1.0's footprint: the same size and the same 1,290 pins on the same edges,
+layers and places, so it drops into the top where 1.0 stood. The spare
+flops are clocked by nothing and take no place in a scan chain, so the
+chains keep 1.0's lengths, and the tree has no sink that 1.0 lacked. The
+spare gates' outputs are open, and every spare input sits on its tie cell's
+net. A later metal-only release changes only the block's metal and via
+layers, and its views must be taken again as a whole.
 
 Estimates
 ---------

@@ -260,14 +260,15 @@ domains, and no chain ends on a synchronizer's first stage. In the
 ``shift`` mode both clocks run at 5.0 ns and ``scan_en`` is 1.
 
 ``scan_en`` is constant in both sign-off modes, so its own tree is timed
-separately (``make timing-reports``). On the routed layout of run r05 it
-is a tree of 10 levels with 389 buffers and inverters, grown by repair. At
-SS, ``scan_en`` must settle at the port at least 794 ps before a capture
-edge of ``core_clk`` (765 ps for ``cfg_clk``) and must not change earlier
-than 182 ps after the edge before it. At FF the figures are 396 ps and
-121 ps. A tester that changes ``scan_en`` in the middle of a 5.0 ns shift
-cycle therefore has more than 1.6 ns to spare on either side, but
-launch-off-shift at the functional clock is not possible.
+separately (``make timing-reports``). On the routed layout of run r07 it
+is a tree of 13 levels with 403 buffers and inverters, grown by repair. At
+SS, ``scan_en`` must settle at the port at least 1,011 ps before a capture
+edge of ``core_clk`` (869 ps for ``cfg_clk``) and must not change earlier
+than 232 ps after the edge before it. At FF the figures are 480 ps and
+150 ps. A tester that changes ``scan_en`` in the middle of a 5.0 ns shift
+cycle therefore has more than 1.4 ns to spare on either side, but
+launch-off-shift at the functional clock is not possible. The spare flops
+and clock gates have their SE pins on their tie nets and are not counted.
 
 Floorplan
 ---------
@@ -387,13 +388,108 @@ macro grid of its own, with M5 at 2.16 um and M6 at 4.32 um over its
 outline and its side halos, tied to the core grid's M7 straps. The macro
 grid leaves out the halos above and below the macro, so that the core
 grid's M5 straps still reach the rail along the macro's edge. The worst
-drop of run r05 is 1.34% (9.4 mV, under a bank), and it stays under 6 mV
+drop of run r07 is 1.34% (9.35 mV, under a bank), and it stays under 6 mV
 in the kernel, merge and output regions. The supplies take 5.6% of M5 and
 7.0% of M6 over the die. The vias between M6 and M7 and between M8 and M9
 use a wider cut pitch than the default arrays, which break the cut spacing
 rules. Global routing keeps 20% of M4 to M7 back for the detailed router,
 against the platform's 25%. At 25%, one to four gcell edges overflow at
 the tap tables' pin faces.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base layers hold spare cells, so that a logic fix
+after tape-out can be made in the metal layers alone. A fix in this block
+is most likely in its control: a valid or enable term, a frame or sweep
+condition, an address compare or a saturation select. Such a fix needs a
+few simple gates and inverters, now and then a register or a clock gate,
+and a buffer to drive a longer net or to add hold delay. Every cluster
+holds the same 14 spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 50
+
+   * - type
+     - cell
+     - count
+     - use
+   * - ``sdfh``
+     - SDFHx1
+     - 1
+     - a register, of the design's own scan type, so it can join a chain
+   * - ``icg``
+     - ICGx1
+     - 1
+     - a clock gate for a new or corrected enable
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - simple terms
+   * - ``inv``
+     - INVx2
+     - 2
+     - inversions, and with a NAND or NOR an AND or OR
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+     - two-level terms, and with an inverter a 2-to-1 mux
+   * - ``ao21``, ``oa21``
+     - AO21x1, OA21x2
+     - 1 each
+     - a gated set or clear of an existing term
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - compares and parity
+   * - ``buf``
+     - BUFx4
+     - 1
+     - a longer net, or hold delay
+
+All spares are RVT. A metal fix cannot change a cell's threshold voltage,
+and RVT keeps the pool's leakage small. Each spare has a TIELOx1 of its
+own beside it, and the tie cell's net reaches every input, the clock pin of
+a flop or clock gate included. The netlist then shows a regular net on every
+spare input, and a fix that uses a spare frees its tie cell as a constant
+for the next one. Outputs are left open.
+
+The pool is 49 clusters of 14, so 686 spares and 686 tie cells. That is
+1.6% of the 42,028 placed standard cells of run r07, and we sized it in
+the 1 to 2% range because a metal-only respin serves fixes of a few gates
+up to a few tens, while a larger change needs a new base anyway. A fix of
+that size finds every type in the nearest cluster and a second set within
+one pitch. The pool takes 121 um2 (1.9% of the cell area) and 0.66 points of
+utilization.
+
+The clusters sit on a grid of 20.4 um east-west (the bank pitch) by
+20.57 um north-south. One column runs through every bank channel, 6 um west
+of the bank's halo and clear of the pin keep-out, and the others follow at
+the same pitch, so the westmost falls in the input strip and the eastmost
+in the output strip. Six rows run from the middle of the south equalizer
+strip to the middle of the north one. A grid point inside a macro moves to
+the nearest free site within half a pitch and is dropped otherwise (four
+points inside the tap tables), and a point that then lands within half a
+pitch of a kept cluster is dropped too (one in the gap between the
+tables). That leaves 7 clusters in the input strip and the gap between the
+tables, 10 in the kernel band, 2 at the register port and CSR, one in each
+bank channel, 8 in the merge region between the bank rows, 4 in each
+equalizer strip and 6 in the output strip. No point of the standard-cell
+area is farther than 14.4 um from a cluster centre.
+
+A spare is named ``spare_<cluster>_<type>_<n>`` (for example
+``spare_bank5_nand2_1``, in the channel of bank 5) and its tie cell
+``spare_<cluster>_tie_<n>``, driving the net ``<spare>_tie``. The spares
+are created after global placement and after the scan chains are stitched,
+so the stitcher never sees a spare flop, and they are placed FIXED before
+the first repair. Detailed placement legalizes the design's cells around
+them, and repair, the tree and hold fixing leave them where they are.
+Gates and tie cells are dont_touch. Flops are not, because the tree builder
+stops on a dont_touch flop. The spare flops are in no scan chain and add
+no sink to the tree, and the project's own checks count them as ungated
+flops. ``make spare-report`` lists every spare by type and cluster with its
+place, and checks the rules above.
 
 Clock tree
 ~~~~~~~~~~
@@ -408,9 +504,10 @@ ahead of the mean register arrival, and BUFx2 delay buffers until it
 reaches that mean. After the tree the constraints are read again with the
 clock marked as built, so the port budgets count from the mean arrival, and
 hold is repaired at FF with SS kept and ``scan_en`` free, which covers the
-shift mode. The hold repair aims at 16 ps. The routed tree of run r05 has
-a latency of 268 ps at SS (157 ps at FF), 51.9 ps of skew and a clock slew
-of 40 ps at TT.
+shift mode. The hold repair aims at 16 ps. The routed tree of run r07 has
+a mean latency of 270 ps at SS (163 ps at FF) and a spread of 19.3 ps over
+the registers at SS, against 52.0 ps in release 1.0, and a clock slew
+of 36 ps at TT.
 
 Pins
 ~~~~
@@ -472,8 +569,9 @@ Sizing
 ``LANES`` sets the size of the kernel and of the input. It was counted at
 the first synthesis and then chosen within 4 to 8 to come nearest 48,000
 placed cells. At 8 lanes the engine synthesizes to 33,799 cells (6,668
-flops and 96 clock gates) and places and routes to 41,454 standard cells
-plus 3,980 taps (run r05). The largest value that the plan allows is therefore also
+flops and 96 clock gates) and places and routes to 42,028 standard cells
+plus 3,980 taps and the 1,372 spare and tie cells (run r07). The largest
+value that the plan allows is therefore also
 the nearest to 48,000, and ``LANES`` is 8. The kernel came out at about
 12,700 cells against the 15,000 estimated, which accounts for most of the
 difference.

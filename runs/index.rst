@@ -6,7 +6,8 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
-r05.
+r07, the design of release 1.1, and for the rehearsal of its metal-only
+ECO.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +83,13 @@ r05.
      - 0
      - 6081
      - ``r06_release_1_0.rst``
+   * - r07
+     - bdd8a19
+     - routed, spare cells, SIGNOFF PASS
+     - +37.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6261
+     - ``r07_spare_cells.rst``
