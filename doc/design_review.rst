@@ -228,9 +228,9 @@ flow and the built 1.0 database, which gave DR-R1 to DR-R5.
        wall-clock time into the library header, so the byte-for-byte
        rebuild that later metal-only fixes rest on cannot be shown.
      - The GDS is written without time stamps.
-     - Two clean builds of the 1.1 commit at 8 threads, with the DEF and GDS
-       checksums in the release record (run r08). Two builds of the same
-       inputs in run r07 gave the same DEF and GDS.
+     - Two clean builds of the 1.1 commit at 8 threads gave the same DEF
+       and GDS, with the checksums in the release record (run r08), and
+       both equal run r07's build.
    * - DR-R4
      - serious
      - A rehearsal started from the routed or ECO database, or one that
@@ -242,7 +242,10 @@ flow and the built 1.0 database, which gave DR-R1 to DR-R5.
        fill. The router's rerouted-net figure is given beside the count of
        nets the change touched.
      - The rehearsal's own sign-off run with the frozen check on base
-       layers, pins and outline against the 1.1 base (run r08).
+       layers, pins and outline against the 1.1 base, run r08: SIGNOFF
+       PASS, 0 cells added, removed, resized or moved, 3 nets touched and
+       3 rerouted by the router, only M2 to M4 and V1 to V3 changed. The
+       stage stops on a cell that moves (``make metal-eco-bad``).
    * - DR-R5
      - serious
      - The plan allowed a 'tool:' pending row for a spare item while
@@ -250,10 +253,9 @@ flow and the built 1.0 database, which gave DR-R1 to DR-R5.
        the sign-off command needs no entry for spares.
      - No spare entries in the sign-off configuration. A check failing on
        spares is fixed at its cause.
-     - The 1.1 release run (run r08). In run r07 every sign-off check
-       passed on the spare layout without a spare entry, and the only
-       fault found on spares was in the project's own ``scan_en`` report,
-       fixed there.
+     - The 1.1 release run r08: SIGNOFF PASS with 29 checks and no spare
+       entry in the configuration. The only fault found on spares was in
+       the project's own ``scan_en`` report (run r07), fixed there.
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the

@@ -5,7 +5,7 @@ Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
 interface document. The figures below are those of release 1.1 and come
-from run r07, whose layout the release run rebuilds byte for byte.
+from its release run r08 (the layout of run r07, rebuilt byte for byte).
 
 Views
 -----

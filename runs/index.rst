@@ -93,3 +93,13 @@ ECO.
      - 0
      - 6261
      - ``r07_spare_cells.rst``
+   * - r08
+     - 0493a4d
+     - release 1.1, SIGNOFF PASS, rehearsal SIGNOFF PASS
+     - +37.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6261
+     - ``r08_release_1_1.rst``
