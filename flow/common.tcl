@@ -11,12 +11,27 @@ proc read_libraries {} {
     }
 }
 
-proc read_views {} {
+proc read_lefs {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
+}
+
+proc read_views {} {
+    read_lefs
     read_libraries
+}
+
+# Instances of a master, in name order
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
 }
 
 # Every name in the constraints must match, so a warning while reading them stops the stage.

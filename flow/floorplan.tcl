@@ -55,17 +55,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(TRACKS)
 set_layout_rules
 
-# Macros, found by master and taken in name order
-proc macros_of {master_name} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [list [$inst getName] $inst]
-        }
-    }
-    lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
-}
-
+# Macros
 # place_macro snaps the origin to the pin grid, which can push a corner macro past the core edge.
 # Such a macro is placed again, moved back inside by the overshoot and one M4 pitch.
 proc place_macro_at {inst x y orientation} {

@@ -3,10 +3,7 @@
 source flow/common.tcl
 
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "detail_place"}]
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
+read_lefs
 read_def $flow_dir/$stage.def
 
 # The upper supply straps would hide the cells

@@ -9,16 +9,6 @@ set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Macros and the bands they set
-proc macros_of {master_name} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [list [$inst getName] $inst]
-        }
-    }
-    lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
-}
-
 set tables [macros_of fakeram7_64x256]
 set banks [macros_of fakeregfile_64x64]
 set columns [expr {[llength $banks] / 2}]
