@@ -476,7 +476,8 @@ tables). That leaves 7 clusters in the input strip and the gap between the
 tables, 10 in the kernel band, 2 at the register port and CSR, one in each
 bank channel, 8 in the merge region between the bank rows, 4 in each
 equalizer strip and 6 in the output strip. No point of the standard-cell
-area is farther than 14.4 um from a cluster centre.
+area is farther than 14.4 um from a cluster centre in a straight line, or
+20.3 um along x and y (at 73.75, 14.25 um, in the kernel band).
 
 A spare is named ``spare_<cluster>_<type>_<n>`` (for example
 ``spare_bank5_nand2_1``, in the channel of bank 5) and its tie cell
