@@ -1,8 +1,8 @@
 r06: release 1.0
 ================
 
-Commit e0151bd, tagged ``v1.0``, cloned clean beside the project's locked
-limits, 8 threads for the layout. The run was ``make signoff``, then ``make
+Commit e0151bd (release 1.0 in ``releases.txt``), cloned clean beside the
+project's locked limits, 8 threads for the layout. The run was ``make signoff``, then ``make
 handoff`` and ``make handoff-check``, 683 s in all.
 
 The commit adds only documents and run records to e08f846 of run r05, and
