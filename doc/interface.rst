@@ -246,7 +246,9 @@ domain.
      - RO, W1C
      - 0x002
      - bit 0 ``ready``, bit 1 ``empty``, bit 8 ``access_error``, bit 9
-       ``range_error``, bit 10 ``frame_error``, bit 11 ``drop_error``
+       ``range_error``, bit 10 ``frame_error``, bit 11 ``drop_error``,
+       and from release 1.2 bit 12 ``acc_saturated`` and bit 13
+       ``out_saturated``
    * - 0x002
      - STEP
      - RW
@@ -265,8 +267,9 @@ domain.
    * - 0x005
      - INFO
      - RO
-     - LANES
-     - bits 3:0 ``LANES``
+     - see text
+     - bits 3:0 ``LANES``, bits 7:4 ``revision`` (1 from release 1.2, 0
+       before)
    * - 0x006
      - FRAMES
      - RO
@@ -297,8 +300,12 @@ Status bits
 ~~~~~~~~~~~
 
 ``ready`` is high while the engine is enabled and its clear sweep is done.
-``empty`` is high while no beat is in the pipeline. The four error flags are
-sticky and are cleared by writing 1 to them.
+``empty`` is high while no beat is in the pipeline. The four error flags,
+and from release 1.2 the two saturation flags, are sticky and are cleared
+by writing 1 to them. A write of 0 to a flag's bit leaves it as it is, and
+a flag that is set in the same cycle as a write that clears it stays set.
+Only a core reset clears them otherwise. Enabling, disabling and the clear
+sweep leave them alone.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +323,44 @@ sticky and are cleared by writing 1 to them.
      - a frame start while a frame is open
    * - ``drop_error``
      - a frame start while enabled and not ready
+   * - ``acc_saturated``
+     - an accumulator update in any bank whose I or Q sum was clipped to
+       the 24-bit range (a final contribution included, since its clipped
+       sum is what leaves). A sum that lands exactly on -2^23 or 2^23 - 1
+       is not clipped, and the clear sweep never sets the flag.
+   * - ``out_saturated``
+     - a bin that left with its lane's ``out_valid`` high and whose I or Q
+       was clipped to 16 bits after the shift and rounding, including a
+       value that rounds up past 0x7FFF. Values that are exactly 0x7FFF
+       or -0x8000 after rounding are not clipped, and a lane with
+       ``out_valid`` low never sets it.
 
 A refused write changes nothing. A refused read returns 0. STEP, FOLD, SHIFT,
 CTRL, STATUS, INFO and FRAMES can be read at any time.
+
+The saturation flags tell firmware that SHIFT is too small for the input
+(``out_saturated``) or that the input itself is too strong for the
+accumulators (``acc_saturated``). Their timing is counted in ``core_clk``
+cycles as for the latency: the cycle in which a beat is at the input pins
+is cycle 0, and that beat's contributions update the banks in cycle 7,
+which is two cycles before the bins that it finishes leave in cycle 9.
+
+- ``acc_saturated`` is set from cycle 9, two cycles after the clipped
+  update. For a clipped final contribution this is the cycle in which the
+  clipped bin is at the output pins.
+- ``out_saturated`` is set from cycle 10, one cycle after the output beat
+  that carried the clipped bin.
+
+A register access reads and writes the registers in its decode cycle. With
+the first ``core_clk`` rising edge after the ``cfg_clk`` edge at which the
+port takes the request counted as edge 1, the decode cycle is the one
+between edges 3 and 4. A read therefore shows a flag when its decode cycle
+is the flag's first cycle or later, and a write of 1 in the decode cycle
+clears the flag at edge 4 unless the flag is set again in that cycle.
+
+Releases 1.0 and 1.1 have neither flag: STATUS bits 12 and 13 read 0 and
+INFO reads ``LANES``. Release 1.2 reads INFO as ``0x10 + LANES`` (0x18 at
+8 lanes). Software that needs ``LANES`` takes INFO bits 3:0.
 
 Enable, clear sweep and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

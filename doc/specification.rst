@@ -200,6 +200,31 @@ starts a 64-cycle sweep that writes zero to every bank address, and
 ``ready`` rises when it ends. Frames that start during the sweep are
 dropped whole.
 
+Saturation status
+-----------------
+
+From release 1.2, STATUS bit 12 (``acc_saturated``) and bit 13
+(``out_saturated``) tell the DSP's gain control that an accumulator or an
+output was clipped, and INFO bits 7:4 give the revision (1). Release 1.2 is
+a metal-only change of the 1.1 base, so its logic is built from the spare
+cells and has the structure that they allow:
+
+- Each bank registers its own clip event, ``update_valid`` and the
+  overflow of its I or Q sum, in the spare flop of its channel cluster.
+- The output band registers, for each lane, whether the bin that leaves on
+  it in that edge clipped its I or Q, in a spare flop near the lane.
+- An OR tree of spare gates carries the eight bank terms and the eight lane
+  terms to two flag flops beside the CSR. Their set, clear and reset
+  terms and the read bits of STATUS and INFO are spare gates there too.
+
+Every new register has a synchronous reset and is clocked from a core clock
+net that already drives ungated registers (a bank's stage valids,
+``out_valid``, the CSR). A register behind a stage's clock gate would hold
+its last value, so a cleared flag would be set again at once and the last
+clip of a run could be missed. The flag timing in the interface document
+(section "Status bits") follows from this structure: one edge into the
+clip register and one into the flag.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -586,3 +611,25 @@ expected data in ``tests/cases/``. The self-checking testbench
 (``tb/pohang_frc_tb.sv``) was written from the same documents,
 independently of the RTL. Its runs are listed in the design review document
 and in ``design.json``.
+
+Change record
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - release
+     - change
+   * - 1.0
+     - The design as first signed off.
+   * - 1.1
+     - Spare cells in the base layers, for fixes in metal alone. No change
+       of function.
+   * - 1.2
+     - STATUS bits 12 and 13 and the INFO revision field, asked for by the
+       DSP's gain control, which cannot tell a SHIFT that is too small from
+       a quiet input without them. The RTL of 1.1 is frozen, so the change
+       is made as an ECO in metal on the 1.1 base: the 1.2 RTL, model and
+       testbench are patches in ``eco/``, and the layout is the 1.1 layout
+       with spare cells wired by a change list.
