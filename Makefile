@@ -97,6 +97,7 @@ doc-pictures: $(BUILD)/route.png $(BUILD)/spare_cells.png
 
 include flow/handoff.mk
 include flow/release.mk
+include flow/eco_source.mk
 include flow/metal_eco.mk
 
 # The whole sign-off of the final layout, then the project's own checks and the timing reports on
