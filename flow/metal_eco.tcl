@@ -79,6 +79,9 @@ proc net_label {net} {
 proc find_iterm {inst_name pin} {
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
         error "metal_eco: no instance $inst_name"
     }
     set iterm [$inst findITerm $pin]
@@ -163,9 +166,25 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# A change list is a table of instance, pin, net and the RTL signal, or a Tcl file of the commands above
 set change_file $::env(METAL_ECO_CHANGES)
 puts $changes "# $change_file"
-source $change_file
+if {[file extension $change_file] eq ".changes"} {
+    set table [open $change_file]
+    while {[gets $table line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[llength $line] != 4} {
+            error "metal_eco: $change_file: not instance, pin, net and signal: $line"
+        }
+        lassign $line inst_name pin net_name signal
+        eco_connect $inst_name $pin $net_name
+    }
+    close $table
+} else {
+    source $change_file
+}
 if {![dict size $touched]} {
     error "metal_eco: $change_file changed nothing"
 }
@@ -217,6 +236,66 @@ check_cells_kept $placed $block
 check_placement -verbose
 check_supplies
 check_macros
+
+# Chain list of the ECO: each spare flop follows the flop whose scan output now drives its SI
+set chain_lines {}
+set base_chains [open $flow_dir/scan_chains.txt]
+while {[gets $base_chains line] >= 0} {
+    lappend chain_lines [split $line " "]
+}
+close $base_chains
+foreach spare [dict keys $used_spares] {
+    set flop [$block findInst $spare]
+    if {![string match SDFH* [[$flop getMaster] getName]]} {
+        continue
+    }
+    # Hold buffers may stand between the flop before and this one
+    set scan_net [[$flop findITerm SI] getNet]
+    set previous {}
+    for {set step 0} {$step < 8 && $previous eq ""} {incr step} {
+        set driver NULL
+        foreach iterm [$scan_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[string match SDFH* [[$driver getMaster] getName]]} {
+            set previous [$driver getName]
+        } else {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set scan_net [$iterm getNet]
+                }
+            }
+        }
+    }
+    set at [lsearch -index 2 -exact $chain_lines $previous]
+    if {$at < 0} {
+        error "metal_eco: the scan input of $spare comes from $previous, which is in no chain"
+    }
+    lassign [lindex $chain_lines $at] chain position
+    set chain_lines [linsert $chain_lines [expr {$at + 1}] [list $chain x $spare core_clk]]
+}
+set chain_file [open $out_dir/scan_chains.txt w]
+set position 0
+set last_chain {}
+foreach line $chain_lines {
+    if {[lindex $line 0] eq "#"} {
+        puts $chain_file "# scan chains written by flow/metal_eco.tcl from the base chains and the change list: chain position instance clock"
+        continue
+    }
+    lassign $line chain - instance clock
+    if {$chain ne $last_chain} {
+        set position 0
+        set last_chain $chain
+    }
+    puts $chain_file "$chain $position $instance $clock"
+    incr position
+}
+close $chain_file
 
 write_db $out_dir/metal_eco.odb
 write_def $out_dir/metal_eco.def

@@ -393,6 +393,25 @@ def compare_gds(base_path, change_path, tech, cut_layers, keep_layers, out):
     held = [name for name in changed_layers if name.split(".")[0] in keep_layers]
     if held:
         failures.append(f"gds: shapes changed on kept layers {' '.join(held)}")
+
+    # A kept layer's mask, flattened through the via and cell layouts: a new via whose enclosure lies
+    # inside a cell pin leaves the metal's mask as it was
+    masks = [key for key in sorted(keys) if names.get(key, "").split(".")[0] in keep_layers
+             and names[key].split(".")[-1] in (names[key].split(".")[0], "drawing")]
+    if keep_layers and not masks:
+        failures.append(f"gds: no layer of the map is one of the kept layers {' '.join(sorted(keep_layers))}")
+    for key in masks:
+        regions = []
+        for layout, top in layouts:
+            index = layout.find_layer(key[0], key[1])
+            region = kdb.Region(top.begin_shapes_rec(index)) if index is not None else kdb.Region()
+            region.merge()
+            regions.append(region)
+        difference = regions[0] ^ regions[1]
+        out(f"mask {names[key]:8} {regions[0].count():10} merged polygons in base, {regions[1].count():10} in change, "
+            f"{difference.count()} polygons of difference")
+        if not difference.is_empty():
+            failures.append(f"gds: the mask of kept layer {names[key]} differs in {difference.count()} polygons")
     return failures
 
 
