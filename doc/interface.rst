@@ -331,9 +331,10 @@ sweep leave them alone.
    * - ``out_saturated``
      - a bin that left with its lane's ``out_valid`` high and whose I or Q
        was clipped to 16 bits after the shift and rounding, including a
-       value that rounds up past 0x7FFF. Values that are exactly 0x7FFF
-       or -0x8000 after rounding are not clipped, and a lane with
-       ``out_valid`` low never sets it.
+       value that rounds up past 0x7FFF. A value that is exactly 0x7FFF
+       or -0x8000 after the shift and rounding is not clipped, with one
+       exception in release 1.2 (below), and a lane with ``out_valid``
+       low never sets it.
 
 A refused write changes nothing. A refused read returns 0. STEP, FOLD, SHIFT,
 CTRL, STATUS, INFO and FRAMES can be read at any time.
@@ -351,12 +352,27 @@ which is two cycles before the bins that it finishes leave in cycle 9.
 - ``out_saturated`` is set from cycle 10, one cycle after the output beat
   that carried the clipped bin.
 
-A register access reads and writes the registers in its decode cycle. With
-the first ``core_clk`` rising edge after the ``cfg_clk`` edge at which the
-port takes the request counted as edge 1, the decode cycle is the one
+A register access reads and writes the registers in its decode cycle. The
+port takes a request at the first rising edge of ``cfg_clk`` at which
+``reg_req`` is high and the port is idle. With the first ``core_clk``
+rising edge after that edge counted as edge 1, the decode cycle is the one
 between edges 3 and 4. A read therefore shows a flag when its decode cycle
-is the flag's first cycle or later, and a write of 1 in the decode cycle
-clears the flag at edge 4 unless the flag is set again in that cycle.
+is the flag's first cycle or later. A write of 1 clears the flag at edge 4,
+unless a clip is seen in the decode cycle itself, which is the cycle before
+the flag's first cycle (cycle 8 for ``acc_saturated`` and 9 for
+``out_saturated``). A write whose decode cycle is that cycle leaves the
+flag set, and one a cycle later clears it. A core reset clears both flags,
+and no beat that was in the pipeline when the reset began can set them
+afterwards.
+
+In release 1.2, ``out_saturated`` is also set when a shifted value below
+-0x8000 is carried exactly onto -0x8000 by the round-up (at SHIFT 1 to 7,
+for example -65537 at SHIFT 1), although the output is then -0x8000 as it
+would be without the clip. The release 1.2 logic takes the clip terms of
+the 1.1 rounders, which decide the low limit before the round-up. Telling
+this case apart needs the upper quotient bits of each of the 16 rounders,
+about ten gates each, and the spare cells cannot supply that. At SHIFT 0
+there is no round-up, so exactly -0x8000 never sets the flag.
 
 Releases 1.0 and 1.1 have neither flag: STATUS bits 12 and 13 read 0 and
 INFO reads ``LANES``. Release 1.2 reads INFO as ``0x10 + LANES`` (0x18 at

@@ -185,7 +185,7 @@ diff -ruN a/rtl/frc_output.v b/rtl/frc_output.v
  endmodule
 diff -ruN a/rtl/frc_output_round.v b/rtl/frc_output_round.v
 --- a/rtl/frc_output_round.v	2026-12-23 06:24:26.373626599 +0000
-+++ b/rtl/frc_output_round.v	2026-12-23 06:24:26.451415234 +0000
++++ b/rtl/frc_output_round.v	2026-12-23 07:20:50.493669364 +0000
 @@ -2,7 +2,8 @@
  module frc_output_round (
      input  wire [23:0] value,
@@ -196,12 +196,14 @@ diff -ruN a/rtl/frc_output_round.v b/rtl/frc_output_round.v
  );
  
      // floor((x + 2^(s-1)) / 2^s) equals (x >>> s) plus bit s-1 of x, so the
-@@ -40,5 +41,6 @@
-     wire [15:0] rounded    = quotient[15:0] + {15'd0, round_up};
+@@ -41,4 +42,8 @@
  
      assign saturated = too_high ? 16'h7FFF : (too_low ? 16'h8000 : rounded);
-+    assign clipped   = too_high || too_low;
  
++    // The low limit is decided before the round-up, as in the saturation above,
++    // so a value that the round-up carries onto -0x8000 also counts as clipped.
++    assign clipped = too_high || too_low;
++
  endmodule
 diff -ruN a/rtl/pohang_frc.v b/rtl/pohang_frc.v
 --- a/rtl/pohang_frc.v	2026-12-23 06:24:26.373735490 +0000
