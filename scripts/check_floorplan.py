@@ -1,16 +1,15 @@
 #!/usr/bin/env python3
 """Holds the floorplan and the placed design to the floorplan and scan targets.
 
-usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS
-
 The LEF files and the flow's settings come from the environment, as make exports them.
 """
 
+import argparse
 import os
 import re
 import sys
 
-from netlist import Unreadable, spare_summary, spare_type, split_spares
+from netlist import Unreadable, read_changes, spare_summary, spare_type, split_spares, used_spares
 
 UTILIZATION_TOLERANCE = 2.0   # percentage points around CORE_UTILIZATION
 ASPECT_TOLERANCE = 0.1        # around CORE_ASPECT
@@ -116,7 +115,7 @@ def read_def(path):
     for item in statements(text, "NETS"):
         name = item.split()[1]
         design["nets"][name] = {
-            "pins": re.findall(r"\( (\S+) (\S+) \)", item),
+            "pins": re.findall(r"\( (\S+) (\S+) \)", item.split(" + ")[0]),
             "layers": re.findall(r"(?:ROUTED|NEW) (M\d+)", item),
         }
     return design
@@ -143,10 +142,13 @@ def check(misses, ok, text):
 
 
 def main(argv):
-    if len(argv) != 4:
-        print(__doc__)
-        return 2
-    floorplan_def, placed_def, chains_path = argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("floorplan_def", metavar="FLOORPLAN_DEF")
+    parser.add_argument("placed_def", metavar="PLACED_DEF", help="placed or routed design")
+    parser.add_argument("chains_path", metavar="SCAN_CHAINS", help="chain list of the stitching step or of a metal-only ECO")
+    parser.add_argument("--changes", help="change list of a metal-only ECO, whose spares are design cells")
+    options = parser.parse_args(argv[1:])
+    floorplan_def, placed_def, chains_path = options.floorplan_def, options.placed_def, options.chains_path
     misses = []
 
     lefs = [setting("TECH_LEF")] + setting("CELL_LEFS").split() + setting("MACRO_LEFS").split()
@@ -327,6 +329,14 @@ def main(argv):
 
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
     spare_flops = {n for n in flops if spare_type(n)}
+    used = set()
+    if options.changes:
+        spares, _ = used_spares(read_changes(options.changes))
+        absent = [n for n in spares if n not in components]
+        if absent:
+            raise Miss(f"{options.changes} uses spares that {placed_def} lacks: {', '.join(absent[:5])}")
+        used = set(spares) & flops
+    free_spare_flops = spare_flops - used
     chained = set()
     for chain, members in sorted(chains.items()):
         members.sort()
@@ -344,18 +354,53 @@ def main(argv):
               f"scan chain {chain}: {len(members)} flops on {'/'.join(sorted(clocks))}, {broken} broken links")
     cfg_chain = int(setting("SCAN_CFG_CHAIN"))
     check(misses, {c for _, _, c in chains.get(cfg_chain, [])} == {"cfg_clk"}, f"chain {cfg_chain} holds the cfg_clk flops")
-    design_flops = flops - spare_flops
-    check(misses, chained - spare_flops == design_flops,
+    design_flops = flops - free_spare_flops
+    check(misses, chained - free_spare_flops == design_flops,
           f"every design scan flop in a chain ({len(design_flops - chained)} left out, {len(chained - flops)} unknown)")
 
     # Spare flops stay out of the chains, which are stitched before the spares are placed
     print(f"FIGURE spare_flops {len(spare_flops)}")
-    spares_chained = sorted(chained & spare_flops)
-    check(misses, not spares_chained, f"no spare flop in a chain ({len(spares_chained)} of {len(spare_flops)} found"
+    spares_chained = sorted(chained & free_spare_flops)
+    unused = "unused " if options.changes else ""
+    check(misses, not spares_chained, f"no {unused}spare flop in a chain ({len(spares_chained)} of {len(free_spare_flops)} found"
           f"{': ' + ', '.join(spares_chained[:5]) if spares_chained else ''})")
 
-    # No chain ends on a synchronizer's first stage: one whose D comes from a reset port or a flop of the other clock
+    # A spare flop that the ECO uses is spliced in by metal. Its clock net must come from its chain's clock
+    # port through buffers alone and already drive other registers, because a flop behind a stage's clock
+    # gate would hold its last value.
     clock_of = {inst: clock for members in chains.values() for _, inst, clock in members}
+    net_pins = {}
+    for (inst, pin), net_name in pin_net.items():
+        net_pins.setdefault(net_name, []).append((inst, pin))
+
+    def clock_root(net_name):
+        gates = 0
+        for _ in range(64):
+            inst, pin = drivers.get(net_name, (None, None))
+            if inst is None or inst == "PIN":
+                return pin, gates
+            master = components[inst]["master"]
+            if not master.startswith(("BUF", "INV", "ICG")):
+                return inst, gates
+            gates += master.startswith("ICG")
+            net_name = pin_net.get((inst, "CLK" if master.startswith("ICG") else "A"))
+        return None, gates
+
+    if options.changes:
+        print(f"FIGURE spare_flops_used {len(used)}")
+    for name in sorted(used):
+        net_name = pin_net.get((name, "CLK"))
+        root, gates = clock_root(net_name)
+        sinks = [inst for inst, pin in net_pins.get(net_name, []) if pin == "CLK" and inst != name and inst in components]
+        registers = [inst for inst in sinks if inst in flops - spare_flops]
+        gate_sinks = [inst for inst in sinks if components[inst]["master"].startswith("ICG")]
+        chain_clock = clock_of.get(name)
+        check(misses, root == chain_clock and not gates and registers and not gate_sinks,
+              f"used spare flop {name} in {f'a {chain_clock} chain' if chain_clock else 'no chain'}, clocked by "
+              f"{net_name} from {root} through {gates} clock gates, beside {len(registers)} design registers and "
+              f"{len(gate_sinks)} clock gates")
+
+    # No chain ends on a synchronizer's first stage: one whose D comes from a reset port or a flop of the other clock
     asynchronous = set(setting("ASYNC_INPUTS").split())
     for chain, members in sorted(chains.items()):
         last = members[-1][1]

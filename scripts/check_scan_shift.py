@@ -8,7 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from netlist import Unreadable, drivers, read_lefs, read_verilog, split_spares, unescape
+from netlist import Unreadable, drivers, read_changes, read_lefs, read_verilog, split_spares, unescape, used_spares
 
 BENCH = "tests/scan_shift_tb.sv"
 TOP = "scan_shift_tb"
@@ -72,7 +72,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--simulator", required=True, help="command that takes -f FILELIST, --top MODULE and plusargs")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain list of the stitching step")
+    parser.add_argument("--chains", required=True, help="chain list of the stitching step or of a metal-only ECO")
+    parser.add_argument("--changes", help="change list of a metal-only ECO, whose spares are design flops")
     parser.add_argument("--work", required=True, help="folder for the generated files and the log")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="cell models, read as libraries")
@@ -81,24 +82,38 @@ def main():
     options = parser.parse_args()
 
     chains = read_chains(options.chains)
+    changes = read_changes(options.changes) if options.changes else None
     masters, _ = read_lefs(options.lef)
     design = read_verilog(options.netlist)
     inversions = polarity(chains, design, masters)
 
-    # Every design flop in a chain, and no spare flop, since spares are placed after stitching
+    # Every design flop in a chain, and no free spare flop, since spares are placed after stitching.
+    # A spare flop that the change list uses is a design flop, spliced into a chain by metal.
     chained = {name for members in chains.values() for name in members}
     flops = {name for name, instance in design.instances.items() if FLOP.match(instance["master"])}
     _, spare_flops = split_spares(flops)
-    unchained = sorted(flops - chained - set(spare_flops))
-    spares_chained = sorted(chained & set(spare_flops))
+    used = set()
+    if changes:
+        spares, _ = used_spares(changes)
+        absent = [name for name in spares if name not in design.instances]
+        if absent:
+            raise Unreadable(f"{options.changes} uses spares that {options.netlist} lacks: {', '.join(absent[:5])}")
+        used = set(spares) & flops
+    free_flops = [name for name in spare_flops if name not in used]
+    unchained = sorted(flops - chained - set(free_flops))
+    spares_chained = sorted(chained & set(free_flops))
     print(f"{len(flops)} flops, {len(chained)} of them in {CHAINS} chains, {len(spare_flops)} spare flops"
           + (f" ({spare_flops[0]} to {spare_flops[-1]})" if spare_flops else ""))
     print(f"FIGURE spare_flops {len(spare_flops)}")
+    if options.changes:
+        print(f"{len(used)} spare flops in use by {options.changes}" + (f": {', '.join(sorted(used))}" if used else ""))
+        print(f"FIGURE spare_flops_used {len(used)}")
     misses = []
     if unchained:
         misses.append(f"design flops in no chain: {len(unchained)} ({', '.join(unchained[:5])})")
     if spares_chained:
-        misses.append(f"spare flops in a chain: {len(spares_chained)} ({', '.join(spares_chained[:5])})")
+        unused = "unused " if options.changes else ""
+        misses.append(f"{unused}spare flops in a chain: {len(spares_chained)} ({', '.join(spares_chained[:5])})")
 
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -136,7 +151,8 @@ def main():
         print(f"MISS {miss}")
     if misses:
         return 1
-    print(f"PASS every one of {CHAINS} chains shifts the pattern through, and every design flop is in one")
+    print(f"PASS every one of {CHAINS} chains shifts the pattern through, and every design flop is in one"
+          + (f", {len(used)} used spare flops among them" if options.changes else ""))
     return 0
 
 

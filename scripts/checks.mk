@@ -1,6 +1,6 @@
 # Checks of the targets that sign-off does not measure
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS := 4
 PYTHON ?= python3
 
@@ -13,6 +13,7 @@ FINAL_SPEF ?=
 START_DEF ?= $(BUILD)/floorplan.def
 SCAN_NETLIST ?= $(BUILD)/spare_cells.v
 SCAN_CHAIN_LIST ?= $(BUILD)/scan_chains.txt
+SCAN_CHANGES ?=
 
 # Views
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -28,7 +29,8 @@ POWER_TOOL = openroad -exit -no_splash -threads $(CHECK_THREADS)
 .PHONY: checks checks-bad check-gating-vt check-gating-vt-bad check-gating-vt-tie-bad check-outline \
 	check-outline-bad check-scan-shift check-scan-shift-bad check-scan-shift-spares-bad check-reset-x \
 	check-reset-x-bad check-power-ratio check-power-ratio-bad check-simulator check-clock-gating \
-	check-clock-gating-bad check-survivors check-floorplan-spares-bad
+	check-clock-gating-bad check-survivors check-floorplan-spares-bad eco-checks eco-checks-bad check-floorplan-eco \
+	check-floorplan-eco-bad check-scan-shift-eco-spares-bad check-changes-bad
 
 checks: check-gating-vt check-outline check-scan-shift check-reset-x check-power-ratio check-clock-gating
 checks-bad: check-gating-vt-bad check-gating-vt-tie-bad check-outline-bad check-scan-shift-bad \
@@ -60,6 +62,18 @@ define expect_miss
 		grep -q -E "^MISS.*$$pattern" $(CHECKS)/bad/$(2).log || { echo "$(2) gave no miss like '$$pattern'"; exit 1; }; \
 	done
 	@echo "$(2) fails on its bad input, as it must"
+endef
+
+# A bad input that a check cannot read must end it with exit 2, and the third argument (dots for
+# spaces) must match its reason.
+define expect_cannot_judge
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(1) > $(CHECKS)/bad/$(2).log 2>&1 || status=$$?; \
+	grep "cannot judge" $(CHECKS)/bad/$(2).log; \
+	if [ $$status -ne 2 ]; then \
+		tail -5 $(CHECKS)/bad/$(2).log; echo "$(2) gave exit status $$status on its bad input, wanted 2"; exit 1; fi; \
+	grep -q -E "cannot judge.*$(3)" $(CHECKS)/bad/$(2).log || { echo "$(2) stopped for another reason"; exit 1; }
+	@echo "$(2) cannot judge its bad input, as it must"
 endef
 
 # Bad inputs rename a chained design flop to this spare name
@@ -118,7 +132,7 @@ CHECK_SCAN_SHIFT = $(PYTHON) scripts/check_scan_shift.py --simulator "$(SIM_NETL
 	--lef $(CHECK_LEFS) --cells $(CELL_MODELS) --macros $(MACRO_MODELS)
 
 check-scan-shift: check-simulator $(CHECKS)/vt_models.v
-	$(CHECK_SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan_shift
+	$(CHECK_SCAN_SHIFT) --netlist $(SCAN_NETLIST) $(if $(SCAN_CHANGES),--changes $(SCAN_CHANGES)) --work $(CHECKS)/scan_shift
 
 # Bad netlist, with the scan input of the 200th flop of chain 3 tied low
 $(CHECKS)/bad/scan_shift.v: FORCE
@@ -174,8 +188,10 @@ check-reset-x-bad: check-simulator $(CHECKS)/vt_models.v $(CHECKS)/bad/rtl/frc_o
 	$(call expect_miss,$(CHECK_RESET_X) --rtl $(filter-out rtl/frc_output.v,$(RTL_FILES)) $(CHECKS)/bad/rtl/frc_output.v \
 		--work $(CHECKS)/bad/reset_x,check_reset_x)
 
-# Idle and half-load power against the workload
-CHECK_POWER_RATIO = $(PYTHON) scripts/check_power_ratio.py --simulator "$(SIM_NETLIST)" \
+# Idle and half-load power against the workload. POWER_BENCH is the bench's top, which a patched copy
+# replaces; the copy names its include file and cases from the project's root.
+POWER_BENCH ?= tb/pohang_frc_tb.sv
+CHECK_POWER_RATIO = $(PYTHON) scripts/check_power_ratio.py --simulator "$(SIM_NETLIST)" --bench $(POWER_BENCH) \
 	--activity "$(call SIM_ACTIVITY,{saif},{scope},{start},{end})" --openroad "$(POWER_TOOL)" \
 	--cells $(CELL_MODELS) --macros $(MACRO_MODELS)
 
@@ -228,3 +244,85 @@ $(CHECKS)/bad/spares_floorplan.def: FORCE
 check-floorplan-spares-bad: $(CHECKS)/bad/spares_floorplan.def
 	$(call expect_miss,$(CHECK_FLOORPLAN) $< $(CHECKS)/bad/spares_chains.txt,check_floorplan_spares, \
 		spare.cell.FIXED 1.off.the.sites,.1.in.a.halo no.spare.flop.in.a.chain)
+
+# Release 1.2 metal-only ECO
+# The same checks on the ECO's netlist, layout and chain list, with the spares that the stage's change
+# list uses counted as design cells, and with the patched RTL and bench, in a folder of their own.
+# Power takes the parasitics of the ECO's sign-off run once it has them. The patched RTL is named for
+# the inner make to find, because this make may have read its folder before the copy was made.
+ECO_NETLIST ?= $(METAL_ECO_DIR)/metal_eco.v
+ECO_DEF ?= $(METAL_ECO_DIR)/metal_eco.def
+ECO_CHAIN_LIST ?= $(METAL_ECO_DIR)/scan_chains.txt
+ECO_CHANGES ?= $(METAL_ECO_CHANGES)
+ECO_CHECKS ?= build/checks_eco
+ECO_SPEF ?= $(wildcard $(METAL_ECO_SIGNOFF_OUT)/parasitics/TT.spef)
+ECO_CHECK_INPUTS = CHECKS=$(ECO_CHECKS) FINAL_NETLIST=$(ECO_NETLIST) FINAL_DEF=$(ECO_DEF) FINAL_SPEF=$(ECO_SPEF) \
+	SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAIN_LIST) SCAN_CHANGES=$(ECO_CHANGES) \
+	RTL_FILES='$$(ECO_RTL_FILES)' POWER_BENCH=$(ECO_SOURCE)/tb/pohang_frc_tb.sv
+
+eco-checks: eco-source
+	$(MAKE) checks check-floorplan-eco $(ECO_CHECK_INPUTS)
+
+eco-checks-bad:
+	$(MAKE) check-scan-shift-eco-spares-bad check-floorplan-eco-bad check-changes-bad $(ECO_CHECK_INPUTS)
+
+check-floorplan-eco:
+	$(CHECK_FLOORPLAN) $(ECO_DEF) $(ECO_CHAIN_LIST) --changes $(ECO_CHANGES)
+
+# Bad change list, which also names a spare flop that is in no chain. The bad ECO netlist, layout and
+# chain list have the first design flop from position 200 of chain 3 renamed as an unused spare.
+$(CHECKS)/bad/eco_spares.changes: FORCE
+	@mkdir -p $(dir $@)
+	awk 'BEGIN { print "# Generated by scripts/checks.mk from $(ECO_CHANGES), a bad input with an unchained spare flop" } \
+		FNR == NR { print; used[$$1] = 1; next } \
+		$$1 ~ /^SDFH/ && $$2 ~ /^spare_[a-z]+[0-9]+_sdfh_[0-9]+$$/ && !($$2 in used) { \
+			print $$2 " D " $$2 "_tie bad_unchained_flop"; found = 1; exit } \
+		END { exit !found }' $(ECO_CHANGES) $(ECO_NETLIST) > $@
+
+$(CHECKS)/bad/eco_spares_chains.txt: FORCE
+	@mkdir -p $(dir $@)
+	awk 'BEGIN { print "# Generated by scripts/checks.mk from $(ECO_CHAIN_LIST), a bad input for the scan checks" } \
+		!done && $$1 == 3 && $$2 >= 200 && $$3 !~ /^spare_/ { $$3 = "$(BAD_SPARE_FLOP)"; done = 1 } \
+		{ print } END { exit !done }' $(ECO_CHAIN_LIST) > $@
+
+eco_moved_flop = $$(awk '$$1 == 3 && $$2 >= 200 && $$3 !~ /^spare_/ { print $$3; exit }' $(ECO_CHAIN_LIST))
+
+$(CHECKS)/bad/eco_spares.v: FORCE
+	@mkdir -p $(dir $@)
+	export NETLIST_FLOP="$$(printf '%s' "$(eco_moved_flop)" | tr -d '\\')"; \
+	awk 'BEGIN { target = "\\" ENVIRON["NETLIST_FLOP"] " "; \
+			print "// Generated by scripts/checks.mk from $(ECO_NETLIST), a bad input for check_scan_shift" } \
+		!renamed && (at = index($$0, target)) { \
+			$$0 = substr($$0, 1, at - 1) "$(BAD_SPARE_FLOP) " substr($$0, at + length(target)); renamed = 1 } \
+		{ print } END { exit !renamed }' $(ECO_NETLIST) > $@
+
+$(CHECKS)/bad/eco_spares.def: FORCE
+	@mkdir -p $(dir $@)
+	export MOVED_FLOP="$(eco_moved_flop)"; \
+	awk 'BEGIN { print "# Generated by scripts/checks.mk from $(ECO_DEF), a bad input for check_floorplan" } \
+		{ for (i = 1; i <= NF; i++) if ($$i == ENVIRON["MOVED_FLOP"]) { $$i = "$(BAD_SPARE_FLOP)"; renamed++ } } \
+		{ print } END { exit !(renamed > 1) }' $(ECO_DEF) > $@
+
+check-scan-shift-eco-spares-bad: check-simulator $(CHECKS)/vt_models.v $(CHECKS)/bad/eco_spares.v \
+		$(CHECKS)/bad/eco_spares_chains.txt $(CHECKS)/bad/eco_spares.changes
+	$(call expect_miss,$(PYTHON) scripts/check_scan_shift.py --simulator "$(SIM_NETLIST)" \
+		--chains $(CHECKS)/bad/eco_spares_chains.txt --lef $(CHECK_LEFS) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+		--netlist $(CHECKS)/bad/eco_spares.v --changes $(CHECKS)/bad/eco_spares.changes \
+		--work $(CHECKS)/bad/eco_spares,check_scan_shift_eco_spares, \
+		unused.spare.flops.in.a.chain design.flops.in.no.chain)
+
+check-floorplan-eco-bad: $(CHECKS)/bad/eco_spares.def $(CHECKS)/bad/eco_spares_chains.txt $(CHECKS)/bad/eco_spares.changes
+	$(call expect_miss,$(CHECK_FLOORPLAN) $< $(CHECKS)/bad/eco_spares_chains.txt \
+		--changes $(CHECKS)/bad/eco_spares.changes,check_floorplan_eco_spares, \
+		no.unused.spare.flop.in.a.chain every.design.scan.flop.in.a.chain used.spare.flop)
+
+# Bad change list, with a line of three words
+$(CHECKS)/bad/unreadable.changes: FORCE
+	@mkdir -p $(dir $@)
+	{ cat $(ECO_CHANGES); echo "spare_bank0_nand2_0 A bank0_overflow_re"; } > $@
+
+check-changes-bad: $(CHECKS)/bad/unreadable.changes
+	$(call expect_cannot_judge,$(PYTHON) scripts/check_scan_shift.py --simulator "$(SIM_NETLIST)" \
+		--chains $(ECO_CHAIN_LIST) --lef $(CHECK_LEFS) --cells $(CELL_MODELS) --netlist $(ECO_NETLIST) --changes $< \
+		--work $(CHECKS)/bad/changes,check_scan_shift_changes,not.'instance.pin.net.implements')
+	$(call expect_cannot_judge,$(CHECK_FLOORPLAN) $(ECO_DEF) $(ECO_CHAIN_LIST) --changes $<,check_floorplan_changes,not.'instance.pin.net.implements')

@@ -78,6 +78,38 @@ def spare_summary(names):
     return ", ".join(f"{counts[kind]} {kind}" for kind in SPARE_TYPES if kind in counts) or "none"
 
 
+# Change lists
+# A metal-only ECO names one connection a line, as INSTANCE PIN NET IMPLEMENTS, and '#' starts a
+# comment. A spare named there is in use and is a design cell from then on. A tie cell may be named
+# too, when a freed one drives a constant.
+
+def read_changes(path):
+    """Connections of a change list, as (instance, pin, net, signal) in file order."""
+    changes = []
+    joined = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 4:
+                raise Unreadable(f"{path}:{number}: not 'instance pin net implements': {line.strip()}")
+            instance, pin, net, signal = unescape(words[0]), unescape(words[1]), unescape(words[2]), words[3]
+            if joined.setdefault((instance, pin), net) != net:
+                raise Unreadable(f"{path}:{number}: {instance}/{pin} joins {joined[(instance, pin)]} and {net}")
+            changes.append((instance, pin, net, signal))
+    if not changes:
+        raise Unreadable(f"{path}: no connections")
+    return changes
+
+
+def used_spares(changes):
+    """Spares and tie cells that a change list names, each as a sorted list."""
+    names = {instance for instance, _, _, _ in changes if spare_type(instance)}
+    return sorted(name for name in names if spare_type(name) != "tie"), \
+        sorted(name for name in names if spare_type(name) == "tie")
+
+
 # LEF
 
 def read_lefs(paths):

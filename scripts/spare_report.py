@@ -8,7 +8,8 @@ import re
 import statistics
 import sys
 
-from netlist import SPARE_CLUSTERS, SPARE_TYPES, Unreadable, def_statements, read_lefs, unescape
+from netlist import SPARE_CLUSTERS, SPARE_TYPES, Unreadable, def_statements, read_changes, read_lefs, unescape, \
+    used_spares
 
 BANKS = 8
 REQUIRED_REGIONS = ["input", "kernel", "regport", "merge"] + [f"bank{j}" for j in range(BANKS)] + \
@@ -33,8 +34,9 @@ DEFAULT_HALO_UM = 2.0
 SHOWN = 20
 
 
-def read_layout(path):
-    """Units, die, rows, components and the nets that touch a spare or are named as one."""
+def read_layout(path, instances=frozenset(), net_names=frozenset()):
+    """Units, die, rows, components and the nets that touch a spare or are named as one, and those
+    that touch one of the instances or have one of the names given."""
     layout = {"units": None, "die": None, "rows": [], "components": {}, "nets": {}}
     sections = set()
     with open(path) as handle:
@@ -62,7 +64,7 @@ def read_layout(path):
                     read_component(path, statement, layout["components"])
             elif keyword == "NETS":
                 sections.add(keyword)
-                read_nets(path, handle, layout["nets"])
+                read_nets(path, handle, layout["nets"], instances, net_names)
     missing = {"COMPONENTS", "NETS"} - sections
     if missing or layout["units"] is None or layout["die"] is None or not layout["rows"]:
         raise Unreadable(f"{path}: no {', '.join(sorted(missing)) or 'UNITS, DIEAREA or ROW'}")
@@ -92,8 +94,8 @@ def read_component(path, statement, components):
     components[name] = component
 
 
-def read_nets(path, handle, nets):
-    """Connections of each net, kept only for nets of spares; routing after the first '+' is skipped."""
+def read_nets(path, handle, nets, instances, net_names):
+    """Connections of each net, kept only for the nets wanted; routing after the first '+' is skipped."""
     name = None
     for line in handle:
         words = line.split()
@@ -115,12 +117,12 @@ def read_nets(path, handle, nets):
                     break
                 connections.append(word)
         if words and words[-1] == ";":
-            keep(path, name, connections, nets)
+            keep(path, name, connections, nets, instances, net_names)
             name = None
     raise Unreadable(f"{path}: NETS has no end")
 
 
-def keep(path, name, words, nets):
+def keep(path, name, words, nets, instances, net_names):
     if name is None:
         raise Unreadable(f"{path}: a net statement without a name")
     if len(words) % 4:
@@ -131,7 +133,8 @@ def keep(path, name, words, nets):
         if group[0] != "(" or group[3] != ")":
             raise Unreadable(f"{path}: net {name}: connection not understood: {' '.join(group)}")
         pairs.append((unescape(group[1]), unescape(group[2])))
-    if name.startswith("spare_") or any(instance.startswith("spare_") for instance, _ in pairs):
+    if name.startswith("spare_") or name in net_names or \
+            any(instance.startswith("spare_") or instance in instances for instance, _ in pairs):
         nets[name] = pairs
 
 
@@ -233,12 +236,16 @@ def farthest_point(spans, macros, centers, die, units):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", help="report file; standard output when not given")
+    parser.add_argument("--changes", help="change list of a metal-only ECO, whose spares are reported as used")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("lefs", metavar="LEF", nargs="+", help="technology, cell and macro LEF files")
     options = parser.parse_args()
 
     masters, sites = read_lefs(options.lefs)
-    layout = read_layout(options.def_file)
+    changes = read_changes(options.changes) if options.changes else []
+    used_names, named_ties = used_spares(changes)
+    used = set(used_names)
+    layout = read_layout(options.def_file, {change[0] for change in changes}, {change[2] for change in changes})
     units = layout["units"]
     components = layout["components"]
     nets = layout["nets"]
@@ -269,9 +276,16 @@ def main():
     for net, pairs in nets.items():
         for instance, pin in pairs:
             pin_nets.setdefault(instance, {})[pin] = net
+    absent = sorted({change[0] for change in changes} - set(components))
+    if absent:
+        raise Unreadable(f"{options.changes} names cells that {options.def_file} lacks: {', '.join(absent[:5])}")
     served = {}
     for name, spare in sorted(spares.items()):
         tie_net = f"{name}_tie"
+        if name in used:
+            drivers = [instance for instance, _ in nets.get(tie_net, []) if instance in ties]
+            spare["tie"] = drivers[0] if len(drivers) == 1 else None
+            continue
         directions = masters[spare["master"]]["pins"]
         connected = pin_nets.get(name, {})
         inputs = sorted(pin for pin, direction in directions.items() if direction == "INPUT")
@@ -306,9 +320,24 @@ def main():
             instance, pin = strangers[0]
             misses.append(f"{tie_net} reaches pins that are not its spare's ({len(strangers)}, such as {instance}/{pin})")
         spare["tie"] = drivers[0][0] if len(drivers) == 1 else None
+    # The tie cell of a used spare is freed, and may drive a constant for the change list
+    freed = {}
     for tie in sorted(ties):
-        if len(served.get(tie, [])) != 1:
-            misses.append(f"tie cell {tie} serves {len(served.get(tie, []))} spares, not one")
+        count = len(served.get(tie, []))
+        if count == 0 and changes:
+            freed.setdefault(ties[tie]["cluster"], []).append(tie)
+        elif count != 1:
+            misses.append(f"tie cell {tie} serves {count} spares, not one")
+    for cluster, names in sorted(freed.items()):
+        used_here = sum(1 for name in used if spares[name]["cluster"] == cluster)
+        if len(names) > used_here:
+            misses.append(f"cluster {cluster} has {len(names)} tie cells that serve no spare, for {used_here} used spares")
+
+    # Every connection of the change list, in the layout
+    for instance, pin, net, _ in changes:
+        actual = pin_nets.get(instance, {}).get(pin)
+        if actual != net:
+            misses.append(f"{instance}/{pin} is on {actual or 'no net'}, not on {net} as {options.changes} gives")
 
     # Clusters
     clusters = {}
@@ -361,6 +390,26 @@ def main():
     lines.append(f"  {'clusters':8s} {len(clusters):5d}")
     lines.append("")
 
+    if changes:
+        lines.append(f"Spares used by {options.changes}, by type")
+        lines.append(f"  {'type':8s} {'count':>5s} {'used':>5s} {'free':>5s}")
+        for kind in SPARE_TYPES:
+            if kind in by_type:
+                taken = sum(1 for name in used if spares[name]["type"] == kind)
+                lines.append(f"  {kind:8s} {len(by_type[kind]):5d} {taken:5d} {len(by_type[kind]) - taken:5d}")
+        lines.append(f"  {'spares':8s} {len(spares):5d} {len(used):5d} {len(spares) - len(used):5d}")
+        lines.append("")
+        lines.append("Spares used, by cluster, with the spares left free there")
+        touched = sorted({spares[name]["cluster"] for name in used})
+        for cluster in touched:
+            members = [name for name, cell in spares.items() if cell["cluster"] == cluster]
+            taken = sorted(name for name in members if name in used)
+            lines.append(f"  {cluster:10s} {len(taken):3d} used {len(members) - len(taken):3d} free  {', '.join(taken)}")
+        untouched = sorted({cell["cluster"] for cell in spares.values()} - set(touched))
+        lines.append(f"  {len(untouched)} other clusters, with every spare free")
+        lines.append(f"  tie cells named as constant drivers: {', '.join(named_ties) or 'none'}")
+        lines.append("")
+
     lines.append("Clusters, west to east and south to north, with the centre of each cluster's box in um")
     order = sorted(clusters, key=lambda name: (round(clusters[name]["center"][0]), clusters[name]["center"][1]))
     for name in order:
@@ -373,7 +422,8 @@ def main():
                                                                  spares[item]["number"])):
             cell = spares[spare]
             lines.append(f"    {spare:28s} {cell['master']:22s} {cell['x'] / units:8.3f} {cell['y'] / units:8.3f} "
-                         f"{cell['orient']:3s} {cell['status']:7s} {cell.get('tie') or '-'}")
+                         f"{cell['orient']:3s} {cell['status']:7s} {cell.get('tie') or '-'}"
+                         + ("  used" if spare in used else ""))
     lines.append("")
 
     lines.append("Cluster pitch, the median step between neighbouring cluster centres in a row or a column")
@@ -406,10 +456,16 @@ def main():
         ("spare_reach_um", f"{worst[0]:.2f}" if worst[1] is not None else "none"),
         ("spare_reach_manhattan_um", f"{worst_manhattan[0]:.2f}" if worst_manhattan[1] is not None else "none"),
     ]
+    if changes:
+        figures += [("spare_cells_used", len(used)), ("spare_cells_free", len(spares) - len(used))]
     lines.append("Checks")
     lines.extend(f"FIGURE {name} {value}" for name, value in figures)
     lines.extend(f"MISS {miss}" for miss in misses)
-    if not misses:
+    if not misses and changes:
+        lines.append(f"PASS {len(spares) - len(used)} free spares and their tie cells fixed and named by the rule, every "
+                     f"input on its own tie net, every output open, {len(used)} used spares wired as the change list "
+                     f"gives, a cluster in each of {len(REQUIRED_REGIONS)} regions")
+    elif not misses:
         lines.append(f"PASS {len(spares)} spares and {len(ties)} tie cells fixed and named by the rule, every input on "
                      f"its own tie net, every output open, a cluster in each of {len(REQUIRED_REGIONS)} regions")
     text = "\n".join(lines) + "\n"
