@@ -212,6 +212,12 @@ def output_targets(simulation, lane):
         select = bits(simulation, f"{prefix}.shift_{part}", 8)
         high = []
         low_clip = []
+        rounds = []
+        maxima = []
+        upper_ones = []
+        onto_minimum = []
+        low_exact = []
+        quotient_bits = {}
         for sample in range(SAMPLES):
             value = (word(result, sample) >> low) & 0xFFFFFF
             signed_value = signed(value, 24)
@@ -228,8 +234,23 @@ def output_targets(simulation, lane):
             at_maximum = (quotient & 0xFFFF) == 0x7FFF
             high.append(int(not sign and (not fits or (at_maximum and round_up))))
             low_clip.append(int(sign and not fits))
+            rounds.append(round_up)
+            maxima.append(int(at_maximum))
+            upper_ones.append(int((quotient >> 16) == 0xFF))
+            onto_minimum.append(int(quotient == 0xFF7FFF and round_up))
+            for bit in range(15, 24):
+                quotient_bits.setdefault(bit, []).append((quotient >> bit) & 1)
+            low_exact.append(int(sign and not fits and not (quotient == 0xFF7FFF and round_up)))
         targets[f"{prefix}.u_round_{part}.too_high"] = pack(high)
         targets[f"{prefix}.u_round_{part}.too_low"] = pack(low_clip)
+        targets[f"{prefix}.u_round_{part}.round_up"] = pack(rounds)
+        for bit, values in quotient_bits.items():
+            targets[f"{prefix}.u_round_{part}.quotient[{bit}]"] = pack(values)
+        targets[f"{prefix}.u_round_{part}.at_maximum"] = pack(maxima)
+        targets[f"{prefix}.u_round_{part}.upper_ones"] = pack(upper_ones)
+        targets[f"{prefix}.u_round_{part}.onto_minimum"] = pack(onto_minimum)
+        targets[f"{prefix}.u_round_{part}.below_minimum"] = pack(low_exact)
+        targets[f"{prefix}.u_round_{part}.at_maximum_round_up"] = pack(maxima) & pack(rounds)
         clipped[part] = pack(high) | pack(low_clip)
         targets[f"{prefix}.clipped_{part}"] = clipped[part]
     emit = simulation.register(f"{bank}.result_valid") & simulation.register(f"{bank}.result_final")
