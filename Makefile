@@ -101,8 +101,11 @@ include flow/eco_source.mk
 include flow/metal_eco.mk
 
 # The whole sign-off of the final layout, then the project's own checks and the timing reports on
-# the same layout with the parasitics that sign-off extracted, then the metal-only ECO on that
-# layout and its own sign-off. All run; any failing fails the target.
+# the same layout with the parasitics that sign-off extracted. Then release 1.2: the metal-only ECO on
+# that layout (which first holds the base to run r08's sums), its comparison with the base, its own
+# sign-off, the own checks, timing reports and hand-off views on the ECO layout, and the footprint
+# against release 1.0. Last, the rehearsal of 1.1 as a test of the stage. All run; any failing fails
+# the target.
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds
@@ -113,6 +116,12 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) timing-reports TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) metal-eco || status=1; \
 	$(MAKE) metal-eco-signoff || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) spare-report-eco || status=1; \
+	$(MAKE) eco-timing-reports || status=1; \
+	$(MAKE) eco-handoff-check || status=1; \
+	$(MAKE) eco-footprint-check || status=1; \
+	$(MAKE) metal-eco-rehearsal || status=1; \
 	exit $$status
 
 # Placed timing at the slow corner, and the picture

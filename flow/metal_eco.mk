@@ -162,3 +162,8 @@ eco-footprint-check: eco-handoff
 eco-timing-reports: eco-final
 	$(MAKE) --no-print-directory timing-reports TIMING_DB=$(ECO_FINAL)/6_final.odb TIMING_SIGNOFF=$(METAL_ECO_SIGNOFF_OUT) \
 		TIMING_DIR=$(dir $(BUILD))eco/timing
+
+# Every bad-input case of the ECO's stage, comparison and checks
+.PHONY: eco-bad
+eco-bad:
+	$(call run_sessions,metal-eco-base-bad metal-eco-bad metal-eco-diff-bad eco-checks-bad spare-report-eco-bad)
