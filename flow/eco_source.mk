@@ -1,7 +1,7 @@
 # Sources of release 1.2: a copy of the frozen RTL, model and testbench with the patches in eco/ applied
 
 ECO_SOURCE := $(dir $(BUILD))eco/source
-ECO_PATCHES := eco/saturation_rtl.patch
+ECO_PATCHES := eco/saturation_rtl.patch eco/saturation_bench.patch
 ECO_DESIGN := $(ECO_SOURCE)/design.json
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
 PYTHON ?= python3
@@ -41,3 +41,46 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) FORCE
 	$(MAKE) synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The test command of release 1.2: the patched bench and its mutants on the patched RTL, as the ECO's
+# sign-off judges them
+ECO_SIGNOFF_CI_OUT ?= build/signoff/eco_ci
+.PHONY: eco-test
+eco-test: eco-source
+	signoff run signoff/$(DESIGN_TOP)_metal_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_CI_OUT) \
+		-D source=$(ECO_SOURCE)
+
+# The patched bench in the simulator, one run per test from the project's root, judged by its last line.
+# make eco-lanes6 runs the LANES 6 bench. make eco-strict-minimum runs the customer's definition at the
+# low limit, under which a value that the round-up carries onto -0x8000 is not clipped. Release 1.2
+# flags it, so this test fails, as a listed miss.
+ECO_TB_BUILD := $(dir $(BUILD))eco/tb
+ECO_LANES6_TESTS := masked workload random
+ECO_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: eco-lanes6 eco-strict-minimum
+
+$(ECO_TB_BUILD)/%.f: $(ECO_DESIGN)
+	@mkdir -p $(ECO_TB_BUILD)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) > $@
+	ls $(ECO_SOURCE)/rtl/macros/*.v >> $@
+	echo "-v $(ECO_GATE_MODEL)" >> $@
+	echo "$(ECO_SOURCE)/tb/$*.sv" >> $@
+
+define run_eco_bench
+	$(if $(SIM),,$(error SIM, the simulator command, is not set))
+	@mkdir -p $(ECO_TB_BUILD)/logs
+	@failed=""; for test in $(2); do \
+	  log=$(ECO_TB_BUILD)/logs/$(1).$$test.log; \
+	  $(SIM) -f $(ECO_TB_BUILD)/$(1).f --top $(1) --seed 1 +test=$$test +seed=1 +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$test"; \
+	  else grep 'BENCH FAIL' $$log | head -8; echo "FAIL $$test (see $$log)"; failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endef
+
+eco-lanes6: $(ECO_TB_BUILD)/pohang_frc_lanes6_tb.f
+	$(call run_eco_bench,pohang_frc_lanes6_tb,$(ECO_LANES6_TESTS))
+
+eco-strict-minimum: $(ECO_TB_BUILD)/pohang_frc_tb.f
+	$(call run_eco_bench,pohang_frc_tb,fold_strict)
