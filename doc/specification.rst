@@ -211,10 +211,11 @@ cells and has the structure that they allow:
 
 - Each bank registers its own clip event, ``update_valid`` and the
   overflow of its I or Q sum, in the spare flop of its channel cluster.
-- The output band registers, for each lane, whether the bin that leaves on
-  it in that edge clipped its I or Q, in a spare flop near the lane.
-- An OR tree of spare gates carries the eight bank terms and the eight lane
-  terms to two flag flops beside the CSR. Their set, clear and reset
+- The output band registers, for each pair of lanes (0 and 1, 2 and 3, 4
+  and 5, 6 and 7), whether a bin that leaves on either lane in that edge
+  clipped its I or Q, in a spare flop near the lanes.
+- An OR tree of spare gates carries the eight bank terms and the four lane
+  pair terms to two flag flops beside the CSR. Their set, clear and reset
   terms and the read bits of STATUS and INFO are spare gates there too.
 
 Every new register has a synchronous reset and is clocked from a core clock
@@ -224,6 +225,91 @@ its last value, so a cleared flag would be set again at once and the last
 clip of a run could be missed. The flag timing in the interface document
 (section "Status bits") follows from this structure: one edge into the
 clip register and one into the flag.
+
+The patch
+~~~~~~~~~
+
+The patch is the change list ``eco/saturation.changes``, one pin
+connection a line with the net it joins and the patched RTL signal it
+carries. It is written by ``eco/make_changes.py`` from the base netlist,
+and ``make eco-changes`` checks that the committed list is what the script
+writes. The signals that the patch joins are found in the base netlist by
+``eco/find_base_nets.py``, which simulates the base's logic with every
+register, macro output and input as a random variable (2,048 samples for
+each of three seeds, biased toward decodes, an empty pipeline and
+accumulators near their limits) and keeps a net only where it equals the
+RTL signal, or its complement, in every sample. The equivalence checks of
+the ECO's sign-off are the proof. The first versions took single nets that
+matched ``clipped`` of a rounder and a reset net that matched
+``rst_n``, and the proof showed both to differ in rare states, so the clips
+are rebuilt from the too-high and too-low terms and the reset is taken only
+where buffers and inverters alone lead back to the reset synchronizer.
+
+.. list-table:: Release 1.2 logic in spare cells
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - part
+     - gates, from base nets
+     - registers
+   * - bank clip, each bank
+     - OA21 of the I and Q overflow and the next ``result_valid``
+       (``rst_n`` and ``update_valid``), after a NAND2 each of the high and
+       low overflow terms where the bank has no single overflow net (banks
+       2 to 7)
+     - 8, on the D of ``update_clipped``
+   * - lane clip, each pair of lanes
+     - NAND2 each of I and Q from their too-high and too-low terms (an INV
+       where only one polarity exists), OA21 with the next ``out_valid``
+       of the lane (``rst_n`` and ``emit``), and AO21 of the two lanes
+     - 4, ``pair_clipped``
+   * - OR trees
+     - NAND2, NOR2, NAND2 over the eight bank registers' QN, and NAND2,
+       NOR2, INV over the four lane pair registers'
+     -
+   * - flags
+     - NOR2 of ``status_write`` and the data bit for the clear, NOR2 of the
+       flag's QN and the clear to keep, OA21 of set, keep and ``rst_n``
+     - 2, ``acc_saturated_flag`` and ``out_saturated_flag``
+   * - read bits
+     - AO21 onto the D of ``acknowledge_value`` bits 12 and 13 with
+       ``status_read`` and ``acknowledge_load``, and onto bit 4 with the
+       INFO decode, which is built from the copied address because the base
+       has none
+     -
+
+This takes 94 spares (39 NAND2, 10 NOR2, 18 OA21, 8 AO21, 5 INV and 14
+SDFH) and leaves 592. The registers are placed first: every pair of
+register and free spare flop is taken in order of the distance from the
+register's cone of base nets plus the distance to the nearest clock leaf,
+so that no register takes another's nearest flop without need. Each gate
+then goes to the free spare of its type nearest the centre of the pins it
+connects, first from its inputs and then twice more from its inputs and
+loads. The lane terms come late in the cycle, so each lane's clip passes
+three gates to its register.
+
+Each new register is clocked from an ungated leaf of the ``core_clk`` tree
+that drives registers alone, within 32 um of that leaf's registers, with at
+most four new loads and 60 um of new wire a leaf. Of the orders in which
+the registers can take their leaves, 2,000 are tried from a fixed seed, and
+the one whose most loaded leaf takes the least new wire is kept. These
+bounds come from two trials. Nine new registers on one leaf made its sinks
+take their clock 50 ps late, so that hold failed by 27 ps on the scan hops
+into them. Later, 210 um of new wire on one leaf slowed its clock edge to
+81 ps at TT, against the sign-off limit of 60 ps. On the base the leaves
+have edges of 27 to 33 ps, and each 10 um of new wire added about 3.5 ps.
+Each new register follows a register of its own leaf in the scan chain, so
+the hop into it has no skew. Its SE pin joins the ``scan_en`` net of that
+register, and the next register's SI moves to the new register's QN. Every
+chain keeps its clock, and the 14 registers lengthen 6 of the 16 chains,
+the longest from 439 to 444 flops.
+
+The exclusion of a value that the round-up carries onto -0x8000 is not
+built (see the interface document, section "Status bits"). The base carries
+each rounder's upper quotient bits and its round-up, but the test needs an
+AND of seven quotient bits with them, about ten gates in each of the 16
+rounders, where the output band's clusters and their neighbours hold 24
+NAND2 and 24 NOR2 in all.
 
 Clocks, resets and crossings
 ----------------------------
@@ -514,7 +600,10 @@ them, and repair, the tree and hold fixing leave them where they are.
 Gates and tie cells are dont_touch. Flops are not, because the tree builder
 stops on a dont_touch flop. The spare flops are in no scan chain and add
 no sink to the tree, and the project's own checks count them as ungated
-flops. ``make spare-report`` lists every spare by type and cluster with its
+flops. A metal-only release changes that for the spares that its change
+list uses (in release 1.2, 18 flops join core clock leaves and chains).
+The project's checks then treat those as design cells and still reject any
+other spare in a chain. ``make spare-report`` lists every spare by type and cluster with its
 place, and checks the rules above.
 
 Clock tree

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import re
 import sys
 
@@ -10,9 +11,14 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import netlist  # noqa: E402
 
-# New registers on one clock leaf, at most. More stretch the leaf's wire, and its sinks then
-# take their clock late enough to miss hold on the scan hops into them.
-LEAF_NEW_LOADS = 3
+# New registers on one clock leaf at most, how far a new register may be from a leaf's registers, and
+# how much new wire a leaf may take in all (um). More loads or longer wires slow the leaf's clock edge
+# past its limit and make its sinks take their clock late enough to miss hold on the scan hops into
+# them, so the new wire is spread over the leaves.
+LEAF_NEW_LOADS = 4
+LEAF_REACH = 32.0
+LEAF_WIRE = 60.0
+LEAF_ORDERS = 2000
 
 # Signals taken only where the base carries them through buffers and inverters from a register
 TRACED = {"rst_n": "u_core_reset.stage2"}
@@ -36,36 +42,41 @@ def patch_gates(base_nets):
         return (reference[0], reference[1:]) in base_nets
 
     gates = []
-    # Clipped bins that leave, a register for each lane. The base's nets that looked like the clip
-    # of I or Q alone proved to differ from it in rare cases, so each clip is made again from the
-    # too-high and too-low terms, in two gates from the late clip terms to the register.
-    for lane in range(8):
-        signal = f"u_output.g_lane[{lane}]"
-        clips = []
-        for part in ("re", "im"):
-            terms = []
-            for term in ("too_high", "too_low"):
-                base = f"{signal}.u_round_{part}.{term}"
-                if exists(f"-{base}"):
-                    terms.append(f"-{base}")
-                else:
-                    gates.append((f"lane{lane}_{term}_{part}_n", "inv", [f"+{base}"], f"~{base}"))
-                    terms.append(f"=lane{lane}_{term}_{part}_n")
-            gates.append((f"lane{lane}_clipped_{part}", "nand2", terms, f"{signal}.clipped_{part}"))
-            clips.append(f"=lane{lane}_clipped_{part}")
-        gates.append((f"lane{lane}_sent_clipped_d", "oa21", clips + [f"+u_output.out_valid_next[{lane}]"],
-                      f"u_output.sent_clipped[{lane}].D"))
-        gates.append((f"lane{lane}_sent_clipped_n", "sdfh", [f"=lane{lane}_sent_clipped_d", f"@u_output.out_valid[{lane}]"],
-                      f"u_output.sent_clipped[{lane}].QN"))
+    # Clipped bins that leave, a register for each pair of lanes. The base's nets that looked like the
+    # clip of I or Q alone proved to differ from it in rare cases, so each clip is made again from the
+    # too-high and too-low terms.
+    for pair in range(4):
+        lane_terms = []
+        for lane in (2 * pair, 2 * pair + 1):
+            signal = f"u_output.g_lane[{lane}]"
+            clips = []
+            for part in ("re", "im"):
+                terms = []
+                for term in ("too_high", "too_low"):
+                    base = f"{signal}.u_round_{part}.{term}"
+                    if exists(f"-{base}"):
+                        terms.append(f"-{base}")
+                    else:
+                        gates.append((f"lane{lane}_{term}_{part}_n", "inv", [f"+{base}"], f"~{base}"))
+                        terms.append(f"=lane{lane}_{term}_{part}_n")
+                gates.append((f"lane{lane}_clipped_{part}", "nand2", terms, f"{signal}.clipped_{part}"))
+                clips.append(f"=lane{lane}_clipped_{part}")
+            lane_terms.append((lane, clips))
+        inputs = []
+        for lane, clips in lane_terms:
+            gates.append((f"lane{lane}_clipped", "oa21", clips + [f"+u_output.out_valid_next[{lane}]"],
+                          f"u_output.sent_clipped[{lane}]"))
+            inputs.append(f"=lane{lane}_clipped")
+        gates.append((f"pair{pair}_clipped_d", "ao21", [inputs[0], inputs[0], inputs[1]],
+                      f"u_output.pair_clipped[{pair}].D"))
+        gates.append((f"pair{pair}_clipped_n", "sdfh", [f"=pair{pair}_clipped_d", f"@u_output.out_valid[{2 * pair}]"],
+                      f"u_output.pair_clipped[{pair}].QN"))
 
     # Lane terms to the flag
-    for first in (0, 2, 4, 6):
-        gates.append((f"out_set_{first}{first + 1}", "nand2",
-                      [f"=lane{first}_sent_clipped_n", f"=lane{first + 1}_sent_clipped_n"],
-                      f"u_csr.sent_clipped[{first}]|[{first + 1}]"))
-    gates.append(("out_set_0123_n", "nor2", ["=out_set_01", "=out_set_23"], "~u_csr.sent_clipped[3:0]"))
-    gates.append(("out_set_4567_n", "nor2", ["=out_set_45", "=out_set_67"], "~u_csr.sent_clipped[7:4]"))
-    gates.append(("out_set", "nand2", ["=out_set_0123_n", "=out_set_4567_n"], "u_csr.|sent_clipped"))
+    gates.append(("out_set_01", "nand2", ["=pair0_clipped_n", "=pair1_clipped_n"], "u_csr.pair_clipped[0]|[1]"))
+    gates.append(("out_set_23", "nand2", ["=pair2_clipped_n", "=pair3_clipped_n"], "u_csr.pair_clipped[2]|[3]"))
+    gates.append(("out_set_n", "nor2", ["=out_set_01", "=out_set_23"], "~u_csr.|pair_clipped"))
+    gates.append(("out_set", "inv", ["=out_set_n"], "u_csr.|pair_clipped"))
 
     # Bank clip events, each bank to a register
     for bank in range(8):
@@ -214,25 +225,43 @@ def main():
     taken = set()
     leaf_loads = {}
 
-    def clock_leaf(point):
+    leaf_wire = {}
+
+    def leaf_distance(net, point):
+        return min(abs(place_of(cell)[0] - point[0]) + abs(place_of(cell)[1] - point[1]) for cell in leaves[net])
+
+    # The leaf that adds least to the most loaded leaf's new wire, then the register of that leaf
+    # whose scan hop through the new register is shortest
+    def clock_leaf(point, only=None):
         best = None
-        for net, cells in leaves.items():
-            if leaf_loads.get(net, 0) >= LEAF_NEW_LOADS:
+        for net in [only] if only else leaves:
+            wire = leaf_distance(net, point)
+            if leaf_loads.get(net, 0) >= LEAF_NEW_LOADS or wire > LEAF_REACH:
                 continue
-            for cell in cells:
-                plain = netlist.unescape(cell)
-                if plain not in following or plain in taken or netlist.SPARE.match(plain) or "sync" in plain:
-                    continue
-                x, y = place_of(cell)
-                after_x, after_y = place_of(by_plain[following[plain]])
-                distance = abs(x - point[0]) + abs(y - point[1]) + abs(after_x - point[0]) + abs(after_y - point[1])
-                if best is None or distance < best[0]:
-                    best = (distance, net, cell)
+            cost = leaf_wire.get(net, 0.0) + wire
+            if cost > LEAF_WIRE and not only:
+                continue
+            if best is None or cost < best[0]:
+                best = (cost, net, wire)
         if best is None:
-            raise SystemExit("make_changes: no clock leaf of registers alone")
-        taken.add(netlist.unescape(best[2]))
-        leaf_loads[best[1]] = leaf_loads.get(best[1], 0) + 1
-        return best[1], best[2]
+            raise SystemExit(f"make_changes: no clock leaf of registers alone within reach of {point}")
+        _, net, wire = best
+        chosen = None
+        for cell in leaves[net]:
+            plain = netlist.unescape(cell)
+            if plain not in following or plain in taken or netlist.SPARE.match(plain) or "sync" in plain:
+                continue
+            x, y = place_of(cell)
+            after_x, after_y = place_of(by_plain[following[plain]])
+            hop = abs(x - point[0]) + abs(y - point[1]) + abs(after_x - point[0]) + abs(after_y - point[1])
+            if chosen is None or hop < chosen[0]:
+                chosen = (hop, cell)
+        if chosen is None:
+            raise SystemExit(f"make_changes: no register of {net} to follow in a chain")
+        taken.add(netlist.unescape(chosen[1]))
+        leaf_loads[net] = leaf_loads.get(net, 0) + 1
+        leaf_wire[net] = leaf_wire.get(net, 0.0) + wire
+        return net, chosen[1]
 
     new_places = {}
     lines = []
@@ -309,6 +338,16 @@ def main():
             return (90.0, 60.0)
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+    # A new register sits within reach of the registers of a leaf that it may take, because a long
+    # wire on a leaf slows the clock edge at every register of that leaf
+    leaf_sinks = [place_of(cell) for cells in leaves.values() for cell in cells]
+
+    def near_leaf(spare):
+        x, y = place_of(spare)
+        return min(abs(x - sink_x) + abs(y - sink_y) for sink_x, sink_y in leaf_sinks) <= LEAF_REACH
+
+    free["sdfh"] = [spare for spare in free["sdfh"] if near_leaf(spare)]
+
     def pick(name, kind, target):
         candidates = free.get(kind, [])
         if not candidates:
@@ -319,13 +358,84 @@ def main():
         used[name] = spare
         new_places[name] = place_of(spare)
 
+    # Registers first, each near the base nets of its cone: all pairs of register and free spare flop
+    # are taken in order of distance, so that no register takes another's nearest flop without need
+    by_name = {name: inputs for name, kind, inputs, signal in gates}
+    registers = {name for name, kind, inputs, signal in gates if kind == "sdfh"}
+
+    def cone_points(name, seen):
+        points = []
+        for reference in by_name[name]:
+            if reference.startswith("="):
+                if reference[1:] not in seen and reference[1:] not in registers and reference[1:] in by_name:
+                    seen.add(reference[1:])
+                    points += cone_points(reference[1:], seen)
+            elif not reference.startswith("@"):
+                point = source(reference, None)[1]
+                if point:
+                    points.append(point)
+        return points
+
+    pairs = []
     for name, kind, inputs, signal in gates:
-        pick(name, kind, centre(name, inputs, False))
+        if kind != "sdfh":
+            continue
+        points = cone_points(name, {name})
+        target = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        for spare in free["sdfh"]:
+            x, y = place_of(spare)
+            clock = min(leaf_distance(net, (x, y)) for net in leaves)
+            pairs.append((abs(x - target[0]) + abs(y - target[1]) + clock, name, spare))
+    for distance, name, spare in sorted(pairs):
+        if name not in used and spare in free["sdfh"]:
+            free["sdfh"].remove(spare)
+            used[name] = spare
+            new_places[name] = place_of(spare)
+
+    # Then the gates, around the registers
+    for name, kind, inputs, signal in gates:
+        if kind != "sdfh":
+            pick(name, kind, centre(name, inputs, False))
     for _ in range(2):
         for name, kind, inputs, signal in gates:
+            if kind == "sdfh":
+                continue
             free[kind].append(used.pop(name))
             del new_places[name]
             pick(name, kind, centre(name, inputs, True))
+
+    # Leaves for the registers: the order of the registers decides which leaf each takes, so orders are
+    # tried from a fixed seed and the one whose most loaded leaf takes the least new wire is kept
+    def leaf_plan(order):
+        wire = {}
+        loads = {}
+        plan = {}
+        for name in order:
+            options = []
+            for net in leaves:
+                distance = leaf_distance(net, new_places[name])
+                if distance <= LEAF_REACH and loads.get(net, 0) < LEAF_NEW_LOADS \
+                        and wire.get(net, 0.0) + distance <= LEAF_WIRE:
+                    options.append((wire.get(net, 0.0) + distance, net, distance))
+            if not options:
+                return None
+            _, net, distance = min(options)
+            plan[name] = net
+            wire[net] = wire.get(net, 0.0) + distance
+            loads[net] = loads.get(net, 0) + 1
+        return max(wire.values()), plan
+
+    generator = random.Random(1)
+    order = sorted(registers)
+    best_plan = None
+    for _ in range(LEAF_ORDERS):
+        found = leaf_plan(order)
+        if found and (best_plan is None or found[0] < best_plan[0]):
+            best_plan = found
+        generator.shuffle(order)
+    if best_plan is None:
+        raise SystemExit(f"make_changes: no {LEAF_ORDERS} orders fit the registers on the clock leaves")
+    leaf_of = {name: clock_leaf(new_places[name], best_plan[1][name]) for name in sorted(registers)}
 
     for name, kind, inputs, signal in gates:
         spare = used[name]
@@ -336,7 +446,7 @@ def main():
         if kind == "sdfh":
             data, _ = inputs
             data_net, _ = source(data, new_places[name])
-            net, cell = clock_leaf(new_places[name])
+            net, cell = leaf_of[name]
             pins = design.instances[cell]["pins"]
             successor = following[netlist.unescape(cell)]
             successor_cell = by_plain[successor]

@@ -44,13 +44,13 @@ diff -ruN a/rtl/frc_bank.v b/rtl/frc_bank.v
      assign result_im      = result_word[47:24];
 diff -ruN a/rtl/frc_csr.v b/rtl/frc_csr.v
 --- a/rtl/frc_csr.v	2026-12-23 06:24:26.373551389 +0000
-+++ b/rtl/frc_csr.v	2026-12-23 06:40:18.882191850 +0000
++++ b/rtl/frc_csr.v	2026-12-23 07:55:49.808417177 +0000
 @@ -34,6 +34,8 @@
      input  wire        frame_start,
      input  wire        frame_error,
      input  wire        frame_drop,
 +    input  wire [7:0]  bank_clipped,
-+    input  wire [7:0]  sent_clipped,
++    input  wire [3:0]  pair_clipped,
      output wire        datapath_clock_enable
  );
  
@@ -114,7 +114,7 @@ diff -ruN a/rtl/frc_csr.v b/rtl/frc_csr.v
 +    always @(posedge clk) begin
 +        if (!rst_n)
 +            out_saturated_flag <= 1'b0;
-+        else if (|sent_clipped)
++        else if (|pair_clipped)
 +            out_saturated_flag <= 1'b1;
 +        else if (status_write && copy_data[13])
 +            out_saturated_flag <= 1'b0;
@@ -125,14 +125,14 @@ diff -ruN a/rtl/frc_csr.v b/rtl/frc_csr.v
          if (!rst_n)
 diff -ruN a/rtl/frc_output.v b/rtl/frc_output.v
 --- a/rtl/frc_output.v	2026-12-23 06:24:26.373615196 +0000
-+++ b/rtl/frc_output.v	2026-12-23 06:40:18.881963000 +0000
++++ b/rtl/frc_output.v	2026-12-23 07:55:49.808079637 +0000
 @@ -16,9 +16,12 @@
      output wire [71:0]  out_index,
      output wire [127:0] out_re,
      output wire [127:0] out_im,
 -    output wire         busy
 +    output wire         busy,
-+    output reg  [7:0]   sent_clipped
++    output reg  [3:0]   pair_clipped
  );
  
 +    wire [7:0] lane_clipped;
@@ -168,18 +168,21 @@ diff -ruN a/rtl/frc_output.v b/rtl/frc_output.v
              clock_gate u_lane_gate (
                  .clk         (gated_clk),
                  .enable      (emit[lane] || !rst_n),
-@@ -91,4 +100,14 @@
+@@ -91,4 +100,17 @@
          end
      endgenerate
  
-+    // Clipped bins that leave, for STATUS
++    // Clipped bins that leave, by pair of lanes, for STATUS
 +    // Like out_valid, these load on every edge, so they never hold a clip
 +    // after the last bin of a run.
++    wire [7:0] sent_clipped = emit & lane_clipped;
++
 +    always @(posedge clk) begin
 +        if (!rst_n)
-+            sent_clipped <= 8'd0;
++            pair_clipped <= 4'd0;
 +        else
-+            sent_clipped <= emit & lane_clipped;
++            pair_clipped <= {sent_clipped[7] || sent_clipped[6], sent_clipped[5] || sent_clipped[4],
++                             sent_clipped[3] || sent_clipped[2], sent_clipped[1] || sent_clipped[0]};
 +    end
 +
  endmodule
@@ -207,13 +210,13 @@ diff -ruN a/rtl/frc_output_round.v b/rtl/frc_output_round.v
  endmodule
 diff -ruN a/rtl/pohang_frc.v b/rtl/pohang_frc.v
 --- a/rtl/pohang_frc.v	2026-12-23 06:24:26.373735490 +0000
-+++ b/rtl/pohang_frc.v	2026-12-23 06:40:18.882408783 +0000
++++ b/rtl/pohang_frc.v	2026-12-23 07:55:49.808665688 +0000
 @@ -94,6 +94,8 @@
      wire        frame_error;
      wire        frame_drop;
      wire        datapath_clock_enable;
 +    wire [7:0]  bank_clipped;
-+    wire [7:0]  sent_clipped;
++    wire [3:0]  pair_clipped;
  
      frc_csr #(
          .LANES (LANES)
@@ -222,7 +225,7 @@ diff -ruN a/rtl/pohang_frc.v b/rtl/pohang_frc.v
          .frame_error           (frame_error),
          .frame_drop            (frame_drop),
 +        .bank_clipped          (bank_clipped),
-+        .sent_clipped          (sent_clipped),
++        .pair_clipped          (pair_clipped),
          .datapath_clock_enable (datapath_clock_enable)
      );
  
@@ -240,7 +243,7 @@ diff -ruN a/rtl/pohang_frc.v b/rtl/pohang_frc.v
          .out_im         (out_im),
 -        .busy           (output_busy)
 +        .busy           (output_busy),
-+        .sent_clipped   (sent_clipped)
++        .pair_clipped   (pair_clipped)
      );
  
      // Pipeline empty: no stage valid from the input register to the output register
