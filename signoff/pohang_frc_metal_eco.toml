@@ -37,3 +37,14 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The flags show from the interface's cycle: two cycles after the clipped update, one after the output beat
+[[goal]]
+figure = "bench_acc_saturated_cycles"
+min = 2
+max = 2
+
+[[goal]]
+figure = "bench_out_saturated_cycles"
+min = 1
+max = 1
