@@ -259,9 +259,12 @@ where buffers and inverters alone lead back to the reset synchronizer.
        2 to 7)
      - 8, on the D of ``update_clipped``
    * - lane clip, each pair of lanes
-     - NAND2 each of I and Q from their too-high and too-low terms (an INV
-       where only one polarity exists), OA21 with the next ``out_valid``
-       of the lane (``rst_n`` and ``emit``), and AO21 of the two lanes
+     - For the second lane, NAND2 each of I and Q from their too-high and
+       too-low terms and OA21 with the lane's next ``out_valid`` (``rst_n``
+       and ``emit``). For the first, NOR2 each of I and Q and a NAND2 of
+       both, which joins that lane's next ``out_valid`` in the AND input
+       of an AO21 whose OR input is the second lane's term. An INV stands
+       in where a term exists in one polarity only.
      - 4, ``pair_clipped``
    * - OR trees
      - NAND2, NOR2, NAND2 over the eight bank registers' QN, and NAND2,
@@ -275,11 +278,13 @@ where buffers and inverters alone lead back to the reset synchronizer.
      - AO21 onto the D of ``acknowledge_value`` bits 12 and 13 with
        ``status_read`` and ``acknowledge_load``, and onto bit 4 with the
        INFO decode, which is built from the copied address because the base
-       has none
+       has none, and ``acknowledge_load`` with ``copy_write`` low
      -
 
-This takes 94 spares (39 NAND2, 10 NOR2, 18 OA21, 8 AO21, 5 INV and 14
-SDFH) and leaves 592. The registers are placed first: every pair of
+This takes 93 spares (34 NAND2, 19 NOR2, 14 OA21, 7 AO21, 5 INV and 14
+SDFH) and leaves 593. No gate has two inputs on one net, because the two
+timing tools take different arcs through such a gate (a version that ORed
+with an AO21 whose AND inputs were tied read 5 ps apart on one gate). The registers are placed first: every pair of
 register and free spare flop is taken in order of the distance from the
 register's cone of base nets plus the distance to the nearest clock leaf,
 so that no register takes another's nearest flop without need. Each gate

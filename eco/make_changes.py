@@ -45,31 +45,41 @@ def patch_gates(base_nets):
     # Clipped bins that leave, a register for each pair of lanes. The base's nets that looked like the
     # clip of I or Q alone proved to differ from it in rare cases, so each clip is made again from the
     # too-high and too-low terms.
+    # The first lane of a pair ends on the AND input of the AO21 that forms the pair's D, and the
+    # second lane's OA21 on its OR input, so that no gate has two inputs on one net.
+    def clip_terms(lane, part, polarity):
+        signal = f"u_output.g_lane[{lane}]"
+        terms = []
+        for term in ("too_high", "too_low"):
+            base = f"{signal}.u_round_{part}.{term}"
+            other = "+" if polarity == "-" else "-"
+            if exists(f"{polarity}{base}"):
+                terms.append(f"{polarity}{base}")
+            else:
+                gates.append((f"lane{lane}_{term}_{part}_{'n' if polarity == '-' else 'p'}", "inv", [f"{other}{base}"],
+                              f"{'~' if polarity == '-' else ''}{base}"))
+                terms.append(f"=lane{lane}_{term}_{part}_{'n' if polarity == '-' else 'p'}")
+        return terms
+
     for pair in range(4):
-        lane_terms = []
-        for lane in (2 * pair, 2 * pair + 1):
-            signal = f"u_output.g_lane[{lane}]"
-            clips = []
-            for part in ("re", "im"):
-                terms = []
-                for term in ("too_high", "too_low"):
-                    base = f"{signal}.u_round_{part}.{term}"
-                    if exists(f"-{base}"):
-                        terms.append(f"-{base}")
-                    else:
-                        gates.append((f"lane{lane}_{term}_{part}_n", "inv", [f"+{base}"], f"~{base}"))
-                        terms.append(f"=lane{lane}_{term}_{part}_n")
-                gates.append((f"lane{lane}_clipped_{part}", "nand2", terms, f"{signal}.clipped_{part}"))
-                clips.append(f"=lane{lane}_clipped_{part}")
-            lane_terms.append((lane, clips))
-        inputs = []
-        for lane, clips in lane_terms:
-            gates.append((f"lane{lane}_clipped", "oa21", clips + [f"+u_output.out_valid_next[{lane}]"],
-                          f"u_output.sent_clipped[{lane}]"))
-            inputs.append(f"=lane{lane}_clipped")
-        gates.append((f"pair{pair}_clipped_d", "ao21", [inputs[0], inputs[0], inputs[1]],
+        first, second = 2 * pair, 2 * pair + 1
+        clips = []
+        for part in ("re", "im"):
+            gates.append((f"lane{first}_clipped_{part}_n", "nor2", clip_terms(first, part, "+"),
+                          f"~u_output.g_lane[{first}].clipped_{part}"))
+            clips.append(f"=lane{first}_clipped_{part}_n")
+        gates.append((f"lane{first}_clipped", "nand2", clips, f"u_output.lane_clipped[{first}]"))
+        clips = []
+        for part in ("re", "im"):
+            gates.append((f"lane{second}_clipped_{part}", "nand2", clip_terms(second, part, "-"),
+                          f"u_output.g_lane[{second}].clipped_{part}"))
+            clips.append(f"=lane{second}_clipped_{part}")
+        gates.append((f"lane{second}_sent_clipped", "oa21", clips + [f"+u_output.out_valid_next[{second}]"],
+                      f"u_output.sent_clipped[{second}]"))
+        gates.append((f"pair{pair}_clipped_d", "ao21",
+                      [f"=lane{first}_clipped", f"+u_output.out_valid_next[{first}]", f"=lane{second}_sent_clipped"],
                       f"u_output.pair_clipped[{pair}].D"))
-        gates.append((f"pair{pair}_clipped_n", "sdfh", [f"=pair{pair}_clipped_d", f"@u_output.out_valid[{2 * pair}]"],
+        gates.append((f"pair{pair}_clipped_n", "sdfh", [f"=pair{pair}_clipped_d", f"@u_output.out_valid[{first}]"],
                       f"u_output.pair_clipped[{pair}].QN"))
 
     # Lane terms to the flag
@@ -132,12 +142,10 @@ def patch_gates(base_nets):
                   "~(!u_csr.copy_address[1]&&!copy_address[3])"))
     gates.append(("address_info_part_n", "nand2", ["=address_a0_a2", "+u_csr.address_below_16_no_a3_odd"],
                   "~(u_csr.copy_address[11:4]==0&&copy_address[0]&&copy_address[2]&&!copy_address[3])"))
-    gates.append(("address_info_n", "ao21", ["=address_info_part_n", "=address_info_part_n", "=address_a1_a3_n"],
-                  "~(u_csr.copy_address==INFO)"))
-    gates.append(("read_load_n", "nand2", ["-u_csr.copy_write", "+u_csr.acknowledge_load"],
-                  "~(!u_csr.copy_write&&acknowledge_load)"))
-    gates.append(("info_load", "nor2", ["=address_info_n", "=read_load_n"], "u_csr.info_read&&acknowledge_load"))
-    gates.append(("acknowledge_4_d", "ao21", ["=info_load", "=info_load", "@u_csr.acknowledge_value[4]/D"],
+    gates.append(("address_info", "nor2", ["=address_info_part_n", "=address_a1_a3_n"], "u_csr.copy_address==INFO"))
+    gates.append(("read_load", "nor2", ["+u_csr.copy_write", "-u_csr.acknowledge_load"],
+                  "!u_csr.copy_write&&acknowledge_load"))
+    gates.append(("acknowledge_4_d", "ao21", ["=address_info", "=read_load", "@u_csr.acknowledge_value[4]/D"],
                   "u_csr.acknowledge_value[4].D"))
     return gates
 
