@@ -14,7 +14,11 @@ DR-13. DR-14 and DR-15 are faults that later tests and timing reports
 found in the specification. The plan of release 1.1 (spare cells in the
 base, 1.0's footprint kept, a metal-only fix rehearsed) was read once for
 faults between the flow, the tools and the checks, against the released
-flow and the built 1.0 database, which gave DR-R1 to DR-R5.
+flow and the built 1.0 database, which gave DR-R1 to DR-R5. The plan of
+release 1.2 (the saturation flags and the INFO revision, patched into the
+1.1 base in metal) was read once for faults at limits, errors and mode
+changes and between the change, the spares, scan and the checks, which gave
+DR-E1 to DR-E5.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +260,68 @@ flow and the built 1.0 database, which gave DR-R1 to DR-R5.
      - The 1.1 release run r08: SIGNOFF PASS with 29 checks and no spare
        entry in the configuration. The only fault found on spares was in
        the project's own ``scan_en`` report (run r07), fixed there.
+   * - DR-E1
+     - serious
+     - A clip register clocked from a stage gate's output holds 1 after the
+       last update of a run clips, so a write of 1 never clears the flag
+       until that bank updates again, and on the update gate the last clip
+       of a run is never captured.
+     - Every new register is clocked from an ungated ``core_clk`` leaf that
+       drives registers alone, never from a gate's output or a net that
+       feeds clock-gate pins, and its D is qualified by the next
+       ``result_valid`` or ``out_valid``. The patched RTL uses the same
+       clocks.
+     - Bench run ``test=registers`` (the last update before an idle spell
+       clips in one bank and the last bin of a run on one lane, W1C reads
+       both flags clear, a new clip sets them again), on the patched RTL
+       and both netlists. The ECO's equivalence compares each register's
+       clock, and the floorplan check traces each used spare flop's clock
+       to ``core_clk`` through 0 clock gates (run r09).
+   * - DR-E2
+     - serious
+     - With the revision in INFO bits 7:4, a bench that takes its lanes
+       figure from the whole word reads 24 at 8 lanes, and the goal on
+       frame cycles over ideal fails.
+     - The bench's lanes figure and every LANES read take INFO bits 3:0,
+       and the model returns the revision in bits 7:4.
+     - The ECO sign-off's goals (lanes 8, frame cycles over ideal 0) and
+       the register case that reads INFO bits 7:4 as 1 and bits 3:0 as
+       LANES (run r09). The unpatched bench on the patched netlist fails
+       on INFO 0x18.
+   * - DR-E3
+     - serious
+     - A spare flop spliced into a chain adds a stage and an inversion, the
+       scan checks read the stitcher's list and reject every spare in a
+       chain, and the chain nearest the CSR may be the configuration
+       clock's.
+     - The change list gives each new register the register it follows in
+       a ``core_clk`` chain, the ECO writes its own chain list, and the
+       scan checks take the change list, treat its spares as design flops
+       and still reject any other spare in a chain.
+     - The scan shift check on the ECO netlist flushes all 16 chains with
+       their new lengths, the floorplan check's chain section passes on the
+       ECO layout, and both fail on an unused spare in a chain and on a
+       used spare in none (``make eco-checks``, ``make eco-checks-bad``,
+       run r09).
+   * - DR-E4
+     - serious
+     - With the 1.2 RTL in ``rtl/``, the flow's final database would be a
+       1.2 layout built on all layers, so the ECO would patch the wrong
+       database, and the frozen design's RTL and scripts would change.
+     - ``rtl/``, ``tb/`` and the flow stay at 1.1. The 1.2 RTL, model and
+       bench are patches in ``eco/`` that ``make eco-source`` applies to a
+       copy, and the ECO has its own sign-off configuration.
+     - The ECO stage stops unless the base's DEF and GDS have run r08's
+       sums, and ``make metal-eco-base-bad`` shows it stopping; the ECO's
+       sign-off run (run r09).
+   * - DR-E5
+     - minor
+     - The spare report counts only free spares and reports each used one
+       as a miss.
+     - The spare report reads the change list and lists used spares apart,
+       by type and cluster, with what is left.
+     - ``make spare-report-eco`` on the ECO layout (94 used, 592 free) and
+       its bad case (run r09).
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the

@@ -6,6 +6,8 @@ of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
 interface document. The figures below are those of release 1.1 and come
 from its release run r08 (the layout of run r07, rebuilt byte for byte).
+Release 1.2, a metal-only change of 1.1, is described at the end with its
+own figures.
 
 Views
 -----
@@ -223,6 +225,48 @@ chains keep 1.0's lengths, and the tree has no sink that 1.0 lacked. The
 spare gates' outputs are open, and every spare input sits on its tie cell's
 net. A later metal-only release changes only the block's metal and via
 layers, and its views must be taken again as a whole.
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bits 12 and 13 (``acc_saturated``,
+``out_saturated``) and reads INFO as ``0x10 + LANES``, so firmware that
+takes ``LANES`` from INFO must mask bits 3:0. It is the 1.1 layout with 93
+spares wired in metal: the same cells in the same places, the same pins
+and outline, and new masks for M2 to M7 and V1 to V6 only. Its footprint
+equals release 1.0's (``make eco-footprint-check``), and its views, written
+from the ECO's database by ``make eco-handoff`` into
+``build/eco/handoff/``, must replace the 1.1 views as a whole. Read into a
+one-instance top (run r09) they meet every port budget, with the smallest
+bounds at 79.6 ps for setup at SS (``in_``) and 10.9 ps for hold at FF
+(``reg_in``).
+
+.. list-table:: Release 1.2 against 1.1 at the block's pins
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - ``core_clk`` insertion, SS (Liberty view)
+     - 235.3 to 267.4 ps, midpoint 251.3
+     - 235.5 to 269.1 ps, midpoint 252.3
+   * - ``core_clk`` insertion, FF (Liberty view)
+     - 137.4 to 165.4 ps, midpoint 151.4
+     - 139.1 to 165.5 ps, midpoint 152.3
+   * - scan chains
+     - 16, up to 439 flops
+     - 16, up to 444 flops (6 chains longer)
+   * - ``scan_en`` loads, settle before a capture edge at SS
+     - 6,764 SE pins, 1,011 ps
+     - 6,778 SE pins, 1,010 ps
+   * - standard cells at full load, TT
+     - 31.21 mW
+     - 31.23 mW
+
+A top that balances its clock to the 1.1 midpoints is 1 ps off at both
+corners, and the scan pattern of each longer chain must be regenerated
+from the ECO's chain list (``build/metal_eco/scan_chains.txt``).
 
 Estimates
 ---------

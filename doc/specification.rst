@@ -385,6 +385,9 @@ than 232 ps after the edge before it. At FF the figures are 480 ps and
 cycle therefore has more than 1.4 ns to spare on either side, but
 launch-off-shift at the functional clock is not possible. The spare flops
 and clock gates have their SE pins on their tie nets and are not counted.
+In release 1.2 the 14 spare flops that the patch uses take ``scan_en`` too,
+and the tree then reaches 6,778 SE pins and must settle 1,010 ps before a
+capture edge at SS (run r09).
 
 Floorplan
 ---------

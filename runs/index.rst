@@ -5,9 +5,9 @@ One row for each layout run that decided something. Setup slack is at the
 SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
-``signoff.csv`` holds the figures that the sign-off command recorded for
-r07, the design of release 1.1, and for the rehearsal of its metal-only
-ECO.
+``signoff.csv`` holds the figures that the sign-off command recorded in
+run r09 for the base, the design of release 1.1, and for the metal-only ECO
+of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,13 @@ ECO.
      - 0
      - 6261
      - ``r08_release_1_1.rst``
+   * - r09
+     - fca50ef
+     - release 1.2 ECO, base SIGNOFF PASS, ECO SIGNOFF OPEN (tool row)
+     - +37.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6261
+     - ``r09_saturation_eco.rst``
