@@ -113,3 +113,13 @@ of release 1.2.
      - 0
      - 6261
      - ``r09_saturation_eco.rst``
+   * - r10
+     - 0e2244a
+     - release 1.2, base SIGNOFF PASS, ECO SIGNOFF OPEN (tool row)
+     - +37.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6261
+     - ``r10_release_1_2.rst``
