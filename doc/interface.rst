@@ -247,7 +247,7 @@ domain.
      - 0x002
      - bit 0 ``ready``, bit 1 ``empty``, bit 8 ``access_error``, bit 9
        ``range_error``, bit 10 ``frame_error``, bit 11 ``drop_error``,
-       and from release 1.2 bit 12 ``acc_saturated`` and bit 13
+       and from revision 1 bit 12 ``acc_saturated`` and bit 13
        ``out_saturated``
    * - 0x002
      - STEP
@@ -268,8 +268,8 @@ domain.
      - INFO
      - RO
      - see text
-     - bits 3:0 ``LANES``, bits 7:4 ``revision`` (1 from release 1.2, 0
-       before)
+     - bits 3:0 ``LANES``, bits 7:4 ``revision`` (0x28 at 8 lanes in
+       release 2.0)
    * - 0x006
      - FRAMES
      - RO
@@ -301,7 +301,7 @@ Status bits
 
 ``ready`` is high while the engine is enabled and its clear sweep is done.
 ``empty`` is high while no beat is in the pipeline. The four error flags,
-and from release 1.2 the two saturation flags, are sticky and are cleared
+and from revision 1 the two saturation flags, are sticky and are cleared
 by writing 1 to them. A write of 0 to a flag's bit leaves it as it is, and
 a flag that is set in the same cycle as a write that clears it stays set.
 Only a core reset clears them otherwise. Enabling, disabling and the clear
@@ -332,9 +332,8 @@ sweep leave them alone.
      - a bin that left with its lane's ``out_valid`` high and whose I or Q
        was clipped to 16 bits after the shift and rounding, including a
        value that rounds up past 0x7FFF. A value that is exactly 0x7FFF
-       or -0x8000 after the shift and rounding is not clipped, with one
-       exception in release 1.2 (below), and a lane with ``out_valid``
-       low never sets it.
+       or -0x8000 after the shift and rounding is not clipped at any
+       SHIFT, and a lane with ``out_valid`` low never sets it.
 
 A refused write changes nothing. A refused read returns 0. STEP, FOLD, SHIFT,
 CTRL, STATUS, INFO and FRAMES can be read at any time.
@@ -365,18 +364,40 @@ flag set, and one a cycle later clears it. A core reset clears both flags,
 and no beat that was in the pipeline when the reset began can set them
 afterwards.
 
-In release 1.2, ``out_saturated`` is also set when a shifted value below
--0x8000 is carried exactly onto -0x8000 by the round-up (at SHIFT 1 to 7,
-for example -65537 at SHIFT 1), although the output is then -0x8000 as it
-would be without the clip. The release 1.2 logic takes the clip terms of
-the 1.1 rounders, which decide the low limit before the round-up. Telling
-this case apart needs the upper quotient bits of each of the 16 rounders,
-about ten gates each, and the spare cells cannot supply that. At SHIFT 0
-there is no round-up, so exactly -0x8000 never sets the flag.
+For example, at SHIFT 1 the accumulator value -65537 gives -32768.5,
+which rounds half up to exactly -0x8000 and does not set
+``out_saturated``, while -65538 rounds to -32769 and sets it. At SHIFT 1
+the value -196609 is far below the limit and sets the flag, although its
+low 16 bits after the shift are those of -65537.
 
-Releases 1.0 and 1.1 have neither flag: STATUS bits 12 and 13 read 0 and
-INFO reads ``LANES``. Release 1.2 reads INFO as ``0x10 + LANES`` (0x18 at
-8 lanes). Software that needs ``LANES`` takes INFO bits 3:0.
+Revisions
+~~~~~~~~~
+
+INFO bits 7:4 give the revision of the register map and its flags.
+Software that needs ``LANES`` takes INFO bits 3:0, and software that uses
+the saturation flags tests for a revision of at least 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - release
+     - revision
+     - behaviour
+   * - 1.0, 1.1
+     - 0
+     - no saturation flags: STATUS bits 12 and 13 read 0, and INFO reads
+       ``LANES``
+   * - 1.2
+     - 1
+     - both flags as above, with one difference: ``out_saturated`` is also
+       set when the round-up carries a shifted value below -0x8000 exactly
+       onto -0x8000 (at SHIFT 1 to 7, for example -65537 at SHIFT 1). The
+       output value is -0x8000 in both releases. INFO reads 0x18 at 8 lanes.
+   * - 2.0
+     - 2
+     - both flags as above, with the low limit exact at every SHIFT. INFO
+       reads 0x28 at 8 lanes.
 
 Enable, clear sweep and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -203,118 +203,60 @@ dropped whole.
 Saturation status
 -----------------
 
-From release 1.2, STATUS bit 12 (``acc_saturated``) and bit 13
-(``out_saturated``) tell the DSP's gain control that an accumulator or an
-output was clipped, and INFO bits 7:4 give the revision (1). Release 1.2 is
-a metal-only change of the 1.1 base, so its logic is built from the spare
-cells and has the structure that they allow:
+STATUS bit 12 (``acc_saturated``) and bit 13 (``out_saturated``) tell the
+DSP's gain control that an accumulator or an output was clipped, and INFO
+bits 7:4 give the revision (2 in release 2.0). The logic is small:
 
-- Each bank registers its own clip event, ``update_valid`` and the
-  overflow of its I or Q sum, in the spare flop of its channel cluster.
-- The output band registers, for each pair of lanes (0 and 1, 2 and 3, 4
-  and 5, 6 and 7), whether a bin that leaves on either lane in that edge
-  clipped its I or Q, in a spare flop near the lanes.
-- An OR tree of spare gates carries the eight bank terms and the four lane
-  pair terms to two flag flops beside the CSR. Their set, clear and reset
-  terms and the read bits of STATUS and INFO are spare gates there too.
+- Each bank registers its own clip event in ``update_clipped``, which is
+  ``update_valid`` ANDed with the overflow of the I or Q sum. The register
+  sits beside the bank's stage valids and the sum's saturation, since the
+  overflow term comes at the end of the update loop.
+- The output stage registers in ``clipped`` whether any bin that leaves in
+  that edge (its lane's ``emit`` high) clipped its I or Q in the rounder.
+  This is the OR of 16 rounder terms with their lanes' ``emit``.
+- The CSR holds the two flags, ORs the eight bank terms into the set of
+  ``acc_saturated``, and reads both flags in STATUS.
 
-Every new register has a synchronous reset and is clocked from a core clock
-net that already drives ungated registers (a bank's stage valids,
-``out_valid``, the CSR). A register behind a stage's clock gate would hold
-its last value, so a cleared flag would be set again at once and the last
-clip of a run could be missed. The flag timing in the interface document
-(section "Status bits") follows from this structure: one edge into the
-clip register and one into the flag.
+The clip registers and the flags are clocked by the core clock ahead of
+every stage gate, as the stage valids and ``out_valid`` are. A register
+behind a stage's clock gate (a bank's update or result gate, or a lane's
+gate) would hold its last value when the gate closes, so a cleared flag
+would be set again at once, and on the update gate the last clip of a run
+would never be captured. The nine registers are the only new flops, so
+the share of flops behind clock gates falls by about 0.3 points. The flag
+timing in the interface document (section "Status bits") follows: one edge
+into the clip register and one into the flag.
 
-The patch
-~~~~~~~~~
+Rounder clip term
+~~~~~~~~~~~~~~~~~
 
-The patch is the change list ``eco/saturation.changes``, one pin
-connection a line with the net it joins and the patched RTL signal it
-carries. It is written by ``eco/make_changes.py`` from the base netlist,
-and ``make eco-changes`` checks that the committed list is what the script
-writes. The signals that the patch joins are found in the base netlist by
-``eco/find_base_nets.py``, which simulates the base's logic with every
-register, macro output and input as a random variable (2,048 samples for
-each of three seeds, biased toward decodes, an empty pipeline and
-accumulators near their limits) and keeps a net only where it equals the
-RTL signal, or its complement, in every sample. The equivalence checks of
-the ECO's sign-off are the proof. The first versions took single nets that
-matched ``clipped`` of a rounder and a reset net that matched
-``rst_n``, and the proof showed both to differ in rare states, so the clips
-are rebuilt from the too-high and too-low terms and the reset is taken only
-where buffers and inverters alone lead back to the reset synchronizer.
+The rounder of the output stage (``frc_output_round``) forms the quotient
+``q = acc >>> SHIFT`` on all 24 bits and the round-up bit ``u``, which is
+bit ``SHIFT - 1`` of the accumulator. Its output saturation tests the high
+limit on ``q`` and ``u`` (``q`` above 0x7FFF, or ``q`` equal to 0x7FFF with
+``u``) and the low limit on ``q`` alone (``q`` below -0x8000). The output
+value is exact this way, because a quotient below -0x8000 that the
+round-up lifts can reach -0x8000 and no further, and -0x8000 is what the
+saturation gives.
 
-.. list-table:: Release 1.2 logic in spare cells
-   :header-rows: 1
-   :widths: 22 48 30
+The clip term needs one more case. The quotient 0xFF7FFF (-32769) with
+``u`` set rounds exactly onto -0x8000 and is not clipped, so the low term
+of ``clipped`` leaves it out:
 
-   * - part
-     - gates, from base nets
-     - registers
-   * - bank clip, each bank
-     - OA21 of the I and Q overflow and the next ``result_valid``
-       (``rst_n`` and ``update_valid``), after a NAND2 each of the high and
-       low overflow terms where the bank has no single overflow net (banks
-       2 to 7)
-     - 8, on the D of ``update_clipped``
-   * - lane clip, each pair of lanes
-     - For the second lane, NAND2 each of I and Q from their too-high and
-       too-low terms and OA21 with the lane's next ``out_valid`` (``rst_n``
-       and ``emit``). For the first, NOR2 each of I and Q and a NAND2 of
-       both, which joins that lane's next ``out_valid`` in the AND input
-       of an AO21 whose OR input is the second lane's term. An INV stands
-       in where a term exists in one polarity only.
-     - 4, ``pair_clipped``
-   * - OR trees
-     - NAND2, NOR2, NAND2 over the eight bank registers' QN, and NAND2,
-       NOR2, INV over the four lane pair registers'
-     -
-   * - flags
-     - NOR2 of ``status_write`` and the data bit for the clear, NOR2 of the
-       flag's QN and the clear to keep, OA21 of set, keep and ``rst_n``
-     - 2, ``acc_saturated_flag`` and ``out_saturated_flag``
-   * - read bits
-     - AO21 onto the D of ``acknowledge_value`` bits 12 and 13 with
-       ``status_read`` and ``acknowledge_load``, and onto bit 4 with the
-       INFO decode, which is built from the copied address because the base
-       has none, and ``acknowledge_load`` with ``copy_write`` low
-     -
+``clipped = too_high or (too_low and not (q[23:16] = 0xFF and q[15:0] = 0x7FFF and u))``
 
-This takes 93 spares (34 NAND2, 19 NOR2, 14 OA21, 7 AO21, 5 INV and 14
-SDFH) and leaves 593. No gate has two inputs on one net, because the two
-timing tools take different arcs through such a gate (a version that ORed
-with an AO21 whose AND inputs were tied read 5 ps apart on one gate). The registers are placed first: every pair of
-register and free spare flop is taken in order of the distance from the
-register's cone of base nets plus the distance to the nearest clock leaf,
-so that no register takes another's nearest flop without need. Each gate
-then goes to the free spare of its type nearest the centre of the pins it
-connects, first from its inputs and then twice more from its inputs and
-loads. The lane terms come late in the cycle, so each lane's clip passes
-three gates to its register.
+The test takes the full 24-bit quotient. The 16-bit rounded value cannot
+decide it, because it aliases. At SHIFT 1, -196609 gives the quotient
+0xFE7FFF, whose low half rounds onto 0x8000 as that of -65537 (0xFF7FFF)
+does, but its true result (-98304) clips. The compare of ``q[15:0]`` with
+0x7FFF already exists for the high limit, so the term adds an 8-bit AND
+and two gates beside the increment, and ``clipped`` is ready before the
+rounded value is.
 
-Each new register is clocked from an ungated leaf of the ``core_clk`` tree
-that drives registers alone, within 32 um of that leaf's registers, with at
-most four new loads and 60 um of new wire a leaf. Of the orders in which
-the registers can take their leaves, 2,000 are tried from a fixed seed, and
-the one whose most loaded leaf takes the least new wire is kept. These
-bounds come from two trials. Nine new registers on one leaf made its sinks
-take their clock 50 ps late, so that hold failed by 27 ps on the scan hops
-into them. Later, 210 um of new wire on one leaf slowed its clock edge to
-81 ps at TT, against the sign-off limit of 60 ps. On the base the leaves
-have edges of 27 to 33 ps, and each 10 um of new wire added about 3.5 ps.
-Each new register follows a register of its own leaf in the scan chain, so
-the hop into it has no skew. Its SE pin joins the ``scan_en`` net of that
-register, and the next register's SI moves to the new register's QN. Every
-chain keeps its clock, and the 14 registers lengthen 6 of the 16 chains,
-the longest from 439 to 444 flops.
-
-The exclusion of a value that the round-up carries onto -0x8000 is not
-built (see the interface document, section "Status bits"). The base carries
-each rounder's upper quotient bits and its round-up, but the test needs an
-AND of seven quotient bits with them, about ten gates in each of the 16
-rounders, where the output band's clusters and their neighbours hold 24
-NAND2 and 24 NOR2 in all.
+Release 1.2 built the same flags in metal from spare cells on the 1.1
+base. Its logic registered the output clips by pairs of lanes, took the
+low limit before the round-up, and ORed the flags onto the acknowledge
+data. It is kept and rebuilt from its own commit.
 
 Clocks, resets and crossings
 ----------------------------
@@ -609,7 +551,7 @@ Gates and tie cells are dont_touch. Flops are not, because the tree builder
 stops on a dont_touch flop. The spare flops are in no scan chain and add
 no sink to the tree, and the project's own checks count them as ungated
 flops. A metal-only release changes that for the spares that its change
-list uses (in release 1.2, 18 flops join core clock leaves and chains).
+list uses (in release 1.2, 14 flops join core clock leaves and chains).
 The project's checks then treat those as design cells and still reject any
 other spare in a chain. ``make spare-report`` lists every spare by type and cluster with its
 place, and checks the rules above.
@@ -730,3 +672,10 @@ Change record
        is made as an ECO in metal on the 1.1 base: the 1.2 RTL, model and
        testbench are patches in ``eco/``, and the layout is the 1.1 layout
        with spare cells wired by a change list.
+   * - 2.0
+     - The 1.2 change taken into the RTL, model and testbench, with the low
+       limit of ``out_saturated`` made exact: release 1.2 also set the flag
+       when the round-up carried a value exactly onto -0x8000, and its test
+       of that case failed. INFO reads revision 2. The RTL is frozen again
+       at 2.0, and the whole flow is run again on the floorplan, pins, grid,
+       clock structure, scan plan and spare clusters of 1.1.
