@@ -17,6 +17,7 @@ module frc_bank (
     input  wire [5:0]  sweep_address,
     output wire        busy,
     output wire        emit,
+    output wire        clipped,
     output wire [5:0]  result_address,
     output wire [23:0] result_re,
     output wire [23:0] result_im
@@ -41,6 +42,7 @@ module frc_bank (
     reg  [47:0] result_word;
     reg         result_final;
     reg  [47:0] older_word;
+    reg         update_clipped;
 
     // Stage valids
     always @(posedge clk) begin
@@ -110,6 +112,16 @@ module frc_bank (
     wire [23:0] updated_im  = overflow_im ? limit_im : sum_im[23:0];
     wire [47:0] updated     = {updated_im, updated_re};
 
+    // Clip event, for STATUS
+    // It is clocked with the stage valids and never from a stage gate, so that it
+    // falls again in the cycle after the last update of a run.
+    always @(posedge clk) begin
+        if (!rst_n)
+            update_clipped <= 1'b0;
+        else
+            update_clipped <= update_valid && (overflow_re || overflow_im);
+    end
+
     // Write back: the sum, or zero on a final contribution and during the clear sweep
     wire        write_zero    = addend_final || sweep_active;
     wire        write_enable  = update_valid || sweep_active;
@@ -154,6 +166,7 @@ module frc_bank (
 
     assign busy           = lookup_valid || update_valid || result_valid;
     assign emit           = result_valid && result_final;
+    assign clipped        = update_clipped;
     assign result_address = result_word_address;
     assign result_re      = result_word[23:0];
     assign result_im      = result_word[47:24];

@@ -34,6 +34,8 @@ module frc_csr #(
     input  wire        frame_start,
     input  wire        frame_error,
     input  wire        frame_drop,
+    input  wire [7:0]  bank_clipped,
+    input  wire        output_clipped,
     output wire        datapath_clock_enable
 );
 
@@ -55,7 +57,9 @@ module frc_csr #(
     localparam [14:0] STEP_RESET   = 15'h0000;
     localparam [6:0]  FOLD_RESET   = 7'd64;
     localparam [2:0]  SHIFT_RESET  = 3'd0;
-    localparam [31:0] INFO_VALUE   = LANES;
+    localparam [3:0]  REVISION     = 4'd2;
+    localparam [3:0]  LANES_FIELD  = LANES;
+    localparam [31:0] INFO_VALUE   = {24'b0, REVISION, LANES_FIELD};
     localparam [31:0] TABLE_BITS   = 32'h1FFF_1FFF;
 
     // Serve states
@@ -87,6 +91,8 @@ module frc_csr #(
     reg         range_error_flag;
     reg         frame_error_flag;
     reg         drop_error_flag;
+    reg         acc_saturated_flag;
+    reg         out_saturated_flag;
     reg  [31:0] frame_count;
     reg  [31:0] read_value;
 
@@ -189,7 +195,7 @@ module frc_csr #(
     always @(*) begin
         case (copy_address)
             ADDRESS_CTRL:   read_value = {31'b0, ctrl_enable};
-            ADDRESS_STATUS: read_value = {20'b0, drop_error_flag, frame_error_flag, range_error_flag, access_error_flag, 6'b0, pipe_empty, status_ready};
+            ADDRESS_STATUS: read_value = {18'b0, out_saturated_flag, acc_saturated_flag, drop_error_flag, frame_error_flag, range_error_flag, access_error_flag, 6'b0, pipe_empty, status_ready};
             ADDRESS_STEP:   read_value = {16'b0, 1'b1, step_value};
             ADDRESS_FOLD:   read_value = {25'b0, fold_value};
             ADDRESS_SHIFT:  read_value = {29'b0, shift_value};
@@ -335,6 +341,26 @@ module frc_csr #(
             drop_error_flag <= 1'b1;
         else if (status_write && copy_data[11])
             drop_error_flag <= 1'b0;
+    end
+
+    // Saturation flags
+    // A clip seen in the decode cycle of a clearing write wins, so no clip is lost.
+    always @(posedge clk) begin
+        if (!rst_n)
+            acc_saturated_flag <= 1'b0;
+        else if (|bank_clipped)
+            acc_saturated_flag <= 1'b1;
+        else if (status_write && copy_data[12])
+            acc_saturated_flag <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            out_saturated_flag <= 1'b0;
+        else if (output_clipped)
+            out_saturated_flag <= 1'b1;
+        else if (status_write && copy_data[13])
+            out_saturated_flag <= 1'b0;
     end
 
     // Frame counter

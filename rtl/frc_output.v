@@ -16,8 +16,11 @@ module frc_output (
     output wire [71:0]  out_index,
     output wire [127:0] out_re,
     output wire [127:0] out_im,
-    output wire         busy
+    output wire         busy,
+    output reg          clipped
 );
+
+    wire [7:0] lane_clipped;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -58,18 +61,24 @@ module frc_output (
 
             wire [15:0] saturated_re;
             wire [15:0] saturated_im;
+            wire        clipped_re;
+            wire        clipped_im;
 
             frc_output_round u_round_re (
                 .value        (result_re[24*lane +: 24]),
                 .shift_select (shift_re),
-                .saturated    (saturated_re)
+                .saturated    (saturated_re),
+                .clipped      (clipped_re)
             );
 
             frc_output_round u_round_im (
                 .value        (result_im[24*lane +: 24]),
                 .shift_select (shift_im),
-                .saturated    (saturated_im)
+                .saturated    (saturated_im),
+                .clipped      (clipped_im)
             );
+
+            assign lane_clipped[lane] = clipped_re || clipped_im;
 
             clock_gate u_lane_gate (
                 .clk         (gated_clk),
@@ -90,5 +99,15 @@ module frc_output (
             assign out_im[16*lane +: 16]   = lane_im;
         end
     endgenerate
+
+    // Clipped bins that leave, for STATUS
+    // Like out_valid, this loads on every edge, so it never holds a clip
+    // after the last bin of a run.
+    always @(posedge clk) begin
+        if (!rst_n)
+            clipped <= 1'b0;
+        else
+            clipped <= |(emit & lane_clipped);
+    end
 
 endmodule

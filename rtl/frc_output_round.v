@@ -2,7 +2,8 @@
 module frc_output_round (
     input  wire [23:0] value,
     input  wire [7:0]  shift_select,
-    output wire [15:0] saturated
+    output wire [15:0] saturated,
+    output wire        clipped
 );
 
     // floor((x + 2^(s-1)) / 2^s) equals (x >>> s) plus bit s-1 of x, so the
@@ -40,5 +41,13 @@ module frc_output_round (
     wire [15:0] rounded    = quotient[15:0] + {15'd0, round_up};
 
     assign saturated = too_high ? 16'h7FFF : (too_low ? 16'h8000 : rounded);
+
+    // Clip event, for STATUS
+    // The low test above is made before the round-up, so it takes in the one
+    // quotient 0xFF7FFF whose round-up lands exactly on -0x8000. That value
+    // fits, and it is taken out here from the full quotient beside the increment.
+    wire        onto_minimum = (quotient[23:16] == 8'hFF) && at_maximum && round_up;
+
+    assign clipped = too_high || (too_low && !onto_minimum);
 
 endmodule

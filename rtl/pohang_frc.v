@@ -94,6 +94,8 @@ module pohang_frc #(
     wire        frame_error;
     wire        frame_drop;
     wire        datapath_clock_enable;
+    wire [7:0]  bank_clipped;
+    wire        output_clipped;
 
     frc_csr #(
         .LANES (LANES)
@@ -124,6 +126,8 @@ module pohang_frc #(
         .frame_start           (frame_start),
         .frame_error           (frame_error),
         .frame_drop            (frame_drop),
+        .bank_clipped          (bank_clipped),
+        .output_clipped        (output_clipped),
         .datapath_clock_enable (datapath_clock_enable)
     );
 
@@ -334,6 +338,7 @@ module pohang_frc #(
                 .sweep_address  (sweep_address),
                 .busy           (bank_busy[bank]),
                 .emit           (emit[bank]),
+                .clipped        (bank_clipped[bank]),
                 .result_address (result_address[6*bank +: 6]),
                 .result_re      (result_re[24*bank +: 24]),
                 .result_im      (result_im[24*bank +: 24])
@@ -359,7 +364,8 @@ module pohang_frc #(
         .out_index      (out_index),
         .out_re         (out_re),
         .out_im         (out_im),
-        .busy           (output_busy)
+        .busy           (output_busy),
+        .clipped        (output_clipped)
     );
 
     // Pipeline empty: no stage valid from the input register to the output register
