@@ -5,6 +5,11 @@ TABLE_WORDS = 512
 BANKS = 8
 BANK_WORDS = 64
 LATENCY = 9
+REVISION = 2
+
+# cycles from a beat at the input pins until a read shows its saturation flag
+ACC_SATURATED_CYCLES = 9
+OUT_SATURATED_CYCLES = 10
 
 # register map
 CTRL = 0x000
@@ -24,7 +29,11 @@ ACCESS_ERROR = 1 << 8
 RANGE_ERROR = 1 << 9
 FRAME_ERROR = 1 << 10
 DROP_ERROR = 1 << 11
+ACC_SATURATED = 1 << 12
+OUT_SATURATED = 1 << 13
 ERROR_FLAGS = ACCESS_ERROR | RANGE_ERROR | FRAME_ERROR | DROP_ERROR
+SATURATION_FLAGS = ACC_SATURATED | OUT_SATURATED
+STICKY_FLAGS = ERROR_FLAGS | SATURATION_FLAGS
 
 STEP_RESET = 0x8000
 FOLD_RESET = 64
@@ -44,15 +53,28 @@ def saturate(value, bits):
     return max(low, min(high, value))
 
 
+def clipped(value, bits):
+    return saturate(value, bits) != value
+
+
 def product(sample, tap):
     """12-bit signed sample times unsigned Q1.11 tap, truncated to 4 fractional bits."""
     return (sample * tap) >> 7
 
 
-def output_value(acc, shift):
+def output_unclipped(acc, shift):
     if shift:
         acc += 1 << (shift - 1)
-    return saturate(acc >> shift, 16)
+    return acc >> shift
+
+
+def output_value(acc, shift):
+    return saturate(output_unclipped(acc, shift), 16)
+
+
+def output_clipped(acc, shift):
+    """Whether out_saturated counts this output: its value after the shift and rounding lies outside 16 bits."""
+    return clipped(output_unclipped(acc, shift), 16)
 
 
 def frame_beats(lanes):
@@ -96,6 +118,10 @@ class FrcModel:
     Register accesses are taken one at a time, in the order the host makes them. The
     caller says whether the pipeline is draining at that moment (busy), because that
     depends on the timing of the traffic and not on the model's state.
+
+    Time counts the calls of cycle(), one per core cycle of traffic. A saturation flag
+    becomes visible some cycles after its beat, so an access may give the cycle of its
+    decode (at), and an access without one sees every flag of the traffic so far.
     """
 
     def __init__(self, lanes=8):
@@ -105,6 +131,7 @@ class FrcModel:
         self.tables = [[0] * TABLE_WORDS for _ in range(2)]
         self.acc_re = [0] * (BANKS * BANK_WORDS)
         self.acc_im = [0] * (BANKS * BANK_WORDS)
+        self.time = 0
         self.core_reset()
 
     # resets
@@ -121,13 +148,42 @@ class FrcModel:
         self.frame_open = False
         self.beat = 0
         self.accepted = False
+        self.clips = 0
+        self.pending = []
+
+    # saturation flags
+
+    def settle(self, at=None):
+        """Move the flags that are visible by cycle at (all of them without at) into the flags."""
+        kept = []
+        for visible, bits in self.pending:
+            if at is None or visible <= at:
+                self.flags |= bits
+            else:
+                kept.append((visible, bits))
+        self.pending = kept
+
+    def flags_at(self, at):
+        flags = self.flags
+        for visible, bits in self.pending:
+            if visible <= at:
+                flags |= bits
+        return flags
+
+    def setting_at(self, at):
+        """Flags whose set term is high in cycle at, so that they are visible from at + 1."""
+        bits = 0
+        for visible, flag in self.pending:
+            if visible == at + 1:
+                bits |= flag
+        return bits
 
     # register port
 
     def refused(self, busy):
         return self.enable or busy
 
-    def reg_write(self, address, data, busy=False):
+    def reg_write(self, address, data, busy=False, at=None):
         data &= 0xFFFFFFFF
         if address == CTRL:
             enable = data & 1
@@ -140,7 +196,11 @@ class FrcModel:
                 self.frame_open = False
             self.enable = enable
         elif address == STATUS:
-            self.flags &= ~(data & ERROR_FLAGS)
+            self.settle(at)
+            clear = data & STICKY_FLAGS
+            if at is not None:
+                clear &= ~self.setting_at(at)
+            self.flags &= ~clear
         elif address in (STEP, FOLD, SHIFT):
             if self.refused(busy):
                 self.flags |= ACCESS_ERROR
@@ -163,10 +223,11 @@ class FrcModel:
             table = (address - TABLE0) // TABLE_WORDS
             self.tables[table][(address - TABLE0) % TABLE_WORDS] = data & TABLE_MASK
 
-    def reg_read(self, address, busy=False):
+    def reg_read(self, address, busy=False, at=None):
         if address == CTRL:
             return self.enable
         if address == STATUS:
+            self.settle(at)
             return self.status(busy)
         if address == STEP:
             return self.step
@@ -175,7 +236,7 @@ class FrcModel:
         if address == SHIFT:
             return self.shift
         if address == INFO:
-            return self.lanes
+            return (REVISION << 4) | self.lanes
         if address == FRAMES:
             return self.frames
         if TABLE0 <= address < TABLE1 + TABLE_WORDS:
@@ -202,7 +263,18 @@ class FrcModel:
 
     def cycle(self, valid, sof, re, im):
         """One core cycle at the input pins. Returns the bins that this beat finishes."""
+        now = self.time
+        self.time += 1
         self.accepted = False
+        self.clips = 0
+        outputs = self.beat_cycle(valid, sof, re, im)
+        if self.clips & ACC_SATURATED:
+            self.pending.append((now + ACC_SATURATED_CYCLES, ACC_SATURATED))
+        if self.clips & OUT_SATURATED:
+            self.pending.append((now + OUT_SATURATED_CYCLES, OUT_SATURATED))
+        return outputs
+
+    def beat_cycle(self, valid, sof, re, im):
         if not valid:
             return []
         if sof:
@@ -249,12 +321,18 @@ class FrcModel:
             assert count <= 4
             assert -(1 << 18) <= sum_re < (1 << 18) and -(1 << 18) <= sum_im < (1 << 18)
             index = p % m
-            acc_re = saturate(self.acc_re[index] + sum_re, 24)
-            acc_im = saturate(self.acc_im[index] + sum_im, 24)
+            sum_re += self.acc_re[index]
+            sum_im += self.acc_im[index]
+            if clipped(sum_re, 24) or clipped(sum_im, 24):
+                self.clips |= ACC_SATURATED
+            acc_re = saturate(sum_re, 24)
+            acc_im = saturate(sum_im, 24)
             if final:
                 lane = index % BANKS
                 assert lane not in lanes_used
                 lanes_used.add(lane)
+                if output_clipped(acc_re, self.shift) or output_clipped(acc_im, self.shift):
+                    self.clips |= OUT_SATURATED
                 outputs.append(Output(lane, index, output_value(acc_re, self.shift), output_value(acc_im, self.shift)))
                 acc_re = 0
                 acc_im = 0

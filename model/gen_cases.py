@@ -41,14 +41,24 @@ OP_TRANSFER_BOTH_RESET = 23
 OP_HEADER = 24
 OP_FRAME_START = 25
 OP_FRAME_START_REPORT = 26
+OP_TIMED = 27
+OP_SATURATION_FIGURES = 28
 
 HEADER_MAGIC = 0x46524331
 
 FLAG_ASYNC = 1 << 8
 NOW = 0xFFFFFFFF
 
+# With --invert-limit-reads the reads of the output limits expect out_saturated inverted, so that the
+# bench must fail on every one of them.
+INVERT_LIMIT_READS = False
+
 RESET_CORE = 1
 RESET_CFG = 2
+
+# timing trials of the saturation flags, as the bench numbers them
+TRIAL_ACC = 1
+TRIAL_OUT = 2
 
 CORE_RESET_CYCLES = 4
 CFG_RESET_CYCLES = 4
@@ -63,6 +73,21 @@ BOTH_CORE_RESET_CYCLES = 28
 TRANSFER_CORE_CYCLES = 44
 
 
+class Timed:
+    """A register access whose decode cycle is cycle rel of the segment that it goes with.
+
+    A timing trial names the flag it measures and the line of the beat that sets it.
+    """
+
+    def __init__(self, rel, address, data=0, write=False, trial=0, line=0):
+        self.rel = rel
+        self.address = address
+        self.data = data
+        self.write = write
+        self.trial = trial
+        self.line = line
+
+
 class Case:
     """One run of the testbench: a script of operations and the data it refers to."""
 
@@ -71,11 +96,14 @@ class Case:
         self.lanes = lanes
         self.rng = random.Random(seed)
         self.model = m.FrcModel(lanes)
+        self.invert_flags = False
+        self.inverted_reads = 0
         self.ops = []
         self.beats = []
         self.expect = []
         self.tables = []
         self.table_sets = {}
+        self.traffic = None
         self.op(OP_HEADER, HEADER_MAGIC, lanes)
 
     # register port
@@ -85,12 +113,25 @@ class Case:
         return len(self.ops) - 1
 
     def write(self, address, data, busy=False):
-        self.model.reg_write(address, data, busy)
+        at = None
+        if address == m.STATUS and self.traffic is not None:
+            # during traffic the model cannot tell which flags such a write meets
+            assert not data & m.SATURATION_FLAGS, "clear the saturation flags during traffic with a timed write"
+            at = self.model.time
+        self.model.reg_write(address, data, busy, at=at)
         self.op(OP_WRITE, address, data)
 
     def read(self, address, busy=False, mask=0xFFFFFFFF):
-        value = self.model.reg_read(address, busy)
-        self.op(OP_READ, address, value & mask, mask)
+        at = None
+        if address == m.STATUS and self.traffic is not None:
+            at = self.model.time
+        value = self.model.reg_read(address, busy, at=at)
+        if self.invert_flags and address == m.STATUS:
+            value ^= m.OUT_SATURATED
+            self.inverted_reads += 1
+        index = self.op(OP_READ, address, value & mask, mask)
+        if at is not None and mask & m.SATURATION_FLAGS:
+            self.traffic.append((index, at))
 
     def read_all(self):
         for address in (m.CTRL, m.STATUS, m.STEP, m.FOLD, m.SHIFT, m.INFO, m.FRAMES):
@@ -147,17 +188,28 @@ class Case:
 
     # data path
 
-    def segment(self, lines, events=(), asynchronous=False, mark_frames=False, deadline=None):
+    def segment(self, lines, events=(), asynchronous=False, mark_frames=False, deadline=None, timed=None):
         """Play lines from the next core cycle on.
 
         events are (line, action) pairs. An action runs on the model just before that
         line, and appends the operations that the bench runs concurrently with the
-        segment from that line on.
+        segment from that line on. A timed access (Timed) is made by the bench at its
+        decode cycle, to which the bench aligns the start of the segment.
         """
         beat_start = len(self.beats)
         exp_start = len(self.expect)
+
+        # every flag of earlier traffic shows by the time the next segment starts
+        self.model.settle()
+        base = self.model.time
+        events = list(events)
+        if timed is not None:
+            events.insert(0, (min(timed.rel, len(lines)), self.timed_access(timed, base)))
+            if deadline is None:
+                deadline = max(len(lines), timed.rel + 64)
         pending = sorted(events, key=lambda e: e[0])
         concurrent = asynchronous or bool(pending)
+        self.traffic = []
         segment_op = self.op(OP_SEGMENT | (FLAG_ASYNC if concurrent else 0))
         last_beat = {}
         for i, line in enumerate(lines):
@@ -173,6 +225,8 @@ class Case:
                 self.expect.append((i + m.LATENCY, tag, o.lane, o.index, o.re, o.im))
         while pending:
             pending.pop(0)[1](len(lines))
+        self.check_traffic_reads(base + (len(lines) if deadline is None else deadline))
+        self.traffic = None
         self.ops[segment_op][1:] = [beat_start, len(lines), exp_start, len(self.expect) - exp_start]
         if mark_frames:
             marks = []
@@ -181,6 +235,30 @@ class Case:
             self.ops[segment_op:segment_op] = marks
         if concurrent:
             self.op(OP_JOIN, len(lines) if deadline is None else deadline)
+
+    def timed_access(self, timed, base):
+        """The timed operation goes ahead of the segment, and the model serves it at its line."""
+        mask = 0xFFFFFFFF & ~m.EMPTY
+        word = timed.address | (1 << 12 if timed.write else 0) | (timed.trial << 16) | (timed.line << 20)
+        index = self.op(OP_TIMED, timed.rel, word, timed.data, mask)
+
+        def serve(_line):
+            at = base + timed.rel
+            if timed.write:
+                self.model.reg_write(timed.address, timed.data, busy=True, at=at)
+            else:
+                self.ops[index][3] = self.model.reg_read(timed.address, busy=True, at=at) & mask
+
+        return serve
+
+    def check_traffic_reads(self, last):
+        """A STATUS read made during traffic at no stated cycle may decode at any cycle up to
+        the segment's deadline, so its saturation flags must not change in that span."""
+        for index, at in self.traffic:
+            expected = self.ops[index][2] & m.SATURATION_FLAGS
+            for cycle in range(at, last + 1):
+                assert self.model.flags_at(cycle) & m.SATURATION_FLAGS == expected, \
+                    f"{self.name}: a saturation flag changes while an untimed STATUS read may decode"
 
     def sample(self, amplitude):
         value = int(round(self.rng.gauss(0, amplitude)))
@@ -441,6 +519,9 @@ def case_registers():
     case.segment(case.frame_lines(amplitude=500)[:77])
     case.disable()
     frame_starts_in_transfers(case)
+
+    # INFO revision, and the saturation flags against their writes, resets, enables and timing
+    saturation_control(case)
     return case
 
 
@@ -675,6 +756,9 @@ def case_fold():
         case.write(m.STATUS, m.FRAME_ERROR)
         case.disable()
     case.read(m.FRAMES)
+
+    # saturation flags at every accumulator and output limit
+    saturation_arithmetic(case)
     return case
 
 
@@ -783,6 +867,487 @@ def rounding_edges(case):
         case.read(m.STATUS)
         case.write(m.STATUS, m.FRAME_ERROR)
         case.disable()
+
+
+# Saturation status. These tables have every tap B zero, so that at STEP 0x8000
+# and M = 128 output bin b is the sum of tap A of input bins 2p and 2p+1 over
+# its positions p = b + 128w. Tap A is full scale, except on input bin 2b+1 of
+# the first wrap, where a tap of 128 passes the sample through exactly, so a
+# sum can be set to the unit. Frames cut at input bin 768 never reach the last
+# wrap, which holds the final flags, so their partial sums pile up unsent.
+SAT_STEP = 0x8000
+SAT_FOLD = 16
+SAT_BINS = SAT_FOLD * 8
+FULL_TAP = 4095
+UNIT_TAP = 128
+FULL_PRODUCT = m.product(2047, FULL_TAP)
+CUT_BIN = 3 * 2 * SAT_BINS
+ACC_HIGH = (1 << 23) - 1
+ACC_LOW = -(1 << 23)
+
+
+def saturation_tables(finals=None):
+    taps_a = [FULL_TAP] * m.FRAME_BINS
+    for b in range(SAT_BINS):
+        taps_a[2 * b + 1] = UNIT_TAP
+    if finals is None:
+        finals = m.physical_finals(SAT_STEP, SAT_FOLD)
+    return m.build_table(taps_a, [0] * m.FRAME_BINS, finals)
+
+
+def bin_inputs(b, wraps):
+    """Input bins of output bin b in the given wraps: the full-scale ones, then the unit one."""
+    full = [2 * (b + SAT_BINS * w) + j for w in wraps for j in range(2) if (w, j) != (0, 1)]
+    unit = [2 * b + 1] if 0 in wraps else []
+    return full, unit
+
+
+def split_sum(total, full, unit):
+    """Samples for full-scale and unit taps whose products add up to total exactly. Each has the
+    sign of total, so the running sum moves straight toward it and clips only where total does."""
+    samples = []
+    rest = total
+    for _ in range(full):
+        x = max(-2048, min(2047, int(rest * 128 / FULL_TAP)))
+        while abs(m.product(x, FULL_TAP)) > abs(rest):
+            x += -1 if x > 0 else 1
+        samples.append(x)
+        rest -= m.product(x, FULL_TAP)
+    for _ in range(unit):
+        x = max(-2048, min(2047, rest))
+        samples.append(x)
+        rest -= x
+    assert rest == 0, f"no exact split of {total}"
+    return samples
+
+
+def add_sums(samples, b, sums, wraps, frames=1):
+    """Spread sums = (re, im) of bin b over its inputs in the given wraps of several frames."""
+    full, unit = bin_inputs(b, wraps)
+    slots = [(i // len(full), full[i % len(full)]) for i in range(len(full) * frames)]
+    slots += [(frame, k) for frame in range(frames) for k in unit]
+    for component, total in enumerate(sums):
+        for (frame, k), x in zip(slots, split_sum(total, len(full) * frames, len(unit) * frames)):
+            samples[frame].setdefault(k, [0, 0])[component] = x
+
+
+def sample_lines(case, samples, beats, masked=(0, 0)):
+    """The first beats of a frame, with samples[k] = (re, im) on input bin k and zero elsewhere,
+    and masked on the lanes past bin 1023."""
+    lines = []
+    for beat in range(beats):
+        re = [0] * 8
+        im = [0] * 8
+        for lane in range(case.lanes):
+            k = beat * case.lanes + lane
+            re[lane], im[lane] = samples.get(k, (0, 0)) if k < m.FRAME_BINS else masked
+        lines.append((1, 1 if beat == 0 else 0, re, im))
+    return lines
+
+
+def frames_for(totals, inputs):
+    """Frames that reach the largest total, when each adds to a bin through its full-scale inputs and one unit input."""
+    largest = max(abs(t) for sums in totals.values() for t in sums)
+    return max(1, -(-largest // (inputs * FULL_PRODUCT + 2047)))
+
+
+def preload_lines(case, totals):
+    """Cut frames that bring each bin b to the exact sums totals[b] = (re, im) without sending it."""
+    frames = frames_for(totals, 5)
+    samples = [{} for _ in range(frames)]
+    for b, sums in totals.items():
+        add_sums(samples, b, sums, (0, 1, 2), frames)
+    lines = []
+    for frame in samples:
+        lines.extend(sample_lines(case, frame, CUT_BIN // case.lanes))
+    return lines
+
+
+def whole_lines(case, totals=None, masked=(0, 0), frames=1):
+    """Whole frames that add totals[b] = (re, im) to bin b and finish every bin."""
+    samples = [{} for _ in range(frames)]
+    for b, sums in (totals or {}).items():
+        add_sums(samples, b, sums, (0, 1, 2, 3), frames)
+    lines = []
+    for frame in samples:
+        lines.extend(sample_lines(case, frame, m.frame_beats(case.lanes), masked))
+    return lines
+
+
+def last_wrap_lines(case, pushes):
+    """A whole frame in which only the last contribution of bin b, pushes[b] = (re, im) on a
+    full-scale tap, is not zero. Bin 0 finishes one position later and is left out."""
+    samples = {}
+    for b, sample in pushes.items():
+        assert b != 0
+        samples[2 * (b + 3 * SAT_BINS) + 1] = sample
+    return sample_lines(case, samples, m.frame_beats(case.lanes))
+
+
+def kick_lines(case, kicks):
+    """A frame cut after the beat that adds kicks[b] = (re, im) to each bin b through its unit tap,
+    so that the last update of the run is the kick."""
+    samples = {2 * b + 1: sample for b, sample in kicks.items()}
+    return sample_lines(case, samples, max(samples) // case.lanes + 1)
+
+
+def kick_line(case, b):
+    return (2 * b + 1) // case.lanes
+
+
+def final_line(case, b):
+    return (2 * (b + 3 * SAT_BINS) + 1) // case.lanes
+
+
+def read_flags(case, expected):
+    """A STATUS read after the traffic, at which the model must show exactly the expected saturation flags."""
+    case.model.settle()
+    shown = case.model.flags & m.SATURATION_FLAGS
+    assert shown == expected, f"{case.name}: the model shows saturation flags {shown:#x}, the test wants {expected:#x}"
+    case.read(m.STATUS)
+
+
+def saturation_arithmetic(case):
+    acc = m.ACC_SATURATED
+    out = m.OUT_SATURATED
+    case.write(m.STATUS, m.STICKY_FLAGS)
+    case.load_tables(saturation_tables())
+    case.configure(SAT_STEP, SAT_FOLD, 0)
+    case.enable()
+
+    # two bins per bank land exactly on the accumulator limits, and a third just inside them
+    totals = {}
+    for bank in range(8):
+        totals[bank] = (ACC_HIGH, ACC_LOW)
+        totals[bank + 8] = (ACC_LOW, ACC_HIGH)
+        totals[bank + 16] = (ACC_HIGH - 5, ACC_LOW + 5)
+    case.segment(preload_lines(case, totals))
+    read_flags(case, 0)
+
+    # a step onto the limit is no clip
+    case.segment(kick_lines(case, {bank + 16: (5, -5) for bank in range(8)}))
+    read_flags(case, 0)
+
+    # every bank clips alone, high and low, in I and in Q, by one unit or by full scale
+    clears = [acc, acc | out, m.STICKY_FLAGS, 0xFFFFFFFF, acc | m.FRAME_ERROR]
+    trials = 0
+    for bank in range(8):
+        step = 1 if bank < 4 else 2047
+        for b, sample in ((bank, (step, 0)), (bank, (0, -step - 1)), (bank + 8, (-step - 1, 0)), (bank + 8, (0, step))):
+            case.segment(kick_lines(case, {b: sample}))
+            read_flags(case, acc)
+            case.write(m.STATUS, clears[trials % len(clears)])
+            read_flags(case, 0)
+            trials += 1
+
+    # every bin that leaves clips its output, and adding zero clips no accumulator
+    case.segment(whole_lines(case))
+    read_flags(case, out)
+    case.write(m.STATUS, out)
+
+    # A final contribution that clips sets acc_saturated, and one that stays inside leaves it.
+    # On a full-scale tap a sample of 3 adds 95 and one of 4 adds 127 (-3 and -4 add -96 and -128).
+    for push, expected in ((3, out), (4, acc | out)):
+        pushes = {}
+        totals = {}
+        for bank in range(8):
+            b = 24 + bank
+            totals[b] = (ACC_HIGH - 100, 0) if bank % 2 == 0 else (0, ACC_LOW + 100)
+            pushes[b] = (push, 0) if bank % 2 == 0 else (0, -push)
+        case.segment(preload_lines(case, totals))
+        read_flags(case, 0)
+        case.segment(last_wrap_lines(case, pushes))
+        read_flags(case, expected)
+        case.write(m.STATUS, m.STICKY_FLAGS)
+
+    # every lane clips alone at SHIFT 0, high and low, in I and in Q
+    row = 0
+    for lane in range(8):
+        for sums in ((32768, 0), (0, -32769), (-32769, 0), (0, 32768)):
+            row = (row + 5) % SAT_FOLD
+            case.segment(whole_lines(case, {lane + 8 * row: sums}))
+            read_flags(case, out)
+            case.write(m.STATUS, out)
+            read_flags(case, 0)
+
+    # exactly 0x7FFF and -0x8000 on every lane are no clip
+    limits = {lane + 8: (32767, -32768) for lane in range(8)}
+    limits.update({lane + 16: (-32768, 32767) for lane in range(8)})
+    case.segment(whole_lines(case, limits))
+    read_flags(case, 0)
+
+    # every output limit at every SHIFT
+    for shift in range(m.SHIFT_MAX + 1):
+        output_limits(case, shift)
+    case.disable()
+    case.write(m.STATUS, m.STICKY_FLAGS)
+
+
+def limit_values(shift):
+    """Accumulator values (re, im) at the output limits of one SHIFT, each with the flag it must give.
+
+    With f = 2^SHIFT and h = f/2, q = acc >> SHIFT is the quotient and u = bit SHIFT - 1 the round-up.
+    Each way onto a limit and one past it is taken at both ends of its range. The carry onto -0x8000
+    (q = 0xFF7FFF with u) goes in I and in Q, beside a value at 0x7FFF that does not clip. The aliases
+    have the low 16 bits of a value in range but a true result that clips: 0xFE7FFF with u rounds its
+    low half onto 0x8000 as the carry does. Quotients 0xFF7FFF with another bit of 23:16 clear
+    (0xFD7FFF, 0xFB7FFF, ...) take each upper bit that the accumulator reaches at this SHIFT. At SHIFT 7
+    only 0xFF7FFF is in reach, and the accumulator's own limits stand in.
+    """
+    f = 1 << shift
+    h = f >> 1
+    if shift == 0:
+        values = []
+        for value, clip in ((32767, 0), (-32768, 0), (32768, 1), (-32769, 1), (-98304, 1), (-98305, 1), (98303, 1), (98304, 1)):
+            values += [((value, 0), clip), ((0, value), clip)]
+        return values
+    inside = sorted({32767 * f, 32767 * f + h - 1, 32767 * f - h, 32767 * f - 1, -32768 * f, -32768 * f + h - 1})
+    carries = sorted({-32768 * f - h, -32768 * f - 1})
+    outside = [32767 * f + h, 32768 * f, -32768 * f - h - 1, -32769 * f - h]
+    if shift < 7:
+        outside += [(-32769 - (1 << (16 + j))) * f + h for j in range(7 - shift)]
+        outside.append(98303 * f + h - 1)
+    else:
+        outside += [ACC_LOW, ACC_HIGH]
+    values = []
+    for n, value in enumerate(inside):
+        values.append(((value, 0) if (n + shift) % 2 == 0 else (0, value), 0))
+    for value in carries:
+        values.append(((value, 32767 * f + h - 1), 0))
+        values.append(((32767 * f - h, value), 0))
+    for n, value in enumerate(outside):
+        values.append(((value, 0) if (n + shift) % 2 else (0, value), 1))
+    return values
+
+
+def output_limits(case, shift):
+    """Each value of limit_values alone: all are loaded into their own bins, and a frame cut just after
+    one bin's final contribution sends that bin and no later one. Bins five apart have final
+    contributions in different beats and run over every lane."""
+    out = m.OUT_SATURATED
+    case.disable()
+    case.write(m.SHIFT, shift)
+    case.enable()
+    values = limit_values(shift)
+    bins = [1 + 5 * n for n in range(len(values))]
+    assert final_line(case, bins[-1]) < m.frame_beats(case.lanes) - 1
+    case.segment(preload_lines(case, {b: sums for b, (sums, _) in zip(bins, values)}))
+    read_flags(case, 0)
+    case.invert_flags = INVERT_LIMIT_READS
+    for b, (sums, clip) in zip(bins, values):
+        case.segment(sample_lines(case, {}, final_line(case, b) + 1))
+        read_flags(case, out if clip else 0)
+        case.write(m.STATUS, out)
+    case.invert_flags = False
+
+
+def saturation_control(case):
+    acc = m.ACC_SATURATED
+    out = m.OUT_SATURATED
+
+    # INFO holds the revision above LANES
+    case.read(m.INFO, mask=0xF0)
+    case.read(m.INFO, mask=0x0F)
+    case.read(m.INFO)
+
+    case.write(m.STATUS, m.STICKY_FLAGS)
+    case.load_tables(saturation_tables())
+    case.configure(SAT_STEP, SAT_FOLD, 0)
+    case.enable()
+    limits = {b: (ACC_HIGH, ACC_LOW) if b % 2 == 0 else (ACC_LOW, ACC_HIGH) for b in range(SAT_BINS)}
+    case.segment(preload_lines(case, limits))
+    read_flags(case, 0)
+
+    # Timing of acc_saturated: reads that decode around cycle 9 of a beat whose update clips.
+    # frame_error stays set from here on, so that only the flag under test can change.
+    kick = {8: (1, 0)}
+    line = kick_line(case, 8)
+    for rel in range(6, 12):
+        case.segment(kick_lines(case, kick), timed=Timed(line + rel, m.STATUS, trial=TRIAL_ACC, line=line))
+        case.write(m.STATUS, acc)
+
+    # a write of 1 that decodes in the cycle before the flag shows leaves it set, a cycle later it clears it
+    for rel, expected in ((7, acc), (8, acc), (9, 0)):
+        case.segment(kick_lines(case, kick), timed=Timed(line + rel, m.STATUS, data=acc, write=True))
+        read_flags(case, expected)
+        case.write(m.STATUS, acc)
+
+    # W1C while every beat of a cut frame clips: acc_saturated stays set
+    flood = {}
+    for b, sums in limits.items():
+        full, unit = bin_inputs(b, (0, 1, 2))
+        for k in full + unit:
+            flood[k] = tuple(2047 if total > 0 else -2048 for total in sums)
+    flood_lines = sample_lines(case, flood, CUT_BIN // case.lanes)
+    case.segment(flood_lines, timed=Timed(60, m.STATUS, data=acc | out, write=True))
+    read_flags(case, acc)
+
+    # W1C while every bin that leaves clips: out_saturated stays set, acc_saturated is cleared
+    case.segment(whole_lines(case), timed=Timed(final_line(case, 64) + 10, m.STATUS, data=acc | out, write=True))
+    read_flags(case, out)
+    case.write(m.STATUS, out)
+
+    # timing of out_saturated: reads that decode around cycle 10 of the beat that finishes a clipped bin
+    clip = {9: (40000, 0)}
+    line = final_line(case, 9)
+    for rel in range(8, 13):
+        case.segment(whole_lines(case, clip), timed=Timed(line + rel, m.STATUS, trial=TRIAL_OUT, line=line))
+        case.write(m.STATUS, out)
+    for rel, expected in ((8, out), (9, out), (10, 0)):
+        case.segment(whole_lines(case, clip), timed=Timed(line + rel, m.STATUS, data=out, write=True))
+        read_flags(case, expected)
+        case.write(m.STATUS, out)
+    case.op(OP_SATURATION_FIGURES)
+
+    # The last bin of a run clips on lane 0 (bin 0 leaves in the last beat), then the engine idles.
+    # A cleared flag must stay clear, and the next clip must set it again.
+    case.write(m.STATUS, m.STICKY_FLAGS)
+    for _ in range(2):
+        case.segment(whole_lines(case, {0: (0, -40000)}))
+        case.idle(200)
+        read_flags(case, out)
+        case.write(m.STATUS, out)
+        read_flags(case, 0)
+        case.idle(100)
+        read_flags(case, 0)
+
+    # the same for the last update of a run, which clips bank 5
+    case.segment(preload_lines(case, {5: (ACC_HIGH, 0)}))
+    for _ in range(2):
+        case.segment(kick_lines(case, {5: (1, 0)}))
+        case.idle(200)
+        read_flags(case, acc)
+        case.write(m.STATUS, acc)
+        read_flags(case, 0)
+        case.idle(100)
+        read_flags(case, 0)
+
+    # both at once, cleared by one write, and set again by the next clips
+    for repeat in range(2):
+        if repeat:
+            case.segment(preload_lines(case, {5: (ACC_HIGH, 0)}))
+            read_flags(case, 0)
+        case.segment(kick_lines(case, {5: (1, 0)}) + whole_lines(case))
+        case.idle(200)
+        read_flags(case, acc | out)
+        case.write(m.STATUS, acc | out)
+        read_flags(case, 0)
+        case.idle(100)
+        read_flags(case, 0)
+
+    # a write of 0, and of every bit but the flags, changes nothing
+    case.segment(preload_lines(case, {5: (ACC_HIGH, 0)}) + kick_lines(case, {5: (1, 0)}) + whole_lines(case))
+    read_flags(case, acc | out)
+    case.write(m.STATUS, 0)
+    read_flags(case, acc | out)
+    case.write(m.STATUS, 0xFFFFFFFF & ~m.STICKY_FLAGS)
+    read_flags(case, acc | out)
+
+    # all six flags set; a write of one flag's bit clears that flag alone
+    case.read(m.TABLE0 + 5)
+    case.disable()
+    case.write(m.FOLD, 99)
+    case.write(m.CTRL, 1)
+    case.segment(whole_lines(case))
+    case.model.sweep_done()
+    case.op(OP_WAIT_READY, case.model.status())
+    case.segment(whole_lines(case)[:20] + whole_lines(case))
+    assert case.model.flags == m.STICKY_FLAGS
+    read_flags(case, acc | out)
+    case.write(m.STATUS, acc)
+    read_flags(case, out)
+    case.write(m.STATUS, m.ERROR_FLAGS)
+    read_flags(case, out)
+    case.write(m.STATUS, out)
+    read_flags(case, 0)
+
+    # enable, disable and the sweep leave the flags, a core reset clears them
+    case.segment(preload_lines(case, {5: (ACC_HIGH, 0)}) + kick_lines(case, {5: (1, 0)}) + whole_lines(case))
+    read_flags(case, acc | out)
+    case.disable()
+    read_flags(case, acc | out)
+    case.write(m.CTRL, 1)
+    case.write(m.CTRL, 0)
+    read_flags(case, acc | out)
+    case.enable()
+    case.write(m.CTRL, 1)
+    read_flags(case, acc | out)
+    case.core_reset()
+    case.read_all()
+
+    # a core reset while every beat clips; no clip of the beats in flight sets a flag after it
+    case.configure(SAT_STEP, SAT_FOLD, 0)
+    case.enable()
+    read_flags(case, 0)
+    case.segment(preload_lines(case, limits))
+    case.segment(flood_lines, events=[(40, lambda i: case.core_reset(rel=i))])
+    case.idle(50)
+    read_flags(case, 0)
+    case.read_all()
+
+    # the same while every bin that leaves clips its output
+    case.configure(SAT_STEP, SAT_FOLD, 0)
+    case.enable()
+    case.segment(preload_lines(case, limits))
+    case.segment(whole_lines(case), events=[(final_line(case, 64) + 4, lambda i: case.core_reset(rel=i))])
+    case.idle(50)
+    read_flags(case, 0)
+    case.read_all()
+
+    # partial sums of a frame cut by a disable are cleared by the next sweep
+    case.configure(SAT_STEP, SAT_FOLD, 0)
+    case.enable()
+    case.segment(preload_lines(case, {5: (ACC_HIGH - 10, 0)}))
+    case.disable()
+    case.enable()
+    case.segment(kick_lines(case, {5: (100, 0)}) + whole_lines(case))
+    read_flags(case, 0)
+
+    # partial sums of a frame cut by the next frame's start clip in that frame
+    case.segment(preload_lines(case, {5: (ACC_HIGH - 10, 0)}) + whole_lines(case, {5: (100, 0)}))
+    read_flags(case, acc | out)
+    case.write(m.STATUS, m.STICKY_FLAGS)
+
+    # a beat that is in the pipeline when a disable acts still clips
+    lines = preload_lines(case, {5: (ACC_HIGH, 0)}) + kick_lines(case, {5: (1, 0)})
+
+    def disable_after_last_beat(i):
+        case.op(OP_WAIT_REL, i)
+        case.disable()
+
+    case.segment(lines, events=[(len(lines), disable_after_last_beat)], deadline=len(lines) + 64)
+    read_flags(case, acc)
+    case.write(m.STATUS, m.STICKY_FLAGS)
+
+
+def saturation_masked(case):
+    """LANES 6: full-scale data on the masked lanes of the last beat, beside an accumulator at its
+    limit and an output at 0x7FFF, changes nothing."""
+    out = m.OUT_SATURATED
+    case.write(m.STATUS, m.STICKY_FLAGS)
+
+    # bin 0 finishes on tap B of bin 1023, so without that flag it piles up over whole frames
+    finals = m.physical_finals(SAT_STEP, SAT_FOLD)
+    finals[1023][1] = 0
+    case.load_tables(saturation_tables(finals))
+    case.configure(SAT_STEP, SAT_FOLD, 0)
+    case.enable()
+    totals = {0: (ACC_HIGH, ACC_LOW)}
+    frames = frames_for(totals, 7)
+    case.segment(whole_lines(case, totals, masked=(2047, -2048), frames=frames) + whole_lines(case, masked=(2047, -2048), frames=2))
+    read_flags(case, 0)
+    case.disable()
+
+    # with the flag back, bin 0 leaves at exactly 0x7FFF and -0x8000 in the last beat
+    word = m.pack_word(FULL_TAP, finals[1023][0], 0, 1)
+    case.write(m.table_address(1023), word)
+    case.enable()
+    case.segment(whole_lines(case, {0: (32767, -32768)}, masked=(2047, -2048)) + whole_lines(case, masked=(2047, -2048)))
+    read_flags(case, 0)
+    case.segment(whole_lines(case, {0: (32768, 0)}, masked=(-2048, 2047)))
+    read_flags(case, out)
+    case.write(m.STATUS, out)
+    case.disable()
 
 
 def case_core_reset():
@@ -988,6 +1553,7 @@ def case_lanes6_masked():
         case.read(m.STATUS)
         case.read(m.FRAMES)
         case.disable()
+    saturation_masked(case)
     return case
 
 
@@ -1025,6 +1591,7 @@ def write_hex(path, words, bits):
 
 def write_case(case, directory):
     case.op(OP_END)
+    case.ops[0][3:] = [len(case.beats), (len(case.tables) // 1024) << 24 | len(case.expect)]
     prefix = os.path.join(directory, case.name)
     write_hex(prefix + ".script.hex", [pack_op(op) for op in case.ops], 160)
     write_hex(prefix + ".beats.hex", [pack_beat(line, case.lanes) for line in case.beats], 200)
@@ -1060,13 +1627,18 @@ def rename(case, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--invert-limit-reads", action="store_true",
+                        help="expect out_saturated inverted in the reads of the output limits (a bad input)")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    global INVERT_LIMIT_READS
+    INVERT_LIMIT_READS = args.invert_limit_reads
     os.makedirs(args.out, exist_ok=True)
     for name in args.names or CASES:
         case = CASES[name]()
         ops, beats, expect, tables = write_case(case, args.out)
-        print(f"{name}: {ops} operations, {beats} beats, {expect} expected bins, {tables} table sets")
+        inverted = f", {case.inverted_reads} reads inverted" if case.inverted_reads else ""
+        print(f"{name}: {ops} operations, {beats} beats, {expect} expected bins, {tables} table sets{inverted}")
 
 
 if __name__ == "__main__":
