@@ -222,8 +222,9 @@ every stage gate, as the stage valids and ``out_valid`` are. A register
 behind a stage's clock gate (a bank's update or result gate, or a lane's
 gate) would hold its last value when the gate closes, so a cleared flag
 would be set again at once, and on the update gate the last clip of a run
-would never be captured. The nine registers are the only new flops, so
-the share of flops behind clock gates falls by about 0.3 points. The flag
+would never be captured. These eleven registers (eight bank terms, the
+output term and the two flags) are the only new flops, so the share of
+flops behind clock gates falls by about 0.2 points. The flag
 timing in the interface document (section "Status bits") follows: one edge
 into the clip register and one into the flag.
 
