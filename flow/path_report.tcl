@@ -34,7 +34,7 @@ if {$mode eq "func"} {
 
 # Classes
 # A path belongs to the first class that takes it, in the order of this list
-set classes {crossing bank_loop macro_outputs macro_inputs ports merge rest}
+set classes {crossing saturation bank_loop macro_outputs macro_inputs ports merge rest}
 
 proc bank_of {name} {
     if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} $name -> bank]} {
@@ -57,6 +57,12 @@ proc path_class {path_end} {
     }
     set start_port [get_property $start is_port]
     set end_port [get_property $end is_port]
+
+    # Saturation status: into the clip registers and the two flags
+    if {!$end_port && [regexp {(update_clipped|^u_output\.clipped|saturated_flag)} [get_full_name [get_property $end instance]]]} {
+        return saturation
+    }
+
     set start_macro [expr {!$start_port && [is_macro_pin $start]}]
     set end_macro [expr {!$end_port && [is_macro_pin $end]}]
 
