@@ -97,31 +97,34 @@ doc-pictures: $(BUILD)/route.png $(BUILD)/spare_cells.png
 
 include flow/handoff.mk
 include flow/release.mk
-include flow/eco_source.mk
 include flow/metal_eco.mk
 
-# The whole sign-off of the final layout, then the project's own checks and the timing reports on
-# the same layout with the parasitics that sign-off extracted. Then release 1.2: the metal-only ECO on
-# that layout (which first holds the base to run r08's sums), its comparison with the base, its own
-# sign-off, the own checks, timing reports and hand-off views on the ECO layout, and the footprint
-# against release 1.0. Last, the rehearsal of 1.1 as a test of the stage. All run; any failing fails
-# the target.
-SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
+# Sign-off
+# The whole sign-off of the final layout, then on the same layout the project's own checks and the
+# timing reports with the parasitics that sign-off extracted, the hand-off views with their reading
+# by a one-instance top at SS and FF, and the footprint against release 1.0. Then the metal-only
+# rehearsal on that layout (which first holds the base to the sums of the release that it patches),
+# its comparison with the base, the scan and floorplan checks and spare report of its netlist with
+# its change list, and its own sign-off. All run, and any failing fails the target.
+SIGNOFF_OUT := $(dir $(BUILD))signoff/$(DESIGN_TOP)
 SIGNOFF_ARGS ?=
+
+# The steps call make by name rather than through MAKE. make -n would otherwise run the whole
+# recipe, sign-off included, because the line names MAKE.
+SIGNOFF_STEP = make --no-print-directory
+
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks FINAL_NETLIST=$(BUILD)/6_final.v FINAL_DEF=$(BUILD)/6_final.def \
+	$(SIGNOFF_STEP) checks FINAL_NETLIST=$(BUILD)/6_final.v FINAL_DEF=$(BUILD)/6_final.def \
 		SCAN_NETLIST=$(BUILD)/6_final.v FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1; \
-	$(MAKE) timing-reports TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) metal-eco || status=1; \
-	$(MAKE) metal-eco-signoff || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) spare-report-eco || status=1; \
-	$(MAKE) eco-timing-reports || status=1; \
-	$(MAKE) eco-handoff-check || status=1; \
-	$(MAKE) eco-footprint-check || status=1; \
-	$(MAKE) metal-eco-rehearsal || status=1; \
+	$(SIGNOFF_STEP) timing-reports TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_STEP) handoff || status=1; \
+	$(SIGNOFF_STEP) handoff-check || status=1; \
+	$(SIGNOFF_STEP) footprint-check || status=1; \
+	$(SIGNOFF_STEP) metal-eco || status=1; \
+	$(SIGNOFF_STEP) eco-checks || status=1; \
+	$(SIGNOFF_STEP) metal-eco-signoff || status=1; \
 	exit $$status
 
 # Placed timing at the slow corner, and the picture

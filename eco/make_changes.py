@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the release 1.2 change list: the patch's gates, each on the nearest free spare of its type."""
+"""Writes the change list of a metal-only ECO case: each of its gates on the nearest free spare of its type."""
 
 import argparse
 import os
@@ -31,131 +31,50 @@ SPARE_PINS = {
     "ao21": (["A1", "A2", "B"], "Y"),
     "buf": (["A"], "Y"),
 }
+KINDS = set(SPARE_PINS) | {"sdfh", "clone"}
 
 
-# The patch, in the patched RTL's terms
-# A gate is (name, spare type, inputs, RTL signal). An input is a base net found by its signal and
-# polarity ("+name" or "-name", from the report of eco/find_base_nets.py), a new net of this patch
-# ("=name"), or a pin of a base cell ("@instance/pin", the net on it).
-def patch_gates(base_nets):
-    def exists(reference):
-        return (reference[0], reference[1:]) in base_nets
-
+# Cases
+# A case holds two kinds of line:
+#   gate NAME KIND INPUTS SIGNAL   a spare of KIND whose output is the new net eco_NAME and carries SIGNAL
+#   move INSTANCE PIN GATE         the base pin leaves its net for the output of GATE
+# INPUTS is a comma-separated list. An input is a base net found by its signal and polarity ("+name" or
+# "-name", from the report of eco/find_base_nets.py), the output of another gate ("=name"), or a pin of
+# a base cell ("@instance/pin", the net on it). An sdfh gate takes its data and a register near which it
+# takes a clock leaf. A clone takes one register ("@register"), whose D, clock leaf and scan enable it
+# shares, and is spliced into the scan chain right after it, its QN driving only the next scan input.
+def read_case(path):
     gates = []
-    # Clipped bins that leave, a register for each pair of lanes. The base's nets that looked like the
-    # clip of I or Q alone proved to differ from it in rare cases, so each clip is made again from the
-    # too-high and too-low terms.
-    # The first lane of a pair ends on the AND input of the AO21 that forms the pair's D, and the
-    # second lane's OA21 on its OR input, so that no gate has two inputs on one net.
-    def clip_terms(lane, part, polarity):
-        signal = f"u_output.g_lane[{lane}]"
-        terms = []
-        for term in ("too_high", "too_low"):
-            base = f"{signal}.u_round_{part}.{term}"
-            other = "+" if polarity == "-" else "-"
-            if exists(f"{polarity}{base}"):
-                terms.append(f"{polarity}{base}")
+    moves = []
+    title = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if title is None and line.startswith("#"):
+                title = line[1:].strip()
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "gate" and len(words) == 5 and words[2] in KINDS:
+                gates.append((words[1], words[2], words[3].split(","), words[4]))
+            elif words[0] == "move" and len(words) == 4:
+                moves.append((words[1], words[2], words[3]))
             else:
-                gates.append((f"lane{lane}_{term}_{part}_{'n' if polarity == '-' else 'p'}", "inv", [f"{other}{base}"],
-                              f"{'~' if polarity == '-' else ''}{base}"))
-                terms.append(f"=lane{lane}_{term}_{part}_{'n' if polarity == '-' else 'p'}")
-        return terms
-
-    for pair in range(4):
-        first, second = 2 * pair, 2 * pair + 1
-        clips = []
-        for part in ("re", "im"):
-            gates.append((f"lane{first}_clipped_{part}_n", "nor2", clip_terms(first, part, "+"),
-                          f"~u_output.g_lane[{first}].clipped_{part}"))
-            clips.append(f"=lane{first}_clipped_{part}_n")
-        gates.append((f"lane{first}_clipped", "nand2", clips, f"u_output.lane_clipped[{first}]"))
-        clips = []
-        for part in ("re", "im"):
-            gates.append((f"lane{second}_clipped_{part}", "nand2", clip_terms(second, part, "-"),
-                          f"u_output.g_lane[{second}].clipped_{part}"))
-            clips.append(f"=lane{second}_clipped_{part}")
-        gates.append((f"lane{second}_sent_clipped", "oa21", clips + [f"+u_output.out_valid_next[{second}]"],
-                      f"u_output.sent_clipped[{second}]"))
-        gates.append((f"pair{pair}_clipped_d", "ao21",
-                      [f"=lane{first}_clipped", f"+u_output.out_valid_next[{first}]", f"=lane{second}_sent_clipped"],
-                      f"u_output.pair_clipped[{pair}].D"))
-        gates.append((f"pair{pair}_clipped_n", "sdfh", [f"=pair{pair}_clipped_d", f"@u_output.out_valid[{first}]"],
-                      f"u_output.pair_clipped[{pair}].QN"))
-
-    # Lane terms to the flag
-    gates.append(("out_set_01", "nand2", ["=pair0_clipped_n", "=pair1_clipped_n"], "u_csr.pair_clipped[0]|[1]"))
-    gates.append(("out_set_23", "nand2", ["=pair2_clipped_n", "=pair3_clipped_n"], "u_csr.pair_clipped[2]|[3]"))
-    gates.append(("out_set_n", "nor2", ["=out_set_01", "=out_set_23"], "~u_csr.|pair_clipped"))
-    gates.append(("out_set", "inv", ["=out_set_n"], "u_csr.|pair_clipped"))
-
-    # Bank clip events, each bank to a register
-    for bank in range(8):
-        prefix = f"g_bank[{bank}].u_bank"
-        valid_next = f"+{prefix}.result_valid_next"
-        if exists(f"+{prefix}.overflow_re") and exists(f"+{prefix}.overflow_im"):
-            gates.append((f"bank{bank}_clip_d", "oa21",
-                          [f"+{prefix}.overflow_re", f"+{prefix}.overflow_im", valid_next],
-                          f"{prefix}.update_clipped.D"))
-        else:
-            for part in ("re", "im"):
-                gates.append((f"bank{bank}_overflow_{part}", "nand2",
-                              [f"-{prefix}.overflow_{part}_high", f"-{prefix}.overflow_{part}_low"],
-                              f"{prefix}.overflow_{part}"))
-            gates.append((f"bank{bank}_clip_d", "oa21",
-                          [f"=bank{bank}_overflow_re", f"=bank{bank}_overflow_im", valid_next],
-                          f"{prefix}.update_clipped.D"))
-        gates.append((f"bank{bank}_clip_n", "sdfh", [f"=bank{bank}_clip_d", f"@{prefix}.update_valid"],
-                      f"{prefix}.update_clipped.QN"))
-
-    # Bank terms to the flag
-    for first in (0, 2, 4, 6):
-        gates.append((f"acc_set_{first}{first + 1}", "nand2", [f"=bank{first}_clip_n", f"=bank{first + 1}_clip_n"],
-                      f"u_csr.bank_clipped[{first}]|[{first + 1}]"))
-    gates.append(("acc_set_0123_n", "nor2", ["=acc_set_01", "=acc_set_23"], "~u_csr.bank_clipped[3:0]"))
-    gates.append(("acc_set_4567_n", "nor2", ["=acc_set_45", "=acc_set_67"], "~u_csr.bank_clipped[7:4]"))
-    gates.append(("acc_set", "nand2", ["=acc_set_0123_n", "=acc_set_4567_n"], "u_csr.|bank_clipped"))
-
-    # Flags: set wins over the clearing write, and the core reset clears
-    for flag, bit, reference in (("acc", 12, "access_error_flag"), ("out", 13, "drop_error_flag")):
-        gates.append((f"{flag}_clear", "nor2", ["-u_csr.status_write", f"@u_csr.copy_data[{bit}]/QN"],
-                      f"u_csr.status_write&&copy_data[{bit}]"))
-        gates.append((f"{flag}_keep", "nor2", [f"={flag}_saturated_n", f"={flag}_clear"],
-                      f"u_csr.{flag}_saturated_flag&&!clear"))
-        gates.append((f"{flag}_saturated_d", "oa21", [f"={flag}_set", f"={flag}_keep", "+rst_n"],
-                      f"u_csr.{flag}_saturated_flag.D"))
-        gates.append((f"{flag}_saturated_n", "sdfh", [f"={flag}_saturated_d", f"@u_csr.{reference}"],
-                      f"u_csr.{flag}_saturated_flag.QN"))
-        gates.append((f"{flag}_saturated", "inv", [f"={flag}_saturated_n"], f"u_csr.{flag}_saturated_flag"))
-
-    # Read bits, joined after the read select on the acknowledge data inputs
-    gates.append(("status_read_n", "nand2", ["+u_csr.address_status", "-u_csr.copy_write"], "~u_csr.status_read"))
-    gates.append(("status_load", "nor2", ["=status_read_n", "-u_csr.acknowledge_load"],
-                  "u_csr.status_read&&acknowledge_load"))
-    for flag, bit in (("acc", 12), ("out", 13)):
-        gates.append((f"acknowledge_{bit}_d", "ao21",
-                       ["=status_load", f"={flag}_saturated", f"@u_csr.acknowledge_value[{bit}]/D"],
-                       f"u_csr.acknowledge_value[{bit}].D"))
-    # INFO is address 5, which the base never decodes on its own
-    gates.append(("address_a0_a2", "nor2", ["@u_csr.copy_address[0]/QN", "@u_csr.copy_address[2]/QN"],
-                  "u_csr.copy_address[0]&&copy_address[2]"))
-    gates.append(("address_a1_a3_n", "nand2", ["@u_csr.copy_address[1]/QN", "@u_csr.copy_address[3]/QN"],
-                  "~(!u_csr.copy_address[1]&&!copy_address[3])"))
-    gates.append(("address_info_part_n", "nand2", ["=address_a0_a2", "+u_csr.address_below_16_no_a3_odd"],
-                  "~(u_csr.copy_address[11:4]==0&&copy_address[0]&&copy_address[2]&&!copy_address[3])"))
-    gates.append(("address_info", "nor2", ["=address_info_part_n", "=address_a1_a3_n"], "u_csr.copy_address==INFO"))
-    gates.append(("read_load", "nor2", ["+u_csr.copy_write", "-u_csr.acknowledge_load"],
-                  "!u_csr.copy_write&&acknowledge_load"))
-    gates.append(("acknowledge_4_d", "ao21", ["=address_info", "=read_load", "@u_csr.acknowledge_value[4]/D"],
-                  "u_csr.acknowledge_value[4].D"))
-    return gates
-
-
-# Loads of this patch on base pins: the acknowledge data bits take the new terms
-PIN_MOVES = [
-    ("u_csr.acknowledge_value[12]", "D", "acknowledge_12_d"),
-    ("u_csr.acknowledge_value[13]", "D", "acknowledge_13_d"),
-    ("u_csr.acknowledge_value[4]", "D", "acknowledge_4_d"),
-]
+                raise SystemExit(f"make_changes: {path}:{number}: not 'gate NAME KIND INPUTS SIGNAL' "
+                                 f"or 'move INSTANCE PIN GATE': {line.strip()}")
+    if not gates:
+        raise SystemExit(f"make_changes: {path} has no gates")
+    names = {name for name, _, _, _ in gates}
+    for name, kind, inputs, signal in gates:
+        for reference in inputs:
+            if reference[:1] not in "+-=@" or (reference[0] == "=" and reference[1:] not in names):
+                raise SystemExit(f"make_changes: {path}: gate {name} has an input that is none of +signal, "
+                                 f"-signal, =gate and @instance/pin: {reference}")
+        if kind == "clone" and (len(inputs) != 1 or inputs[0][0] != "@" or "/" in inputs[0]):
+            raise SystemExit(f"make_changes: {path}: clone {name} must name one register as @register")
+    for _, _, gate in moves:
+        if gate not in names:
+            raise SystemExit(f"make_changes: {path}: a move names {gate}, which is no gate")
+    return title or path, gates, moves
 
 
 def read_report(path):
@@ -177,6 +96,7 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--case", default="tests/cases/rehearsal.case", help="gates and moves of the change")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--nets", required=True, help="report of eco/find_base_nets.py")
@@ -189,6 +109,7 @@ def main():
     places = {name: instance["place"] for name, instance in placed.instances.items()}
     by_register = {netlist.unescape(name).split("$")[0]: name for name in design.instances}
     base_nets = read_report(args.nets)
+    title, gates, moves = read_case(args.case)
 
     chains = []
     with open(args.chains) as handle:
@@ -318,15 +239,14 @@ def main():
         return best[0], best[2]
 
     # Placement: every gate goes to the free spare of its type nearest the centre of what it connects
-    # to, first from its inputs alone in the order of the patch, then twice more from its inputs and
+    # to, first from its inputs alone in the order of the case, then twice more from its inputs and
     # loads together, each gate giving up its spare before it picks again.
-    gates = patch_gates(base_nets)
     loads = {}
     for name, kind, inputs, signal in gates:
         for reference in inputs:
             if reference.startswith("="):
                 loads.setdefault(reference[1:], []).append(name)
-    for register, pin, gate in PIN_MOVES:
+    for register, pin, gate in moves:
         loads.setdefault(gate, []).append(f"@{register}")
 
     def centre(name, inputs, with_loads):
@@ -400,13 +320,44 @@ def main():
             used[name] = spare
             new_places[name] = place_of(spare)
 
+    # A clone takes the free spare flop with the shortest scan hop from its register and on to the
+    # register after it, within reach of the register's own clock leaf
+    clones = {}
+    for name, kind, inputs, signal in gates:
+        if kind != "clone":
+            continue
+        register = inputs[0][1:]
+        cell = base_cell(register)
+        plain = netlist.unescape(cell)
+        pins = design.instances[cell]["pins"]
+        if plain not in following:
+            raise SystemExit(f"make_changes: {register} is in no scan chain or ends one")
+        if pins.get("CLK") not in leaves:
+            raise SystemExit(f"make_changes: {register} is clocked by {pins.get('CLK')}, not by a clock leaf of "
+                             f"registers alone")
+        x, y = place_of(cell)
+        after_x, after_y = place_of(by_plain[following[plain]])
+        options = []
+        for spare in free["sdfh"]:
+            spare_x, spare_y = place_of(spare)
+            reach = abs(spare_x - x) + abs(spare_y - y)
+            if reach <= LEAF_REACH:
+                options.append((reach + abs(spare_x - after_x) + abs(spare_y - after_y), spare))
+        if not options:
+            raise SystemExit(f"make_changes: no free spare flop within {LEAF_REACH} um of {register}")
+        spare = min(options)[1]
+        free["sdfh"].remove(spare)
+        used[name] = spare
+        new_places[name] = place_of(spare)
+        clones[name] = cell
+
     # Then the gates, around the registers
     for name, kind, inputs, signal in gates:
-        if kind != "sdfh":
+        if kind not in ("sdfh", "clone"):
             pick(name, kind, centre(name, inputs, False))
     for _ in range(2):
         for name, kind, inputs, signal in gates:
-            if kind == "sdfh":
+            if kind in ("sdfh", "clone"):
                 continue
             free[kind].append(used.pop(name))
             del new_places[name]
@@ -433,17 +384,19 @@ def main():
             loads[net] = loads.get(net, 0) + 1
         return max(wire.values()), plan
 
-    generator = random.Random(1)
-    order = sorted(registers)
-    best_plan = None
-    for _ in range(LEAF_ORDERS):
-        found = leaf_plan(order)
-        if found and (best_plan is None or found[0] < best_plan[0]):
-            best_plan = found
-        generator.shuffle(order)
-    if best_plan is None:
-        raise SystemExit(f"make_changes: no {LEAF_ORDERS} orders fit the registers on the clock leaves")
-    leaf_of = {name: clock_leaf(new_places[name], best_plan[1][name]) for name in sorted(registers)}
+    leaf_of = {}
+    if registers:
+        generator = random.Random(1)
+        order = sorted(registers)
+        best_plan = None
+        for _ in range(LEAF_ORDERS):
+            found = leaf_plan(order)
+            if found and (best_plan is None or found[0] < best_plan[0]):
+                best_plan = found
+            generator.shuffle(order)
+        if best_plan is None:
+            raise SystemExit(f"make_changes: no {LEAF_ORDERS} orders fit the registers on the clock leaves")
+        leaf_of = {name: clock_leaf(new_places[name], best_plan[1][name]) for name in sorted(registers)}
 
     for name, kind, inputs, signal in gates:
         spare = used[name]
@@ -468,6 +421,19 @@ def main():
             lines.append(f"{netlist.unescape(successor_cell)} SI eco_{name} scan_chain,after_{spare}")
             chain_lines.append((register, spare))
             continue
+        if kind == "clone":
+            cell = clones[name]
+            pins = design.instances[cell]["pins"]
+            register = netlist.unescape(cell)
+            successor_cell = by_plain[following[register]]
+            lines.append(f"{spare} D {pins['D']} {signal}.D")
+            lines.append(f"{spare} CLK {pins['CLK']} core_clk,leaf_of_{register}")
+            lines.append(f"{spare} SE {pins['SE']} scan_en,as_{register}")
+            lines.append(f"{spare} SI {design.instances[successor_cell]['pins']['SI']} scan_chain,after_{register}")
+            lines.append(f"{spare} QN eco_{name} {signal}.QN")
+            lines.append(f"{netlist.unescape(successor_cell)} SI eco_{name} scan_chain,after_{spare}")
+            chain_lines.append((register, spare))
+            continue
         input_pins, output_pin = SPARE_PINS.get(kind, (["A1", "A2", "B1", "B2"], "Y"))
         for pin, reference in zip(input_pins, inputs):
             net, _ = source(reference, new_places[name])
@@ -477,15 +443,16 @@ def main():
             lines.append(f"{spare} {pin} {net} {implements}")
         lines.append(f"{spare} {output_pin} eco_{name} {signal}")
 
-    for register, pin, gate in PIN_MOVES:
+    for register, pin, gate in moves:
         lines.append(f"{netlist.unescape(base_cell(register))} {pin} eco_{gate} {register}.{pin}")
 
+    # The header names no build folder, so that the list is the same from any build of one base
     with open(args.out, "w") as handle:
-        handle.write("# Release 1.2 change list: STATUS bits 12 and 13 and the INFO revision, in spare cells\n")
-        handle.write(f"# Generated by eco/make_changes.py from {args.netlist}, {args.nets} and {args.chains}\n")
-        handle.write("# Each line connects one pin: instance, pin, the net that it joins and the patched RTL signal that the\n")
-        handle.write("# pin carries. Nets named eco_* are new, and every other net is a net of the base. A comment opens\n")
-        handle.write("# each spare with its type and place. A new register's SI follows the register named on its SI line,\n")
+        handle.write(f"# {title}, in spare cells\n")
+        handle.write(f"# Generated by eco/make_changes.py from {args.case} and the base's netlist, layout and scan chains\n")
+        handle.write("# Each line connects one pin: instance, pin, the net that it joins and the RTL signal that the pin\n")
+        handle.write("# carries. Nets named eco_* are new, and every other net is a net of the base. A comment opens each\n")
+        handle.write("# spare with its type and place. A new register's SI follows the register named on its SI line,\n")
         handle.write("# and the scan input of the register after that one moves to the new register's QN.\n")
         handle.write("# instance pin net implements\n")
         for line in lines:

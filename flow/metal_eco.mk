@@ -1,33 +1,56 @@
 # Metal-only ECO on the final layout, its comparison with the base and its sign-off
 
 export METAL_ECO_DIR ?= $(dir $(BUILD))metal_eco
-export METAL_ECO_CHANGES ?= eco/saturation.changes
+ECO_CASE ?= tests/cases/rehearsal.case
+export METAL_ECO_CHANGES ?= $(ECO_CASE:.case=.changes)
 METAL_ECO_LOGS := $(METAL_ECO_DIR)/logs
 METAL_ECO_REPORTS := $(METAL_ECO_DIR)/reports
 PYTHON_EXE ?= python3
+PYTHON ?= python3
 
-.PHONY: metal-eco metal-eco-bad metal-eco-diff metal-eco-diff-bad metal-eco-signoff metal-eco-rehearsal \
-	metal-eco-base-bad eco-changes eco-changes-check
+.PHONY: metal-eco metal-eco-bad metal-eco-diff metal-eco-diff-bad metal-eco-signoff metal-eco-base-bad \
+	eco-base-sums eco-changes
 
-# The base must be the layout of release 1.1 as its release run built it, byte for byte
-ECO_BASE_SUMS := eco/base_r08.sha256
+# Base sums
+# The base must be the layout of the release that the change patches, byte for byte, as that
+# release's build recorded it. make eco-base-sums writes the file from a release build.
+ECO_BASE_RELEASE ?= 2.0
+ECO_BASE_SUMS ?= eco/base_$(ECO_BASE_RELEASE).sha256
 ECO_BASE_CHECK = sed 's| build/flow/| $(BUILD)/|' $(1) | sha256sum --check --strict
 
-$(METAL_ECO_DIR)/base.checked: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(ECO_BASE_SUMS)
-	@mkdir -p $(dir $@)
-	$(call ECO_BASE_CHECK,$(ECO_BASE_SUMS)) || { echo "the base is not the layout of run r08: the ECO stops"; exit 1; }
-	@touch $@
+eco-base-sums: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	@mkdir -p $(dir $(ECO_BASE_SUMS))
+	cd $(dir $(BUILD)) && sha256sum $(notdir $(BUILD))/6_final.def $(notdir $(BUILD))/6_final.gds \
+		| sed 's| $(notdir $(BUILD))/| build/flow/|' > $(abspath $(ECO_BASE_SUMS))
+	@cat $(ECO_BASE_SUMS)
 
-# The check must stop on sums that differ from the base
+$(METAL_ECO_DIR)/base.checked: $(BUILD)/6_final.def $(BUILD)/6_final.gds FORCE
+	@mkdir -p $(dir $@)
+	@test -f $(ECO_BASE_SUMS) || { rm -f $@; echo "$(ECO_BASE_SUMS) is missing: release $(ECO_BASE_RELEASE) has" \
+		"recorded no base sums, so the ECO stops (a release build writes them with make eco-base-sums)"; exit 1; }
+	@$(call ECO_BASE_CHECK,$(ECO_BASE_SUMS)) || { rm -f $@; echo "the base is not the layout of release" \
+		"$(ECO_BASE_RELEASE) ($(ECO_BASE_SUMS)): the ECO stops"; exit 1; }
+	@sha256sum $(ECO_BASE_SUMS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The check must stop on sums that differ from the base in one digit, and on a missing file
 metal-eco-base-bad: $(BUILD)/6_final.gds
 	@mkdir -p $(METAL_ECO_DIR)/bad
-	sed '1s/^./0/' $(ECO_BASE_SUMS) > $(METAL_ECO_DIR)/bad/base.sha256
-	@if $(call ECO_BASE_CHECK,$(METAL_ECO_DIR)/bad/base.sha256) > $(METAL_ECO_DIR)/bad/base.log 2>&1; then \
-		echo "the base check passed a DEF sum that differs"; exit 1; fi
-	@grep FAILED $(METAL_ECO_DIR)/bad/base.log
-	@echo "the base check stops on a sum that differs, as it must"
+	@test -f $(ECO_BASE_SUMS) || { echo "$(ECO_BASE_SUMS) is missing, so there is no sum to change"; exit 1; }
+	awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print }' $(ECO_BASE_SUMS) \
+		> $(METAL_ECO_DIR)/bad/base.sha256
+	@if $(MAKE) --no-print-directory $(METAL_ECO_DIR)/bad/base.checked METAL_ECO_DIR=$(METAL_ECO_DIR)/bad \
+		ECO_BASE_SUMS=$(METAL_ECO_DIR)/bad/base.sha256 > $(METAL_ECO_DIR)/bad/base.log 2>&1; then \
+		echo "the base check passed a DEF sum that differs in one digit"; exit 1; fi
+	@grep -E "FAILED|the ECO stops" $(METAL_ECO_DIR)/bad/base.log
+	@if $(MAKE) --no-print-directory $(METAL_ECO_DIR)/bad/base.checked METAL_ECO_DIR=$(METAL_ECO_DIR)/bad \
+		ECO_BASE_SUMS=$(METAL_ECO_DIR)/bad/missing.sha256 > $(METAL_ECO_DIR)/bad/base_missing.log 2>&1; then \
+		echo "the base check passed a missing sums file"; exit 1; fi
+	@grep "is missing" $(METAL_ECO_DIR)/bad/base_missing.log
+	@echo "the base check stops on a sum that differs and on a missing sums file, as it must"
 
-# The stage runs again when the base layout, its script, the change list or the shared flow files change
+# Stage
+# It runs again when the base layout, its script, the change list or the shared flow files change
 $(METAL_ECO_DIR)/metal_eco.stamp: $(BUILD)/6_final.odb flow/metal_eco.tcl $(METAL_ECO_CHANGES) FORCE
 	$(call stamp,$(BUILD)/6_final.odb flow/metal_eco.tcl $(METAL_ECO_CHANGES) $(FLOW_COMMON))
 
@@ -40,32 +63,45 @@ $(METAL_ECO_DIR)/metal_eco.gds: $(METAL_ECO_DIR)/metal_eco.odb flow/stream_gds.p
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(METAL_ECO_DIR)/metal_eco.def -rd gds_file=$@ \
 		> $(METAL_ECO_LOGS)/stream_gds.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/stream_gds.log; exit 1; }
 
-# The stage must stop on a change list that gives a net two drivers, and on one that moves a cell
+# The own checks of the ECO read its netlist, layout and chain list
+eco-checks: $(METAL_ECO_DIR)/metal_eco.odb
+
+# Bad change lists
+# The stage must stop on a change list that gives a net two drivers, and on one that moves a cell.
+# Both are the rehearsal with one more change, the first a spare inverter driving the net that the
+# rehearsal's buffer drives, the second the first design cell that it rewires moved by one site pitch.
 METAL_ECO_BAD := $(METAL_ECO_DIR)/bad
+BAD_SECOND_DRIVER := spare_kernel0_inv_0
 
-# Both start from the rehearsal, a spare buffer put on a register port net
-METAL_ECO_REHEARSAL := eco/rehearsal.tcl
-
-$(METAL_ECO_BAD)/two_drivers.tcl: $(METAL_ECO_REHEARSAL)
+$(METAL_ECO_BAD)/two_drivers.changes: $(METAL_ECO_CHANGES) flow/metal_eco.mk
 	@mkdir -p $(dir $@)
-	printf 'source %s\neco_connect $$spare $$output $$net_name\n' $(METAL_ECO_REHEARSAL) > $@
+	awk 'BEGIN { print "# Generated by flow/metal_eco.mk from $<, a bad input with two drivers on one net" } \
+		{ print } $$2 == "Y" && $$3 ~ /^eco_/ && !done { print "$(BAD_SECOND_DRIVER) Y " $$3 " second_driver"; done = 1 } \
+		END { exit !done }' $< > $@
 
-$(METAL_ECO_BAD)/moved_cell.tcl: $(METAL_ECO_REHEARSAL)
+$(METAL_ECO_BAD)/moved_cell.tcl: $(METAL_ECO_CHANGES) flow/metal_eco.mk
 	@mkdir -p $(dir $@)
-	printf 'source %s\nset cell [$$load getInst]\nlassign [$$cell getLocation] x y\n$$cell setLocation [expr {$$x + 54}] $$y\n' \
-		$(METAL_ECO_REHEARSAL) > $@
+	{ echo "# Generated by flow/metal_eco.mk from $<, a bad input that moves a cell"; \
+	echo "apply_change_table $<"; \
+	awk '!/^#/ && $$1 !~ /^spare_/ { print "set cell [$$block findInst {" $$1 "}]"; exit }' $<; \
+	echo 'lassign [$$cell getLocation] x y'; \
+	echo '$$cell setLocation [expr {$$x + 54}] $$y'; } > $@
+	@grep -q "findInst" $@ || { echo "no spare to move in $<"; exit 1; }
 
-metal-eco-bad: $(METAL_ECO_BAD)/two_drivers.tcl $(METAL_ECO_BAD)/moved_cell.tcl $(BUILD)/6_final.odb $(METAL_ECO_DIR)/base.checked
-	@for case in "two_drivers:drivers and" "moved_cell:not metal-only"; do \
-		name=$${case%%:*}; \
-		if METAL_ECO_DIR=$(METAL_ECO_BAD)/$$name METAL_ECO_CHANGES=$(METAL_ECO_BAD)/$$name.tcl \
+metal-eco-bad: $(METAL_ECO_BAD)/two_drivers.changes $(METAL_ECO_BAD)/moved_cell.tcl $(BUILD)/6_final.odb \
+		$(METAL_ECO_DIR)/base.checked
+	@for case in "two_drivers.changes:2 drivers and" "moved_cell.tcl:not metal-only"; do \
+		file=$${case%%:*}; name=$${file%.*}; \
+		if METAL_ECO_DIR=$(METAL_ECO_BAD)/$$name METAL_ECO_CHANGES=$(METAL_ECO_BAD)/$$file \
 			$(LAYOUT) flow/metal_eco.tcl > $(METAL_ECO_BAD)/$$name.log 2>&1; then \
-			echo "metal_eco passed the change list $$name"; exit 1; fi; \
-		grep "$${case#*:}" $(METAL_ECO_BAD)/$$name.log || { echo "metal_eco stopped on $$name for another reason"; exit 1; }; \
+			echo "metal_eco passed the change list $$file"; exit 1; fi; \
+		grep "$${case#*:}" $(METAL_ECO_BAD)/$$name.log || { echo "metal_eco stopped on $$file for another reason"; exit 1; }; \
 	done
 	@echo "metal_eco stops on two drivers and on a moved cell, as it must"
 
-# Cells, pins, die and the supply layers must match the base, and only signal wiring may differ
+# Comparison with the base
+# Cells, pins, die and the supply layers must match the base, and only signal wiring may differ.
+# Every mask that differs is listed in the report.
 METAL_ECO_KEEP_LAYERS := M1,M8,M9,V7,V8
 LAYOUT_DIFF = $(PYTHON_EXE) scripts/layout_diff.py --keep $(METAL_ECO_KEEP_LAYERS)
 
@@ -103,67 +139,68 @@ metal-eco-diff-bad: $(METAL_ECO_DIR)/bad_moved.def $(METAL_ECO_DIR)/metal_eco.gd
 	@grep -q "the mask of kept layer M1 differs" $(METAL_ECO_LOGS)/layout_diff_bad.log || { echo "layout_diff missed the M1 shape"; exit 1; }
 	@echo "layout_diff fails on a moved cell, an M1 shape added and a missing file, as it must"
 
-# The rehearsal of release 1.1 stays as a test of the stage, in a folder of its own
-METAL_ECO_REHEARSAL_DIR := $(dir $(BUILD))metal_eco_rehearsal
-metal-eco-rehearsal: $(BUILD)/6_final.gds
-	$(MAKE) metal-eco-diff METAL_ECO_DIR=$(METAL_ECO_REHEARSAL_DIR) METAL_ECO_CHANGES=$(METAL_ECO_REHEARSAL)
-
-# Change list of release 1.2, from the base netlist and the nets that carry the patch's signals.
-# The committed list must be what the scripts write from the base.
-ECO_NETS := $(dir $(BUILD))eco/base_nets.rpt
+# Change list
+# Written from the case and the base netlist, with the nets that carry the case's signals. The
+# committed list must be what the scripts write from the current base, and make eco-changes-update
+# writes it again after the base has changed.
+ECO_WORK := $(dir $(BUILD))eco
+ECO_NETS := $(ECO_WORK)/base_nets.rpt
+ECO_CHANGES_BUILT := $(ECO_WORK)/$(notdir $(METAL_ECO_CHANGES))
 ECO_LIBERTY = $(filter-out %SRAM% %FAKE%,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*))
 
-$(ECO_NETS): $(BUILD)/6_final.def eco/find_base_nets.py scripts/netlist.py
+$(ECO_NETS): $(BUILD)/6_final.def $(ECO_CASE) eco/find_base_nets.py scripts/netlist.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) eco/find_base_nets.py --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --liberty $(ECO_LIBERTY) \
-		--report $@
+	$(PYTHON) eco/find_base_nets.py --case $(ECO_CASE) --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
+		--liberty $(ECO_LIBERTY) --report $@
 
-eco-changes: $(ECO_NETS) eco/make_changes.py
-	$(PYTHON) eco/make_changes.py --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --nets $(ECO_NETS) \
-		--chains $(BUILD)/scan_chains.txt --out $(dir $(BUILD))eco/saturation.changes
-	cmp $(dir $(BUILD))eco/saturation.changes eco/saturation.changes || \
-		{ echo "eco/saturation.changes differs from what eco/make_changes.py writes"; exit 1; }
+$(ECO_CHANGES_BUILT): $(ECO_NETS) $(ECO_CASE) eco/make_changes.py FORCE
+	$(PYTHON) eco/make_changes.py --case $(ECO_CASE) --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
+		--nets $(ECO_NETS) --chains $(BUILD)/scan_chains.txt --out $@
 
-# Sign-off of the changed layout against the base, with the limits of the base and the patched sources
-METAL_ECO_SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)_metal_eco
-metal-eco-signoff: $(METAL_ECO_DIR)/metal_eco.gds eco-source $(ECO_SYNTH_NETLIST)
-	signoff run signoff/$(DESIGN_TOP)_metal_eco.toml --out $(METAL_ECO_SIGNOFF_OUT) \
-		-D base=$(BUILD) -D eco=$(METAL_ECO_DIR) -D source=$(ECO_SOURCE) -D synth=$(ECO_BUILD) $(SIGNOFF_ARGS)
+.PHONY: eco-changes-update
+eco-changes: $(ECO_CHANGES_BUILT)
+	cmp $< $(METAL_ECO_CHANGES) || \
+		{ echo "$(METAL_ECO_CHANGES) differs from what eco/make_changes.py writes; make eco-changes-update writes it"; exit 1; }
 
-# The ECO layout as the final layout of a build folder of its own, for the hand-off views, their
-# reading by a top, the footprint against release 1.0 and the timing reports. Its files are links
-# to the ECO's outputs, which that folder's make must take as they are.
-ECO_FINAL := $(dir $(BUILD))eco/final
-ECO_FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FINAL) \
-	-o $(ECO_FINAL)/6_final.odb -o $(ECO_FINAL)/6_final.gds -o $(ECO_FINAL)/6_final.def
+eco-changes-update: $(ECO_CHANGES_BUILT)
+	cp $< $(METAL_ECO_CHANGES)
 
-.PHONY: eco-final eco-handoff eco-handoff-check eco-footprint-check eco-timing-reports
+# The comparison must fail on a committed list with one base net renamed, and the scripts must
+# stop on a case whose clone names a register that the base lacks
+ECO_CHANGES_BAD := $(ECO_WORK)/bad
+BAD_REGISTER := u_cfg_port.no_such_register
 
-eco-final: $(METAL_ECO_DIR)/metal_eco.gds
-	@mkdir -p $(ECO_FINAL)/logs $(ECO_FINAL)/reports
-	@for pair in 6_final.odb:metal_eco.odb 6_final.def:metal_eco.def 6_final.v:metal_eco.v 6_final.gds:metal_eco.gds \
-			scan_chains.txt:scan_chains.txt; do \
-		ln -sfn $(abspath $(METAL_ECO_DIR))/$${pair#*:} $(ECO_FINAL)/$${pair%%:*}; \
-	done
-	@ln -sfn $(abspath $(BUILD))/floorplan.def $(ECO_FINAL)/floorplan.def
-	@ls -l $(ECO_FINAL) | awk 'NR > 1 { print $$9, $$10, $$11 }'
+$(ECO_CHANGES_BAD)/$(notdir $(METAL_ECO_CHANGES)): $(METAL_ECO_CHANGES)
+	@mkdir -p $(dir $@)
+	awk '!/^#/ && $$3 !~ /^eco_/ && !done { $$3 = $$3 "_renamed"; done = 1 } { print } END { exit !done }' $< > $@
 
-# The views are written again from the ECO's outputs every time
-eco-handoff: eco-final
-	rm -rf $(dir $(ECO_FINAL))handoff
-	$(ECO_FINAL_MAKE) handoff
+$(ECO_CHANGES_BAD)/no_register.case: $(ECO_CASE)
+	@mkdir -p $(dir $@)
+	awk 'BEGIN { print "# Generated by flow/metal_eco.mk from $<, a bad input that clones a missing register" } \
+		$$1 == "gate" && $$3 == "clone" { $$4 = "@$(BAD_REGISTER)"; done = 1 } \
+		{ print } END { exit !done }' $< > $@
 
-eco-handoff-check: eco-handoff
-	$(ECO_FINAL_MAKE) handoff-check
+.PHONY: eco-changes-bad
+eco-changes-bad: $(ECO_CHANGES_BAD)/$(notdir $(METAL_ECO_CHANGES)) $(ECO_CHANGES_BAD)/no_register.case $(ECO_NETS)
+	@if $(MAKE) --no-print-directory eco-changes METAL_ECO_CHANGES=$< > $(ECO_CHANGES_BAD)/eco_changes.log 2>&1; then \
+		echo "eco-changes passed a change list with a renamed net"; exit 1; fi
+	@grep "differs from what" $(ECO_CHANGES_BAD)/eco_changes.log
+	@if $(PYTHON) eco/make_changes.py --case $(ECO_CHANGES_BAD)/no_register.case --netlist $(BUILD)/6_final.v \
+		--def $(BUILD)/6_final.def --nets $(ECO_NETS) --chains $(BUILD)/scan_chains.txt \
+		--out $(ECO_CHANGES_BAD)/no_register.changes > $(ECO_CHANGES_BAD)/no_register.log 2>&1; then \
+		echo "make_changes wrote a clone of a missing register"; exit 1; fi
+	@grep "no base cell $(BAD_REGISTER)" $(ECO_CHANGES_BAD)/no_register.log
+	@echo "eco-changes fails on a renamed net and make_changes on a missing register, as they must"
 
-eco-footprint-check: eco-handoff
-	$(ECO_FINAL_MAKE) footprint-check RELEASE_DIR=$(RELEASE_DIR)
+# Sign-off
+# The changed layout against the base, with the limits, design and synthesis of the base
+METAL_ECO_SIGNOFF := signoff/$(DESIGN_TOP)_rehearsal.toml
+METAL_ECO_SIGNOFF_OUT := $(dir $(BUILD))signoff/$(DESIGN_TOP)_rehearsal
+metal-eco-signoff: $(METAL_ECO_DIR)/metal_eco.gds
+	signoff run $(METAL_ECO_SIGNOFF) --out $(METAL_ECO_SIGNOFF_OUT) -D base=$(BUILD) -D eco=$(METAL_ECO_DIR) $(SIGNOFF_ARGS)
 
-eco-timing-reports: eco-final
-	$(MAKE) --no-print-directory timing-reports TIMING_DB=$(ECO_FINAL)/6_final.odb TIMING_SIGNOFF=$(METAL_ECO_SIGNOFF_OUT) \
-		TIMING_DIR=$(dir $(BUILD))eco/timing
-
-# Every bad-input case of the ECO's stage, comparison and checks
+# Every bad-input case of the stage, the base sums, the comparison, the change list and the checks
 .PHONY: eco-bad
 eco-bad:
-	$(call run_sessions,metal-eco-base-bad metal-eco-bad metal-eco-diff-bad eco-checks-bad spare-report-eco-bad)
+	$(call run_sessions,metal-eco-base-bad metal-eco-bad metal-eco-diff-bad eco-changes-bad eco-checks-bad \
+		spare-report-eco-bad)

@@ -58,6 +58,7 @@ set placed [cell_places $block]
 #   eco_disconnect INSTANCE PIN    the pin is left open
 #   free_spares PATTERN            spares whose inputs are all still on their own tie net
 #   spare_pins INSTANCE input|output
+#   apply_change_table FILE        every line of a change table, as eco_connect
 # A spare is spare_CLUSTER_TYPE_N, and its inputs sit on net spare_CLUSTER_TYPE_N_tie.
 set touched {}
 set used_spares {}
@@ -160,6 +161,22 @@ proc free_spares {pattern} {
     return $free
 }
 
+# A change table holds instance, pin, net and the RTL signal on each line
+proc apply_change_table {path} {
+    set table [open $path]
+    while {[gets $table line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[llength $line] != 4} {
+            error "metal_eco: $path: not instance, pin, net and signal: $line"
+        }
+        lassign $line inst_name pin net_name signal
+        eco_connect $inst_name $pin $net_name
+    }
+    close $table
+}
+
 # Signal layers as in the route stage, before the session opens
 foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment
@@ -170,18 +187,7 @@ global_route -start_incremental
 set change_file $::env(METAL_ECO_CHANGES)
 puts $changes "# $change_file"
 if {[file extension $change_file] eq ".changes"} {
-    set table [open $change_file]
-    while {[gets $table line] >= 0} {
-        if {[regexp {^\s*(#|$)} $line]} {
-            continue
-        }
-        if {[llength $line] != 4} {
-            error "metal_eco: $change_file: not instance, pin, net and signal: $line"
-        }
-        lassign $line inst_name pin net_name signal
-        eco_connect $inst_name $pin $net_name
-    }
-    close $table
+    apply_change_table $change_file
 } else {
     source $change_file
 }

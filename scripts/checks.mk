@@ -1,6 +1,6 @@
 # Checks of the targets that sign-off does not measure
 
-CHECKS ?= build/checks
+CHECKS ?= $(dir $(BUILD))checks
 CHECK_THREADS := 4
 PYTHON ?= python3
 
@@ -188,8 +188,7 @@ check-reset-x-bad: check-simulator $(CHECKS)/vt_models.v $(CHECKS)/bad/rtl/frc_o
 	$(call expect_miss,$(CHECK_RESET_X) --rtl $(filter-out rtl/frc_output.v,$(RTL_FILES)) $(CHECKS)/bad/rtl/frc_output.v \
 		--work $(CHECKS)/bad/reset_x,check_reset_x)
 
-# Idle and half-load power against the workload. POWER_BENCH is the bench's top, which a patched copy
-# replaces; the copy names its include file and cases from the project's root.
+# Idle and half-load power against the workload, from the bench's top
 POWER_BENCH ?= tb/pohang_frc_tb.sv
 CHECK_POWER_RATIO = $(PYTHON) scripts/check_power_ratio.py --simulator "$(SIM_NETLIST)" --bench $(POWER_BENCH) \
 	--activity "$(call SIM_ACTIVITY,{saif},{scope},{start},{end})" --openroad "$(POWER_TOOL)" \
@@ -245,23 +244,19 @@ check-floorplan-spares-bad: $(CHECKS)/bad/spares_floorplan.def
 	$(call expect_miss,$(CHECK_FLOORPLAN) $< $(CHECKS)/bad/spares_chains.txt,check_floorplan_spares, \
 		spare.cell.FIXED 1.off.the.sites,.1.in.a.halo no.spare.flop.in.a.chain)
 
-# Release 1.2 metal-only ECO
-# The same checks on the ECO's netlist, layout and chain list, with the spares that the stage's change
-# list uses counted as design cells, and with the patched RTL and bench, in a folder of their own.
-# Power takes the parasitics of the ECO's sign-off run once it has them. The patched RTL is named for
-# the inner make to find, because this make may have read its folder before the copy was made.
+# Metal-only ECO
+# The scan and floorplan checks and the spare report on the ECO's netlist, layout and chain list, with
+# the spares that the stage's change list uses counted as design cells, in a folder of their own
 ECO_NETLIST ?= $(METAL_ECO_DIR)/metal_eco.v
 ECO_DEF ?= $(METAL_ECO_DIR)/metal_eco.def
 ECO_CHAIN_LIST ?= $(METAL_ECO_DIR)/scan_chains.txt
 ECO_CHANGES ?= $(METAL_ECO_CHANGES)
-ECO_CHECKS ?= build/checks_eco
-ECO_SPEF ?= $(wildcard $(METAL_ECO_SIGNOFF_OUT)/parasitics/TT.spef)
-ECO_CHECK_INPUTS = CHECKS=$(ECO_CHECKS) FINAL_NETLIST=$(ECO_NETLIST) FINAL_DEF=$(ECO_DEF) FINAL_SPEF=$(ECO_SPEF) \
-	SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAIN_LIST) SCAN_CHANGES=$(ECO_CHANGES) \
-	RTL_FILES='$$(ECO_RTL_FILES)' POWER_BENCH=$(ECO_SOURCE)/tb/pohang_frc_tb.sv
+ECO_CHECKS ?= $(dir $(BUILD))checks_eco
+ECO_CHECK_INPUTS = CHECKS=$(ECO_CHECKS) FINAL_NETLIST=$(ECO_NETLIST) FINAL_DEF=$(ECO_DEF) \
+	SCAN_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAIN_LIST) SCAN_CHANGES=$(ECO_CHANGES)
 
-eco-checks: eco-source
-	$(MAKE) checks check-floorplan-eco $(ECO_CHECK_INPUTS)
+eco-checks:
+	$(MAKE) check-scan-shift check-floorplan-eco spare-report-eco $(ECO_CHECK_INPUTS)
 
 eco-checks-bad:
 	$(MAKE) check-scan-shift-eco-spares-bad check-floorplan-eco-bad check-changes-bad $(ECO_CHECK_INPUTS)
