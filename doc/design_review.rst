@@ -18,7 +18,11 @@ flow and the built 1.0 database, which gave DR-R1 to DR-R5. The plan of
 release 1.2 (the saturation flags and the INFO revision, patched into the
 1.1 base in metal) was read once for faults at limits, errors and mode
 changes and between the change, the spares, scan and the checks, which gave
-DR-E1 to DR-E5.
+DR-E1 to DR-E5. The plan of release 2.0 (the 1.2 change taken into the RTL with an exact
+low limit, the whole flow run again on the 1.1 floorplan, the 1.2 patch
+retired from the head) was read twice, once for faults at limits, errors
+and between the change, the flow, the checks and the releases, and once in
+ordinary operation and against the budgets, which gave DR-F1 to DR-F9.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +326,103 @@ DR-E1 to DR-E5.
        by type and cluster, with what is left.
      - ``make spare-report-eco`` on the ECO layout (94 used, 592 free) and
        its bad case (run r09).
+   * - DR-F1
+     - serious
+     - A low-limit exclusion decided on the 16-bit rounded value aliases. At
+       SHIFT 1, -196609 gives the quotient 0xFE7FFF, whose low half rounds
+       onto 0x8000 as that of -65537 does, yet the true result (-98304)
+       clips.
+     - The low clip term leaves out only the quotient 0xFF7FFF with a
+       round-up, decided on the full 24-bit quotient beside the increment.
+     - Bench run ``test=fold`` reads the aliases at SHIFT 0 to 6 (-98304 at
+       SHIFT 0, -196609 at SHIFT 1, -6291488 at SHIFT 6) as clipped and the
+       carries onto -0x8000 as not, on the RTL and both netlists (runs r11
+       and r12). The sign-off draw's mutant of the exclusion term stuck at
+       0 is caught, and ``make bench-bad`` fails all 138 limit reads with
+       their expected flag inverted.
+   * - DR-F2
+     - serious
+     - The 1.2 bench held limit cases at SHIFT 0, 1 and 7 only, so an
+       exclusion with an index slip at SHIFT 3 would pass every inherited
+       case.
+     - At every SHIFT from 0 to 7 the bench reads 0x7FFF and -0x8000
+       reached exactly, without a round-up and by one, one past each, and
+       the alias, inside the twelve runs.
+     - Bench run ``test=fold``: 138 reads over the eight SHIFT values,
+       the five reads that failed in 1.2 among them, pass on the RTL and
+       both netlists. The twelve runs take 7.0 s (runs r11 and r12).
+   * - DR-F3
+     - serious
+     - The rehearsal on the 2.0 base stops at the stage's check against run
+       r08's sums, and its only configuration with a frozen table is the
+       1.2 ECO's, which reads the patched sources and has M1 in its layer
+       rule.
+     - The stage checks the sums of the release that it patches, recorded
+       from 2.0's release build. The rehearsal has its own sign-off
+       configuration with the base's design and synthesis, frozen base
+       layers, pins and outline, and M8 and M9 in the layer rule.
+     - The release run r12 reaches the rehearsal's sign-off from a clean
+       checkout with SIGNOFF PASS, 0 cells added, removed, resized or
+       moved, after the stage held the base to ``eco/base_2.0.sha256``.
+       ``make metal-eco-base-bad`` stops on one changed digit and on a
+       missing file, and the mask comparison reports the masks that the
+       rehearsal changes and M1, V7, M8, V8 and M9 unchanged.
+   * - DR-F4
+     - serious
+     - ``.ci/run`` and ``make signoff`` named the 1.2 patch files, and the
+       recipe did not hand off the base or check its footprint.
+     - The recipe runs the base's sign-off, the own checks, the timing
+       reports, the hand-off views with the top read, the footprint check
+       against 1.0 and the rehearsal with its sign-off. CI drops the ECO
+       step.
+     - ``make -n signoff`` and ``.ci/run`` name no file of the 1.2 patch.
+       CI passed its 10 steps on a clean clone with an empty HOME (301 s),
+       and run r12's log shows the top read at SS and FF and the footprint
+       of 1,290 pins.
+   * - DR-F5
+     - serious
+     - ``make release-views RELEASE=1.2`` ran ``make handoff`` in the clone
+       and gave 1.1's views.
+     - ``releases.txt`` names each release's view target and folder, and
+       1.2's are the ECO's hand-off.
+     - ``make release-views RELEASE=1.2`` at 8 threads gives the ECO DEF
+       ``649e8d64...`` and GDS ``36c09acd...``, the sums of run r10
+       (run r12).
+   * - DR-F6
+     - serious
+     - The record check holds the figures to within 2% of ``runs/signoff.csv``,
+       which held 1.1's and the 1.2 ECO's figures, so a 2.0 layout whose
+       slack or wire length moves fails it.
+     - The 2.0 release run records the file without the ECO's rows, and
+       the clean-checkout run after it checks it without recording.
+     - Run r12 recorded ``runs/signoff.csv`` with the rows of the design
+       and the rehearsal only, and the clean-checkout run r13 passed the
+       record check of both without recording.
+   * - DR-F7
+     - minor
+     - Firmware that tests the revision for 1 misses the flags on 2.0.
+     - The interface states that the flags exist from revision 1 and the
+       exact low limit from revision 2.
+     - Bench run ``test=registers`` reads INFO as 0x28 at 8 lanes, and the
+       LANES 6 bench reads 0x26 (runs r11 and r12).
+   * - DR-F8
+     - minor
+     - The flag-cycle goals lived only in the 1.2 ECO's configuration.
+     - They move into the design's own configuration.
+     - The goals check lists ``bench_acc_saturated_cycles`` = 2 and
+       ``bench_out_saturated_cycles`` = 1 (runs r11 and r12).
+   * - DR-F9
+     - minor
+     - The change-list tools and the bad cases of the scan scripts'
+       used-spare path built their inputs from the 1.2 change list.
+     - Their inputs come from the project's own committed cases, and the
+       used-spare path keeps a passing and a failing case.
+     - The rehearsal's change list (a spare flop cloning a CSR register
+       in its chain, a spare buffer and an inverter pair) is written from
+       ``tests/cases/rehearsal.case``. On its netlist the scan shift check
+       flushes all 16 chains and the floorplan check passes with the used
+       spare flop, and ``make eco-bad`` fails on an unused spare in a chain
+       and on a used spare in none (run r12).
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the

@@ -4,10 +4,10 @@ Pohang-FRC integration notes
 Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
-interface document. The figures below are those of release 1.1 and come
-from its release run r08 (the layout of run r07, rebuilt byte for byte).
-Release 1.2, a metal-only change of 1.1, is described at the end with its
-own figures.
+interface document. The figures below are those of release 2.0 and come
+from its development run r11, whose layout the release run r12 rebuilt
+byte for byte. Release 2.0 is a new mask set on all layers with 1.0's
+footprint, and what changed for the top since 1.1 and 1.2 is at the end.
 
 Views
 -----
@@ -114,7 +114,7 @@ drop adds to this, and the 3% budget of the requirements is shared between
 the two levels.
 
 Power at the sustained workload is given in the README's table, with the
-standard cells at 31.21 mW (full load), 17.97 mW (half load) and 0.68 mW
+standard cells at 30.11 mW (full load), 17.50 mW (half load) and 0.69 mW
 (idle), and the macros at the specification's estimate of 28 mW.
 
 Clocks and timing
@@ -133,15 +133,15 @@ block's insertion delay.
      - ``core_clk``
      - ``cfg_clk``
    * - SS
-     - 235.3 to 267.4 ps, midpoint 251.3
-     - 54.5 to 60.5 ps, midpoint 57.5
+     - 206.4 to 255.3 ps, midpoint 230.8
+     - 48.5 to 57.5 ps, midpoint 53.0
    * - FF
-     - 137.4 to 165.4 ps, midpoint 151.4
-     - 34.2 to 38.9 ps, midpoint 36.5
+     - 129.5 to 158.2 ps, midpoint 143.9
+     - 29.9 to 37.7 ps, midpoint 33.8
 
 These are the Liberty views' figures, from the clock pin without a port
 driver. The sign-off command, which puts a BUFx2 in front of each port,
-reads a mean of 270 ps at SS and 163 ps at FF for ``core_clk``.
+reads a mean of 252 ps at SS and 151 ps at FF for ``core_clk``.
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -166,16 +166,16 @@ reads a mean of 270 ps at SS and 163 ps at FF for ``core_clk``.
 The Liberty views fold each register's own insertion into its arcs. Timed
 with an ideal clock at the top, a port's slack then counts from the
 earliest insertion for setup and the latest for hold, which is optimistic
-by up to the insertion spread (32 ps at SS for ``core_clk``). The hand-off
+by up to the insertion spread (49 ps at SS for ``core_clk``). The hand-off
 check therefore also judges each port's slack less that spread. In the
 one-instance top, every port meets its budget on both counts at SS and at
-FF. The smallest bounds are 81 ps for setup at SS (``in_``) and
-9.5 ps for hold at FF (scan inputs), and the run record gives the table. A
+FF. The smallest bounds are 118.5 ps for setup at SS (``in_``) and
+6.6 ps for hold at FF (scan inputs), and the run record gives the table. A
 top that times the block flat from the netlist, the SPEF and the resolved
 SDC gets the block's own figures and needs no such allowance. Such a top
 reads hold inside the block a few ps worse than the block alone, which is
-why the block repairs hold to 16 ps and keeps 9.8 ps at FF after
-extraction.
+why the block repairs hold to 16 ps. After extraction it keeps 4.1 ps at
+FF, on a register port scan input.
 
 Resets
 ------
@@ -204,11 +204,11 @@ holds the ``cfg_clk`` flops and the others the ``core_clk`` flops. Scan
 flops have an inverting output, so a chain inverts once for each flop. In
 shift mode both clocks run at 5.0 ns with ``scan_en`` at 1.
 
-``scan_en`` reaches 6,764 SE pins (flops and clock gates) through a tree
-of 13 levels. At SS it must settle at the block's pin at least 1,011 ps
-before a capture edge of ``core_clk`` (869 ps for ``cfg_clk``), and must
-not change earlier than 232 ps after the edge before it. At FF these are
-480 ps and 150 ps. Changing ``scan_en`` in the middle of a 5.0 ns shift
+``scan_en`` reaches 6,775 SE pins (flops and clock gates) through a tree
+of 13 levels. At SS it must settle at the block's pin at least 1,188 ps
+before a capture edge of ``core_clk`` (916 ps for ``cfg_clk``), and must
+not change earlier than 187 ps after the edge before it. At FF these are
+557 ps and 121 ps. Changing ``scan_en`` in the middle of a 5.0 ns shift
 cycle leaves more than 1.4 ns on either side. Launch-off-shift at the
 functional clock is not possible.
 
@@ -226,47 +226,53 @@ spare gates' outputs are open, and every spare input sits on its tie cell's
 net. A later metal-only release changes only the block's metal and via
 layers, and its views must be taken again as a whole.
 
-Release 1.2
------------
+Releases 1.2 and 2.0
+--------------------
 
-Release 1.2 adds STATUS bits 12 and 13 (``acc_saturated``,
-``out_saturated``) and reads INFO as ``0x10 + LANES``, so firmware that
-takes ``LANES`` from INFO must mask bits 3:0. It is the 1.1 layout with 93
-spares wired in metal: the same cells in the same places, the same pins
-and outline, and new masks for M2 to M7 and V1 to V6 only. Its footprint
-equals release 1.0's (``make eco-footprint-check``), and its views, written
-from the ECO's database by ``make eco-handoff`` into
-``build/eco/handoff/``, must replace the 1.1 views as a whole. Read into a
-one-instance top (run r09) they meet every port budget, with the smallest
-bounds at 79.6 ps for setup at SS (``in_``) and 10.9 ps for hold at FF
-(``reg_in``).
+Release 1.2 added STATUS bits 12 and 13 (``acc_saturated``,
+``out_saturated``) to the 1.1 layout in metal, and reads INFO as
+``0x10 + LANES``. Release 2.0 has the same flags in its RTL, with the low
+limit of ``out_saturated`` exact, and reads INFO as ``0x20 + LANES`` (0x28
+at 8 lanes). Firmware that takes ``LANES`` from INFO must mask bits 3:0,
+and firmware that uses the flags tests for a revision of at least 1.
 
-.. list-table:: Release 1.2 against 1.1 at the block's pins
+Release 2.0 has 1.0's footprint (``make footprint-check``): the same size
+and the same 1,290 pins on the same edges, layers and places. Every other
+layer is new, so its views replace those of 1.1 or 1.2 as a whole. The
+clock tree was built again, and the insertion midpoints moved from 1.1's
+251.3 ps at SS and 151.4 ps at FF to 230.8 ps and 143.9 ps, so a top
+balanced to 1.1 must be balanced again. The scan chains have new orders and
+lengths (16 chains, up to 440 flops), and the patterns come from the new
+chain list (``build/flow/scan_chains.txt``).
+
+.. list-table:: Release 2.0 against 1.1 and 1.2 at the block's pins
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - 1.1
      - 1.2
+     - 2.0
    * - ``core_clk`` insertion, SS (Liberty view)
      - 235.3 to 267.4 ps, midpoint 251.3
      - 235.5 to 269.1 ps, midpoint 252.3
+     - 206.4 to 255.3 ps, midpoint 230.8
    * - ``core_clk`` insertion, FF (Liberty view)
      - 137.4 to 165.4 ps, midpoint 151.4
      - 139.1 to 165.5 ps, midpoint 152.3
+     - 129.5 to 158.2 ps, midpoint 143.9
    * - scan chains
      - 16, up to 439 flops
-     - 16, up to 444 flops (6 chains longer)
+     - 16, up to 444 flops
+     - 16, up to 440 flops
    * - ``scan_en`` loads, settle before a capture edge at SS
      - 6,764 SE pins, 1,011 ps
      - 6,778 SE pins, 1,010 ps
+     - 6,775 SE pins, 1,188 ps
    * - standard cells at full load, TT
      - 31.21 mW
      - 31.23 mW
-
-A top that balances its clock to the 1.1 midpoints is 1 ps off at both
-corners, and the scan pattern of each longer chain must be regenerated
-from the ECO's chain list (``build/metal_eco/scan_chains.txt``).
+     - 30.11 mW
 
 Estimates
 ---------

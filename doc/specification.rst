@@ -319,13 +319,13 @@ domains, and no chain ends on a synchronizer's first stage. In the
 ``shift`` mode both clocks run at 5.0 ns and ``scan_en`` is 1.
 
 ``scan_en`` is constant in both sign-off modes, so its own tree is timed
-separately (``make timing-reports``). On the routed layout of run r07 it
-is a tree of 13 levels with 403 buffers and inverters, grown by repair. At
-SS, ``scan_en`` must settle at the port at least 1,011 ps before a capture
-edge of ``core_clk`` (869 ps for ``cfg_clk``) and must not change earlier
-than 232 ps after the edge before it. At FF the figures are 480 ps and
-150 ps. A tester that changes ``scan_en`` in the middle of a 5.0 ns shift
-cycle therefore has more than 1.4 ns to spare on either side, but
+separately (``make timing-reports``). On the routed layout of run r11 it
+is a tree of 13 levels with 408 buffers and inverters, grown by repair. At
+SS, ``scan_en`` must settle at the port at least 1,188 ps before a capture
+edge of ``core_clk`` (916 ps for ``cfg_clk``) and must not change earlier
+than 187 ps after the edge before it. At FF the figures are 557 ps and
+121 ps. A tester that changes ``scan_en`` in the middle of a 5.0 ns shift
+cycle therefore has more than 1.3 ns to spare on either side, but
 launch-off-shift at the functional clock is not possible. The spare flops
 and clock gates have their SE pins on their tie nets and are not counted.
 In release 1.2 the 14 spare flops that the patch uses take ``scan_en`` too,
@@ -570,10 +570,11 @@ ahead of the mean register arrival, and BUFx2 delay buffers until it
 reaches that mean. After the tree the constraints are read again with the
 clock marked as built, so the port budgets count from the mean arrival, and
 hold is repaired at FF with SS kept and ``scan_en`` free, which covers the
-shift mode. The hold repair aims at 16 ps. The routed tree of run r07 has
-a mean latency of 270 ps at SS (163 ps at FF) and a spread of 19.3 ps over
-the registers at SS, against 52.0 ps in release 1.0, and a clock slew
-of 36 ps at TT.
+shift mode. The hold repair aims at 16 ps. The routed tree of run r11 has
+a mean latency of 252 ps at SS (151 ps at FF), a clock skew of 25.8 ps and
+a clock slew of 42.5 ps at TT. The same script on the 1.1 placement (run
+r07) gave 270 ps, a spread of 19.3 ps and 36 ps, because the tree builder
+then made 494 leaf buffers where it now makes 322.
 
 Pins
 ~~~~

@@ -6,8 +6,8 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded in
-run r09 for the base, the design of release 1.1, and for the metal-only ECO
-of release 1.2.
+the release run r12 for the design of release 2.0 and for its metal-only
+rehearsal.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,23 @@ of release 1.2.
      - 0
      - 6261
      - ``r10_release_1_2.rst``
+   * - r11
+     - 8f6b051
+     - release 2.0 development, all checks but the record passed
+     - +27.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6224
+     - ``r11_release_2_0.rst``
+   * - r12
+     - 19afcfb
+     - release 2.0 release run, SIGNOFF PASS (recorded), rehearsal SIGNOFF PASS
+     - +27.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6224
+     - ``r12_release_run_2_0.rst``
