@@ -143,3 +143,13 @@ rehearsal.
      - 0
      - 6224
      - ``r12_release_run_2_0.rst``
+   * - r13
+     - 8171eec
+     - release 2.0 clean checkout, SIGNOFF PASS with the record, rehearsal SIGNOFF PASS
+     - +27.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6224
+     - ``r13_release_2_0_check.rst``
