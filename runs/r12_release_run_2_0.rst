@@ -72,7 +72,13 @@ mask comparison reads:
    mask M1           427751 merged polygons in base,     427751 in change, 0 polygons of difference
    mask V7            54978 merged polygons in base,      54978 in change, 0 polygons of difference
 
-M8, V8 and M9 are unchanged in the same report. On the rehearsal's netlist
+M8, V8 and M9 are unchanged in the same report. The rehearsal's
+configuration freezes only M8 and M9 by the sign-off command's layer rule
+and leaves M1 to this comparison. The command's rule freezes the vias on
+a layer with the layer, so it counts each new VIA12 on an M1 cell pin as an
+M1 change, and a metal-only change on this base cannot avoid new VIA12s,
+because the spare cells' pins carry none until the change wires them. The
+rehearsal adds 22 V1 shapes and removes 20 on the nets that it touches. On the rehearsal's netlist
 the scan shift check flushed all 16 chains with the used spare flop, and
 the floorplan check and spare report passed with it (682 spares left).
 
