@@ -78,7 +78,7 @@ and leaves M1 to this comparison. The command's rule freezes the vias on
 a layer with the layer, so it counts each new VIA12 on an M1 cell pin as an
 M1 change, and a metal-only change on this base cannot avoid new VIA12s,
 because the spare cells' pins carry none until the change wires them. The
-rehearsal adds 22 V1 shapes and removes 20 on the nets that it touches. On the rehearsal's netlist
+rehearsal gives new V1 cuts to 22 nets and takes them from 20. On the rehearsal's netlist
 the scan shift check flushed all 16 chains with the used spare flop, and
 the floorplan check and spare report passed with it (682 spares left).
 
