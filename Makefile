@@ -8,8 +8,14 @@ export SYNTH_DIR := $(BUILD)/synth
 include flow/settings.mk
 include tools/tools.mk
 -include tb/tb.mk
+
+# Every local bench run and activity run takes the core period of design.json, the value that the
+# sign-off command passes to the bench and that the functional constraints give core_clk
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+export CORE_PERIOD_NS
 include scripts/checks.mk
 include flow/reports.mk
+-include flow/clock.mk
 
 export SYNTH_NETLIST := $(BUILD)/1_synth.v
 LOGS := $(BUILD)/logs

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.94117,
-      "target_ns": 0.94117
+      "period_ns": 0.88888,
+      "target_ns": 0.88888
     },
     {
       "port": "cfg_clk",

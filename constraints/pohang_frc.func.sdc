@@ -1,6 +1,6 @@
 # Pohang-FRC functional mode, both clocks at speed (ps, fF)
 
-set core_period 941.17
+set core_period 888.88
 set cfg_period 4000.0
 
 # Clocks
