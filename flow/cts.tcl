@@ -148,6 +148,9 @@ close $balance_report
 read_clocked_constraints 1
 estimate_parasitics -placement
 
+# The tree before any repair, for the trial timing reports
+write_db $flow_dir/cts_tree.odb
+
 # Repair
 # Setup first, then hold at both corners without giving up setup. scan_en is free in this session,
 # so the scan paths get their hold buffers here too. The macro views ask 50 ps of hold at every input.

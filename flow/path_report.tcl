@@ -6,19 +6,39 @@ set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set count $::env(TIMING_PATH_COUNT)
 
-# One corner: its cell libraries, the macros' typical view and the parasitics that sign-off extracted
+# One corner: its cell libraries and the macros' typical view
 foreach lib [concat $::env([dict get {SS LIB_SS FF LIB_FF} $corner]) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(TIMING_DB)
-read_spef $::env(TIMING_SPEF)
 
-# The mode's constraints with the tree built, so the port delays count from the mean register
-# arrival. The parasitics are read again because a set_load after them is not timed until then.
-set ::clock_tree_built 1
+# Parasitics that sign-off extracted, or the placement estimate for a stage before routing. On a
+# placed database without a tree the clocks stay ideal, as the stage's own repair saw them.
+set parasitics $::env(TIMING_SPEF)
+set clocks [expr {[info exists ::env(TIMING_CLOCKS)] ? $::env(TIMING_CLOCKS) : "propagated"}]
+if {$clocks ni {ideal propagated}} {
+    error "TIMING_CLOCKS is $clocks, not ideal or propagated"
+}
+if {$parasitics ne "placement"} {
+    read_spef $parasitics
+}
+
+# The mode's constraints, with the tree built where there is one, so the port delays count from
+# the mean register arrival. The parasitics are read again because a set_load after them is not
+# timed until then.
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+}
 read_constraints $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(TIMING_SPEF)
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+if {$parasitics eq "placement"} {
+    source $::env(RC_SETTINGS)
+    estimate_parasitics -placement
+} else {
+    read_spef $parasitics
+}
 
 # Clock arrival at the registers
 set clock_lines {}
@@ -34,7 +54,7 @@ if {$mode eq "func"} {
 
 # Classes
 # A path belongs to the first class that takes it, in the order of this list
-set classes {crossing saturation bank_loop macro_outputs macro_inputs ports merge rest}
+set classes {crossing gate_enable saturation bank_loop macro_outputs macro_inputs ports position kernel merge rest}
 
 proc bank_of {name} {
     if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} $name -> bank]} {
@@ -57,6 +77,11 @@ proc path_class {path_end} {
     }
     set start_port [get_property $start is_port]
     set end_port [get_property $end is_port]
+
+    # Clock gate enables, checked against the gate's own clock pin
+    if {!$end_port && [string match ICG* [get_property [get_property $end instance] ref_name]]} {
+        return gate_enable
+    }
 
     # Saturation status: into the clip registers and the two flags
     if {!$end_port && [regexp {(update_clipped|^u_output\.clipped|saturated_flag)} [get_full_name [get_property $end instance]]]} {
@@ -90,7 +115,14 @@ proc path_class {path_end} {
     if {$start_port || $end_port} {
         return ports
     }
-    if {[string match u_merge.* [get_full_name [get_property $end instance]]]} {
+    set end_name [get_full_name [get_property $end instance]]
+    if {[string match u_position.* $end_name]} {
+        return position
+    }
+    if {[string match u_kernel.* $end_name]} {
+        return kernel
+    }
+    if {[string match u_merge.* $end_name]} {
         return merge
     }
     return rest
@@ -177,6 +209,9 @@ proc launch_clock_pin {path_end} {
 # edge. The timer then gives the capture side no clock delay either, which is how it is told here.
 proc launch_time {path_end side} {
     if {[$path_end is_path_delay] && [$path_end target_clk_delay] == 0.0} {
+        return 0.0
+    }
+    if {$::clocks eq "ideal"} {
         return 0.0
     }
     get_property [launch_clock_pin $path_end] arrival_${side}_rise
@@ -300,7 +335,7 @@ proc signoff_worst_slack {file} {
 
 # Report
 set report [open $::env(TIMING_REPORT) w]
-puts $report "# worst paths, $mode mode, $corner, [file tail $::env(TIMING_DB)] with [file tail $::env(TIMING_SPEF)]"
+puts $report "# worst paths, $mode mode, $corner, [file tail $::env(TIMING_DB)] with [file tail $parasitics] parasitics, $clocks clocks"
 puts $report "# the $::env(TIMING_PATHS_PER_ENDPOINT) worst paths to each endpoint are classified; times in ps"
 puts $report "# stages are the largest cell and wire delays, in path order"
 foreach line $clock_lines {
@@ -331,7 +366,16 @@ foreach {side check} {max setup min hold} {
             continue
         }
         set entries [dict get $paths $class]
-        puts $report "$check, $class: [llength $entries] endpoints, $count worst"
+        set negative 0.0
+        set failing 0
+        foreach entry $entries {
+            if {[lindex $entry 0] < 0.0} {
+                set negative [expr {$negative + [lindex $entry 0]}]
+                incr failing
+            }
+        }
+        puts $report [format "%s, %s: %d endpoints, %d failing, tns %.1f ps, %d worst" \
+            $check $class [llength $entries] $failing $negative $count]
         foreach entry [lrange $entries 0 [expr {$count - 1}]] {
             lassign $entry slack end path_end
             puts $report [path_excerpt $path_end $side $class]
@@ -346,9 +390,15 @@ foreach {side check} {max setup min hold} {
 # TIMING_AGREEMENT_PS fails the report.
 set agreement $::env(TIMING_AGREEMENT_PS)
 puts $report ""
-puts $report "against sign-off ($::env(TIMING_SIGNOFF_REPORTS))"
 set mismatches {}
-foreach check {setup hold} {
+set compared {setup hold}
+if {$::env(TIMING_SIGNOFF_REPORTS) eq "none"} {
+    puts $report "against sign-off: not compared, since this stage has not been signed off"
+    set compared {}
+} else {
+    puts $report "against sign-off ($::env(TIMING_SIGNOFF_REPORTS))"
+}
+foreach check $compared {
     set theirs [expr {1000.0 * [signoff_worst_slack $::env(TIMING_SIGNOFF_REPORTS)/$check.rpt]}]
     set ours [dict get $worst_slacks $check]
     set difference [expr {$ours - $theirs}]

@@ -107,3 +107,20 @@ timing-scan-enable-bad: $(TIMING_BAD)/from_scan_enable.sdc $(TIMING_BAD)/into_sc
 
 timing-reports-bad:
 	$(call run_sessions,timing-paths-bad timing-scan-enable-bad)
+
+# Trial timing by class on the layout before routing, at SS in the functional mode: the placement
+# with ideal clocks, the tree before repair and the tree after repair, on placement parasitics
+TRIAL_DIR ?= $(BUILD)/trial
+TRIAL_STAGES := detail_place:ideal cts_tree:propagated cts:propagated
+
+.PHONY: trial-reports
+trial-reports: $(BUILD)/cts.odb
+	@mkdir -p $(TRIAL_DIR)
+	@for entry in $(TRIAL_STAGES); do \
+		stage=$${entry%%:*}; clocks=$${entry##*:}; \
+		TIMING_MODE=func TIMING_CORNER=SS TIMING_SDC=$(SDC_FUNC) TIMING_SPEF=placement TIMING_CLOCKS=$$clocks \
+			TIMING_DB=$(BUILD)/$$stage.odb TIMING_SIGNOFF_REPORTS=none TIMING_REPORT=$(TRIAL_DIR)/paths_$$stage.rpt \
+			$(LAYOUT) flow/path_report.tcl > $(TRIAL_DIR)/paths_$$stage.log 2>&1 \
+			|| { tail -20 $(TRIAL_DIR)/paths_$$stage.log; exit 1; }; \
+		echo "$$stage, $$clocks clocks:"; grep -E "^(clock|setup|hold)" $(TRIAL_DIR)/paths_$$stage.rpt; \
+	done
