@@ -153,3 +153,13 @@ rehearsal.
      - 0
      - 6224
      - ``r13_release_2_0_check.rst``
+   * - r14
+     - 69f6521
+     - release 3.0 first trial at 888.88 ps, routed, slack and clocks passed
+     - +30.3
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6388
+     - ``r14_trial_1_125ghz.rst``
