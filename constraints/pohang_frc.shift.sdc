@@ -60,10 +60,10 @@ set_input_delay {*}$cfg -max $half -add_delay [get_ports scan_en]
 # Crossings between core_clk and cfg_clk
 # No chain mixes the clocks, so only the functional crossings join them, and in shift their
 # D inputs are not selected. They keep the functional bound so that one rule holds the layout.
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 888.88 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The tester drives the two clocks apart, so a hold check from cfg_clk to core_clk has no meaning.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The same bound holds the crossings from core_clk to cfg_clk.
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency 888.88 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # The tester drives the two clocks apart, so a hold check from core_clk to cfg_clk has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
