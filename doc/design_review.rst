@@ -23,6 +23,14 @@ low limit, the whole flow run again on the 1.1 floorplan, the 1.2 patch
 retired from the head) was read twice, once for faults at limits, errors
 and between the change, the flow, the checks and the releases, and once in
 ordinary operation and against the budgets, which gave DR-F1 to DR-F9.
+The plan of release 3.0 (2.0 at 1.125 GHz on 1.0's footprint, with the
+bench locked) was read once from the requirements, the plan, the locked
+limits and the sign-off command's documentation, for faults in ordinary
+operation at the new clock, at limits and mode changes and against the
+budgets, and without running anything it recomputed the port budgets, the
+52.3 ps lost by every setup path, the clock ratio of 4.5, the IR
+estimates, the die area and the pin count, found them right and gave
+DR-G1 to DR-G6.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +431,82 @@ ordinary operation and against the budgets, which gave DR-F1 to DR-F9.
        flushes all 16 chains and the floorplan check passes with the used
        spare flop, and ``make eco-bad`` fails on an unused spare in a chain
        and on a used spare in none (run r12).
+   * - DR-G1
+     - serious
+     - The project's power check took its activity from bench runs at 2.0's
+       period (the bench defaults to 941.2 ps and the script fixed
+       0.94117 ns), so idle and half load toggled at 1.0625 GHz while the
+       full load of sign-off ran at 1.125 GHz. Clock-driven power then
+       reads 0.944 of its value, so a true idle share of 15.5% reads 14.7%
+       and passes.
+     - The power check reads the core period of ``design.json`` and runs
+       the bench at it, measures each run's period from the clock activity
+       of that run, and refuses activity more than 1% off the core period
+       of the functional constraints.
+     - ``make check-power-period-bad``: the activity of the workload,
+       half-load and idle runs at 941.2 ps is refused, each run by name.
+       The check prints the period that it measures for every run.
+   * - DR-G2
+     - serious
+     - A kernel fix that moves one carry-save level from the second
+       multiplier stage into the first keeps every register name and count
+       but changes what the stage registers hold (for 0x7FF by 0x7FF the
+       sum and carry words differ bit by bit), so a register-by-register
+       proof against 2.0 fails on a correct change. The plan also offered
+       to take the operand isolation out of the multiplier path, where 2.0
+       already isolates the operands by the stage gates on the multiplier
+       input registers, with no AND gate there.
+     - A change that keeps every register's function is proven equal to
+       2.0 register by register, and one that re-encodes a register is
+       proven at its unit with those registers taken out of both versions.
+       No RTL change was made in 3.0, so the RTL is that of 2.0, no
+       register is re-encoded and the proof of a changed unit was not
+       needed. The isolation item was dropped.
+     - Run r14, in which the RTL of 2.0 meets every path class at SS at
+       1.125 GHz; the equivalence of the netlists to the RTL in CI and
+       sign-off, as for 2.0.
+   * - DR-G3
+     - serious
+     - The first trial timed ideal clocks at placement. The position carry,
+       +27.0 ps in 2.0 with 51 ps of adverse skew, reads about +25.7 ps
+       there and is not listed as failing, yet with 2.0's tree it fails by
+       25 ps at the new clock. Clock gate enables were timed against an
+       ideal gate clock, while after the tree each gate's clock leads its
+       registers by the gate and its leaf level, about 50 to 80 ps at SS.
+     - The first trial runs through a trial tree with propagated clocks and
+       lists the path classes at placement with ideal clocks, after the
+       tree before repair and after repair, with the clock gate enables as
+       a class of their own.
+     - Run r14 gives the classes at those three points and on the routed
+       layout, and the gate enable class stands in every timing report
+       from then on (``make trial-reports``, ``make timing-reports``).
+   * - DR-G4
+     - not a fault
+     - The reading held that a locked open-item row ``*`` covers no
+       sign-off key (keys are NAME:CHECK), so a setup miss could not be
+       listed without failing the lock.
+     - None.
+     - The lock check passes with the sign-off keys of the bench,
+       coverage and mutants in ``tb/pending`` beside the locked row.
+   * - DR-G5
+     - not taken
+     - ``cells = 96000`` makes the size ceiling three times the plan,
+       because the command allows 1.5 times the setting.
+     - None. The setting is twice the planned size by the project's rule
+       for the ceiling, because synthesis settings alone move the count by
+       half. The growth of the speed grade is held by its release record
+       instead.
+     - The 3.0 release record compares cells, cell area and utilization
+       with 2.0 (run r11) and gives a cause for every rise.
+   * - DR-G6
+     - not taken
+     - The plan's own skew measure repeats the sign-off command's clock
+       check.
+     - None. The command's skew figure counts the registers of one level,
+       while the plan balances the gate branches that exchange paths.
+     - The project's clock report (``make clock-report``) gives the
+       arrival behind every clock gate and the spread between the branches
+       that exchange paths, which the command does not report.
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the
@@ -432,6 +516,9 @@ edge, the port budgets, the macro paths and the accumulator loop, the
 pass-through wire and the clock gating share, and found them to hold. SLVT
 share, idle and half-load power and static IR drop were not shown to fail,
 since they depend on choices left to the implementation.
+The reading of release 3.0 did not reach hold at FF after a new tree, the
+``scan_en`` tree at the new placement, the half-load ratio with added SLVT
+or the bank loop's slack against the macro pins after placement.
 
 Mutants that the bench does not catch
 -------------------------------------

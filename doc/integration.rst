@@ -4,10 +4,14 @@ Pohang-FRC integration notes
 Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
-interface document. The figures below are those of release 2.0 and come
-from its development run r11, whose layout the release run r12 rebuilt
-byte for byte. Release 2.0 is a new mask set on all layers with 1.0's
-footprint, and what changed for the top since 1.1 and 1.2 is at the end.
+interface document. Release 3.0 is the 1.125 GHz speed grade of release
+2.0, with the same ports, the same cycles at every port and 1.0's
+footprint, and release 2.0 stays the 1.0625 GHz part. The clock and the
+budgets below are those of 3.0. The layout figures (insertion delay,
+power, IR drop, ``scan_en`` and the top read) are still those of release
+2.0 and come from its development run r11, whose layout the release run
+r12 rebuilt byte for byte. Release 3.0's hand-off run replaces them. What
+changed for the top since 1.1 is at the end.
 
 Views
 -----
@@ -113,17 +117,28 @@ source: 1.34% (9.35 mV) at the sustained workload, at a bank. The top's own
 drop adds to this, and the 3% budget of the requirements is shared between
 the two levels.
 
-Power at the sustained workload is given in the README's table, with the
-standard cells at 30.11 mW (full load), 17.50 mW (half load) and 0.69 mW
-(idle), and the macros at the specification's estimate of 28 mW.
+Power at the sustained workload is given in the README's table. For
+release 2.0 at 1.0625 GHz the standard cells take 30.11 mW (full load),
+17.50 mW (half load) and 0.69 mW (idle), and the macros the
+specification's estimate of 28 mW. At 1.125 GHz that estimate is 29.7 mW
+(eight banks at 2.65 mW and two tables at 4.24 mW), and the standard-cell
+figures of release 3.0 come from its hand-off run, measured at 1.125 GHz.
 
 Clocks and timing
 -----------------
 
-``core_clk`` (941.2 ps) and ``cfg_clk`` (4.0 ns) are asynchronous. Each
+``core_clk`` runs at 1.125 GHz (888.9 ps) in release 3.0 and at
+1.0625 GHz (941.2 ps) in release 2.0. ``cfg_clk`` stays at 4.0 ns, and the
+two are asynchronous, now 4.5 core cycles to a configuration cycle. The
+uncertainty is the same at either speed (28 ps setup, 8 ps hold). Each
 port budget counts from the mean clock arrival at the block's registers,
 so the top balances its tree to the block's clock pins allowing for the
 block's insertion delay.
+
+The insertion figures below are those of release 2.0. Release 3.0 builds
+its tree again, and its first trial at 1.125 GHz (run r14) read a mean
+register latency of 290.7 ps at SS on the routed layout, where 2.0 read
+252 ps, so a top balanced to 2.0 must be balanced again to 3.0's views.
 
 .. list-table:: Insertion delay from the clock pin to the registers
    :header-rows: 1
@@ -163,19 +178,26 @@ reads a mean of 252 ps at SS and 151 ps at FF for ``core_clk``.
      - 2.0 ns each way
      - ``cfg_clk``
 
+These budgets are the same in picoseconds at 1.125 GHz as at 1.0625 GHz,
+because they are the neighbours' clock-to-output and the top's own wires,
+which do not shrink with the period. The block takes the whole 52.3 ps by
+which the period shrank, so the top must meet the same figures in an
+888.9 ps cycle. The specification gives the block's share of each port
+path (Pohang-FRC specification, section "Port budgets").
+
 The Liberty views fold each register's own insertion into its arcs. Timed
 with an ideal clock at the top, a port's slack then counts from the
 earliest insertion for setup and the latest for hold, which is optimistic
-by up to the insertion spread (49 ps at SS for ``core_clk``). The hand-off
-check therefore also judges each port's slack less that spread. In the
-one-instance top, every port meets its budget on both counts at SS and at
-FF. The smallest bounds are 118.5 ps for setup at SS (``in_``) and
-6.6 ps for hold at FF (scan inputs), and the run record gives the table. A
-top that times the block flat from the netlist, the SPEF and the resolved
-SDC gets the block's own figures and needs no such allowance. Such a top
-reads hold inside the block a few ps worse than the block alone, which is
-why the block repairs hold to 16 ps. After extraction it keeps 4.1 ps at
-FF, on a register port scan input.
+by up to the insertion spread (49 ps at SS for ``core_clk`` in 2.0). The
+hand-off check therefore also judges each port's slack less that spread.
+In release 2.0's one-instance top, every port meets its budget on both
+counts at SS and at FF. The smallest bounds are 118.5 ps for setup at SS
+(``in_``) and 6.6 ps for hold at FF (scan inputs), and the run record
+gives the table. A top that times the block flat from the netlist, the
+SPEF and the resolved SDC gets the block's own figures and needs no such
+allowance. Such a top reads hold inside the block a few ps worse than the
+block alone, which is why the block repairs hold to 16 ps. After
+extraction it keeps 4.1 ps at FF, on a register port scan input.
 
 Resets
 ------
@@ -185,8 +207,8 @@ Both resets are synchronized inside the block, with minimum lengths of 4
 ``cfg_rst_n``, and both clocks must run during a reset. At power-up both
 resets are asserted, and ``core_rst_n`` stays low until ``cfg_rst_n`` has
 been low for at least 4 ``cfg_clk`` cycles. A core reset of 9 cycles or
-more always reaches the register port. The interface document gives the
-outcome of a reset during a register transfer.
+more (8.0 ns at 1.125 GHz) always reaches the register port. The interface
+document gives the outcome of a reset during a register transfer.
 
 Equalizer bus
 -------------
@@ -273,6 +295,16 @@ chain list (``build/flow/scan_chains.txt``).
      - 31.21 mW
      - 31.23 mW
      - 30.11 mW
+
+Release 3.0
+-----------
+
+Release 3.0 has the ports, registers, cycles and 1,290 pins of release 2.0
+on 1.0's footprint, and INFO still reads 0x28 at 8 lanes, so firmware
+cannot tell the two releases apart by INFO. Only the core clock changes.
+The layout is built again from synthesis at the new clock, so the views of
+3.0 replace those of 2.0 as a whole, and the insertion delay, the scan
+chain list and the power figures come from 3.0's own hand-off run.
 
 Estimates
 ---------

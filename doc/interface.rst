@@ -30,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - engine clock, 941.2 ps
+     - engine clock, 888.9 ps (1.125 GHz); 941.2 ps in release 2.0
    * - ``cfg_clk``
      - in
      - 1
@@ -209,17 +209,19 @@ active, which is from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
 (the fourth with a metastable first synchronizer stage). An acknowledge that
 the core has already given is held through a core reset. A core reset of
 at least 9 ``core_clk`` cycles keeps the core's synchronized reset active
-for more than two ``cfg_clk`` periods, so it always reaches the port, and
-the port stops taking new requests within three ``cfg_clk`` edges after the
-core's synchronized reset becomes active. A shorter core reset, down to the
-minimum of 4 cycles, can fall between two ``cfg_clk`` edges and is then not
-seen by the port. Either way, a request taken while the core is in reset,
-or pending when the core reset starts, is served after the core reset ends. A request that the port has not taken before it
-stops then raises ``reg_ack`` no earlier than the sixth ``cfg_clk`` edge
-after ``core_rst_n`` rises. The end of the reset passes the core's
-synchronizer and two stages on ``cfg_clk`` (edges 1 and 2), the port takes
-the request at edge 3, and the acknowledge crosses back through two stages
-(edges 4 and 5) and raises ``reg_ack`` at edge 6.
+for 8.0 ns at 1.125 GHz (8.5 ns in release 2.0). A pulse that long always
+holds a ``cfg_clk`` edge well clear of both of its ends, so it always
+reaches the port, and the port stops taking new requests within three
+``cfg_clk`` edges after the core's synchronized reset becomes active. A
+shorter core reset, down to the minimum of 4 cycles, can fall between two
+``cfg_clk`` edges and is then not seen by the port. Either way, a request
+taken while the core is in reset, or pending when the core reset starts,
+is served after the core reset ends. A request that the port has not
+taken before it stops then raises ``reg_ack`` no earlier than the sixth
+``cfg_clk`` edge after ``core_rst_n`` rises. The end of the reset passes
+the core's synchronizer and two stages on ``cfg_clk`` (edges 1 and 2), the
+port takes the request at edge 3, and the acknowledge crosses back through
+two stages (edges 4 and 5) and raises ``reg_ack`` at edge 6.
 
 Registers
 ---------
@@ -269,7 +271,7 @@ domain.
      - RO
      - see text
      - bits 3:0 ``LANES``, bits 7:4 ``revision`` (0x28 at 8 lanes in
-       release 2.0)
+       releases 2.0 and 3.0)
    * - 0x006
      - FRAMES
      - RO
@@ -398,6 +400,10 @@ the saturation flags tests for a revision of at least 1.
      - 2
      - both flags as above, with the low limit exact at every SHIFT. INFO
        reads 0x28 at 8 lanes.
+   * - 3.0
+     - 2
+     - as 2.0, at 1.125 GHz. The register map and flags are unchanged, so
+       INFO does not tell 3.0 from 2.0.
 
 Enable, clear sweep and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,8 +6,11 @@ in a coherent optical DSP. It takes the bins of every 32nd overlapped
 1024-point FFT frame, weights each bin by two taps, spreads the weighted
 bins over the output grid at a step of 1/rho, folds the output positions
 modulo M into eight banks of accumulators, and streams each finished output
-bin to the IFFT. The block is hardened flat on ASAP7 at 1.0625 GHz
-(941.2 ps) at the SS corner (0.63 V, 100 C), with ten SRAM macros.
+bin to the IFFT. Release 3.0 is hardened flat on ASAP7 at 1.125 GHz
+(888.9 ps) at the SS corner (0.63 V, 100 C), with ten SRAM macros. It is
+the block of release 2.0 at a faster clock, with the same function, the
+same cycles at every port and the footprint of 1.0. Release 2.0 stays the
+1.0625 GHz part (941.2 ps) and is built from its own commit.
 
 The ports, registers and every outcome seen from outside are given in the
 Pohang-FRC interface document. This document explains how the engine works
@@ -16,13 +19,17 @@ inside, and derives its sizes, budgets and floorplan.
 Rates
 -----
 
-The ADC samples at 136 GS/s and the DSP works on 128-sample words, so the
-core clock is 136 / 128 = 1.0625 GHz. The FFT hops by 512 samples, which is
-4 clock cycles, and the DSP has 32 engines per polarization. Each engine
-therefore sees one frame every 32 x 4 = 128 cycles. At 8 lanes a frame of
-1024 bins takes exactly 128 cycles, so at full load the input is busy in
-every cycle and frames arrive back to back. With fewer lanes a frame takes
-``ceil(1024/LANES)`` cycles and the DSP uses more engines.
+The DSP works on 128-sample words, so the core clock is the ADC's sample
+rate divided by 128. The next ADC samples at 144 GS/s, which gives
+144 / 128 = 1.125 GHz for release 3.0. Release 2.0 was built for the
+136 GS/s ADC at 136 / 128 = 1.0625 GHz. The FFT hops by 512 samples, which
+is 4 clock cycles at either rate, and the DSP has 32 engines per
+polarization. Each engine therefore sees one frame every 32 x 4 = 128
+cycles, so the engine count and the frame schedule do not change with the
+speed grade. At 8 lanes a frame of 1024 bins takes exactly 128 cycles, so
+at full load the input is busy in every cycle and frames arrive back to
+back. With fewer lanes a frame takes ``ceil(1024/LANES)`` cycles and the
+DSP uses more engines.
 
 Arithmetic
 ----------
@@ -136,7 +143,8 @@ beat ahead, on the edge that registers the beat, to gain one cycle of
 margin. The address path then starts at the input pins (``in_sof`` and
 ``in_valid``, 376 ps of input delay) and ends at the table address pins,
 which sit at the west edge next to those pins. It holds a 2:1 multiplexer
-and leaves about 450 ps for wire and the macro setup of 55 ps.
+and leaves about 400 ps for wire and the macro setup of 55 ps at 1.125 GHz
+(450 ps in release 2.0).
 
 Accumulator update
 ~~~~~~~~~~~~~~~~~~
@@ -270,7 +278,7 @@ Clocks, resets and crossings
      - period
      - drives
    * - ``core_clk``
-     - 941.2 ps
+     - 888.9 ps (1.125 GHz), 941.2 ps in release 2.0
      - the engine, the registers, the pass-through
    * - ``cfg_clk``
      - 4.0 ns
@@ -285,6 +293,30 @@ synchronized reset to the front end through a synchronizer, so that the
 front end takes no request while the core is in reset. These three
 synchronizers have no reset of their own, so that each always follows its
 source.
+
+The functional constraints bound every path between the two clocks by one
+core period (888.9 ps), counted without clock latency, and drop the hold
+checks between them, since the clocks are asynchronous. A bound only has to
+keep a held word settled until the other side takes it. Release 3.0 moves
+the ratio from 4.25 to 4.5 core cycles per configuration cycle, so we
+checked both bounds again:
+
+- Toward the core, the held address, write flag and data load on the same
+  ``cfg_clk`` edge that raises the request level. The level passes two
+  core synchronizer flops, and the core copies the held word on the next
+  edge, at least two core periods (1.78 ns) after that ``cfg_clk`` edge.
+  The bound has the word settled after one.
+- Toward the front end, the read data loads on the core edge that raises
+  the acknowledge. The front end takes it on the ``cfg_clk`` edge after the
+  acknowledge has passed its two synchronizer flops, at least two
+  configuration periods (8 ns) later, against a bound of 0.889 ns.
+
+Neither argument depends on the ratio. Run r14 meets both bounds at SS with
+559 ps to spare. The ratio does change the phases at which the two sides
+meet. A disable, for example, acts 6 or 7 core cycles after the host raises
+its request at 1.125 GHz, where release 2.0 always gave 6. The interface
+document counts the decode cycle from the ``cfg_clk`` edge that takes the
+request, which holds at either ratio.
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
 synchronously on every flop that needs it. The minimum reset length is four
@@ -408,8 +440,9 @@ M4), with short pieces on M6 where a wire changes track. No routing rule
 forces this.
 
 Signals route on M2 to M7, with M1 left to the cells, and M8 and M9 carry
-only the supplies. Static IR drop must stay within 3% per rail, with 2.5 mW
-for each bank and 4 mW for each table.
+only the supplies. Static IR drop must stay within 3% per rail, with the
+macro estimates of 2.65 mW for each bank and 4.24 mW for each table at
+1.125 GHz (2.5 mW and 4 mW at 1.0625 GHz in release 2.0).
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -604,31 +637,63 @@ Port budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 18 14 14 14 40
 
    * - interface
      - outside
-     - inside
-     - note
+     - inside, 3.0
+     - inside, 2.0
+     - path inside
    * - ``in_`` (west)
      - 376 ps
-     - 565 ps
-     - less 28 ps uncertainty; first register or table address
+     - 484.9 ps
+     - 537.2 ps
+     - to the first register or the table address pins
    * - ``out_`` (east)
      - 425 ps
-     - 516 ps
-     - less 28 ps uncertainty; from the output register
+     - 435.9 ps
+     - 488.2 ps
+     - from the output register
    * - ``eq_in_``, ``eq_out_``
      - 520 ps each
-     - 421 ps each
-     - registers at the south and north edges
+     - 340.9 ps each
+     - 393.2 ps each
+     - to and from the registers at the south and north edges
    * - ``reg_``
-     - 2.0 ns
-     - 2.0 ns
+     - 2.0 ns each way
+     - 1,972 ps
+     - 1,972 ps
      - on the 4.0 ns configuration clock
 
-Budgets count from the mean clock arrival at the registers, so the clock
-tree's insertion delay does not eat into them.
+The inside figures are the clock period less the outside delay and the
+28 ps setup uncertainty. Budgets count from the mean clock arrival at the
+registers, so the clock tree's insertion delay does not eat into them.
+
+Budgets at 1.125 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+The delays outside the block stay in picoseconds at the faster clock,
+because they are the neighbours' clock-to-output and the top's wires, and
+neither shrinks with the period. The block's share of every port path
+therefore loses the whole 52.3 ps by which the period shrinks. At the FFT
+input, for example, 888.9 ps less 376 ps outside and 28 ps of uncertainty
+leaves 484.9 ps from the pin to the first register. The uncertainty stays
+at 28 ps for setup and 8 ps for hold, because it comes from the clock
+source and not from the period. The register port keeps its 2.0 ns each
+way, since ``cfg_clk`` stays at 4.0 ns, and scan shift stays at 200 MHz.
+
+The inside figures are taken before the 5% OCV derate, which the timer
+applies on top to the cells and wires of the path. The path from ``in_``
+can therefore hold roughly 484.9 / 1.05 = 462 ps of delay before the
+derate. Every path between registers loses the same 52.3 ps. The first
+trial at the new clock (run r14) met it with the RTL of 2.0, with a worst
+setup slack of +30.3 ps at SS on the routed layout, in the kernel's second
+multiplier stage.
+
+The macro estimates for the IR analysis scale with the clock, because the
+banks and tables are read and written in the same cycles of a frame at
+either speed. A bank then takes 2.5 mW x 1.125 / 1.0625 = 2.65 mW and a
+table 4 mW x 1.125 / 1.0625 = 4.24 mW.
 
 Sizing
 ------
@@ -652,6 +717,15 @@ expected data in ``tests/cases/``. The self-checking testbench
 (``tb/pohang_frc_tb.sv``) was written from the same documents,
 independently of the RTL. Its runs are listed in the design review document
 and in ``design.json``.
+
+The bench is locked as it stands in release 2.0, and the sign-off command
+runs it at the core period of ``design.json``, which it passes as
+``+period_ns``. At 1.125 GHz its disable run fails for a reason of its own
+(run r14). The run's fill loop never raises the disable request in a
+frame's last beat, so offset 5 of its sweep stays uncovered. Every frame
+that it cut or kept whole was bit-exact, and the delay of the disable kept
+within the bench's own rule of one cycle of spread. The run stands as an
+open item, with coverage and mutants, which need every run to pass.
 
 Change record
 -------------
@@ -681,3 +755,12 @@ Change record
        of that case failed. INFO reads revision 2. The RTL is frozen again
        at 2.0, and the whole flow is run again on the floorplan, pins, grid,
        clock structure, scan plan and spare clusters of 1.1.
+   * - 3.0
+     - The 1.125 GHz speed grade, for the DSP's ADC at 144 GS/s. There is no
+       change of RTL, model or cases, because the first trial at the new
+       clock met setup in every path class at SS (run r14), so no timing
+       path gave a reason for one. INFO still reads revision 2. The
+       constraints and the locked limits take the core period of 888.88 ps
+       with the port delays, uncertainties, ``cfg_clk`` and scan shift of
+       2.0, and the macro estimates for IR scale to 2.65 mW and 4.24 mW.
+       The footprint is that of 1.0.
