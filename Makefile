@@ -11,7 +11,7 @@ include tools/tools.mk
 
 # Every local bench run and activity run takes the core period of design.json, the value that the
 # sign-off command passes to the bench and that the functional constraints give core_clk
-CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"])')
 export CORE_PERIOD_NS
 include scripts/checks.mk
 include flow/reports.mk

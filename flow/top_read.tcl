@@ -9,8 +9,14 @@ set work $::env(TOP_WORK)
 set liberty $::env(TOP_LIBERTY)
 
 # Periods, uncertainties and budgets in ps (specification, sections "Clocks, resets and crossings"
-# and "Port budgets")
-set core_period 941.17
+# and "Port budgets"). The core period is the one of design.json, which the functional constraints
+# also give core_clk.
+set core_period_ns [expr {[info exists ::env(TOP_CORE_PERIOD_NS)] ? $::env(TOP_CORE_PERIOD_NS) : ""}]
+if {![string is double -strict $core_period_ns] || $core_period_ns <= 0} {
+    puts "cannot judge: core period '$core_period_ns' ns is not a positive number"
+    exit 2
+}
+set core_period [expr {1000.0 * $core_period_ns}]
 set cfg_period 4000.0
 set setup_uncertainty 28.0
 set hold_uncertainty 8.0
@@ -96,7 +102,7 @@ if {[catch {
 }
 
 set misses 0
-set report {}
+set report [list [format "clocks: core_clk %.2f ps, cfg_clk %.1f ps" $core_period $cfg_period]]
 
 # Views against one another: the block's ports in the netlist, the abstract and the Liberty view
 set lef_bits {}

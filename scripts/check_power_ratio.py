@@ -17,8 +17,13 @@ TOP = "pohang_frc_tb"
 SCOPE = ("pohang_frc_tb", "dut")
 FULL = "workload"
 LIMITS_PCT = {"idle": 15.0, "half_load": 60.0}
-PERIOD_NS = 0.94117
 ANNOTATED_MIN_PCT = 95.0
+CLOCK_PORT = "core_clk"
+PERIOD_TOLERANCE_PCT = 1.0
+
+# One toggle more or less in the window moves the measured period by 1/toggles, so a window needs
+# at least this many for that error to stay at a quarter of the tolerance.
+CLOCK_TOGGLES_MIN = 400
 
 
 def run(command, log, timeout, environment=None):
@@ -39,6 +44,46 @@ def window(log):
     if len(start) != 1 or len(end) != 1:
         raise Unreadable(f"{log}: wanted one window start and one window end, found {len(start)} and {len(end)}")
     return round(float(start[0]) * 1000), round(float(end[0]) * 1000)
+
+
+def design_period_ns(path):
+    """Period of the core clock as design.json gives it, found by its port."""
+    clocks = [clock for clock in json.loads(Path(path).read_text())["clocks"] if clock.get("port") == CLOCK_PORT]
+    if len(clocks) != 1:
+        raise Unreadable(f"{path}: wanted one clock on port {CLOCK_PORT}, found {len(clocks)}")
+    period = float(clocks[0]["period_ns"])
+    if not period > 0:
+        raise Unreadable(f"{path}: period of {CLOCK_PORT} is {period} ns")
+    return period
+
+
+def constraints_period_ps(log):
+    """Period of the clock on the core clock port, as the timer read the functional constraints."""
+    found = re.findall(rf"^constraints: clock (\S+) on port {CLOCK_PORT}, period ([\d.]+) ps$",
+                       Path(log).read_text(), re.M)
+    if len(found) != 1:
+        raise Unreadable(f"{log}: wanted one clock on port {CLOCK_PORT} in the constraints, found {len(found)}")
+    period = float(found[0][1])
+    if not period > 0:
+        raise Unreadable(f"{log}: clock {found[0][0]} has a period of {period} ps")
+    return period
+
+
+def activity_period_ps(test, duration, nets, design):
+    """Period of the core clock in a run's activity, twice the window over the clock port's toggles."""
+    net = design.port_nets.get(CLOCK_PORT, CLOCK_PORT)
+    if net not in nets:
+        raise Unreadable(f"run {test}: no activity on {CLOCK_PORT} (net {net})")
+    states = nets[net]
+    if any(key not in states for key in ("T0", "T1", "TC")):
+        raise Unreadable(f"run {test}: activity of {CLOCK_PORT} lacks T0, T1 or TC: {states}")
+    if states.get("TX", 0) != 0 or states["T0"] + states["T1"] != duration:
+        raise Unreadable(f"run {test}: {CLOCK_PORT} is not 0 or 1 through the window: {states}, duration {duration} ps")
+    toggles = states["TC"]
+    if toggles < CLOCK_TOGGLES_MIN:
+        raise Unreadable(f"run {test}: {CLOCK_PORT} toggles {toggles} times in the window, "
+                         f"too few to give its period within {100 / CLOCK_TOGGLES_MIN:.2f} %")
+    return 2 * duration / toggles, toggles
 
 
 # SAIF
@@ -150,21 +195,30 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="cell models, read as libraries")
     parser.add_argument("--macros", nargs="*", default=[], help="macro models")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds a step")
+    parser.add_argument("--design", default="design.json", help="design description, which gives the core period")
+    parser.add_argument("--force-period-ns", type=float,
+                        help="bench period instead of the design's, for the bad case whose activity must be refused")
     options = parser.parse_args()
 
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
-    for path in [options.def_path, options.bench] + options.cells + options.macros + ([options.spef] if options.spef else []):
+    for path in [options.def_path, options.bench, options.design] + options.cells + options.macros + ([options.spef] if options.spef else []):
         if not Path(path).is_file():
             raise Unreadable(f"missing file {path}")
     estimate = not options.spef
     power_script = str(Path(__file__).with_suffix(".tcl"))
 
-    # Netlist of the DEF, so that every activity finds its pin
+    # Netlist of the DEF, so that every activity finds its pin, and the period of the constraints
     netlist = work / "netlist.v"
-    environment = dict(os.environ, POWER_DEF=options.def_path, POWER_NETLIST_OUT=str(netlist))
+    environment = dict(os.environ, POWER_DEF=options.def_path, POWER_NETLIST_OUT=str(netlist),
+                       POWER_CLOCK_PORT=CLOCK_PORT)
     if run(shlex.split(options.openroad) + [power_script], work / "netlist.log", options.timeout, environment) != 0:
         raise Unreadable(f"writing the netlist failed (see {work / 'netlist.log'})")
+    constraints_ps = constraints_period_ps(work / "netlist.log")
+    design_ns = design_period_ns(options.design)
+    bench_ns = design_ns if options.force_period_ns is None else options.force_period_ns
+    print(f"{CLOCK_PORT}: {constraints_ps:.3f} ps in the functional constraints, {design_ns} ns in {options.design}, "
+          f"bench runs at {bench_ns} ns" + ("" if options.force_period_ns is None else " (forced)"))
     design = read_verilog(str(netlist))
     _, spares = split_spares(design.instances)
     print(f"{len(spares)} spare cells in {options.def_path}")
@@ -175,10 +229,12 @@ def main():
         handle.writelines(f"{macro}\n" for macro in options.macros)
         handle.write(f"{netlist}\n{options.bench}\n")
     simulate = shlex.split(options.simulator) + ["-f", str(file_list), "--top", TOP, "--seed", "1",
-                                                 f"+period_ns={PERIOD_NS}"]
+                                                 f"+period_ns={bench_ns}"]
 
     power = {}
     spare_leakage = {}
+    periods = {}
+    period_misses = []
     for test in (FULL, "half_load", "idle"):
         # Whole run, which gives the window and must pass on this netlist
         whole = work / f"{test}.whole.log"
@@ -203,6 +259,18 @@ def main():
         duration, nets = read_net_saif(saif)
         if duration != end - start:
             raise Unreadable(f"run {test}: activity over {duration} ps, window {end - start} ps")
+
+        # The activity must come from a run at the period that the power is timed at
+        period_ps, toggles = activity_period_ps(test, duration, nets, design)
+        periods[test] = period_ps
+        offset_pct = 100.0 * (period_ps - constraints_ps) / constraints_ps
+        print(f"run {test}: {CLOCK_PORT} toggles {toggles} times in {duration / 1000:.3f} ns, a period of "
+              f"{period_ps:.2f} ps, {offset_pct:+.2f} % from the constraints")
+        if abs(offset_pct) > PERIOD_TOLERANCE_PCT:
+            period_misses.append(f"run {test}: activity at a period of {period_ps:.2f} ps, {offset_pct:+.2f} % from "
+                                 f"the constraints' {constraints_ps:.3f} ps, limit {PERIOD_TOLERANCE_PCT:.0f} %")
+            print(f"run {test}: no power from activity at another period")
+            continue
         pin_saif = work / f"{test}.pins.saif"
         missing = write_pin_saif(pin_saif, duration, nets, design)
         if missing:
@@ -216,10 +284,12 @@ def main():
         log = work / f"{test}.power.log"
         environment = dict(os.environ, POWER_DEF=options.def_path, POWER_SPEF=options.spef,
                            POWER_SAIF=str(pin_saif), POWER_SCOPE="/".join(SCOPE), POWER_REPORT=str(report),
-                           POWER_SPARE_REPORT=str(spare_report))
+                           POWER_SPARE_REPORT=str(spare_report), POWER_CLOCK_PORT=CLOCK_PORT)
         environment.pop("POWER_NETLIST_OUT", None)
         if run(shlex.split(options.openroad) + [power_script], log, options.timeout, environment) != 0:
             raise Unreadable(f"power of run {test} failed (see {log})")
+        if constraints_period_ps(log) != constraints_ps:
+            raise Unreadable(f"{log}: the constraints give {CLOCK_PORT} another period than in {work / 'netlist.log'}")
         annotation = re.search(r"^saif\s+(\d+)\s*$.*?^unannotated\s+(\d+)\s*$", log.read_text(), re.M | re.S)
         if annotation is None:
             raise Unreadable(f"{log}: no activity annotation summary")
@@ -240,10 +310,18 @@ def main():
         if reported != spares:
             raise Unreadable(f"{spare_report}: {len(entries)} entries, {len(spares)} spare cells in the netlist")
         spare_leakage[test] = sum(entry["leakage"] for entry in entries)
-        cycles = (end - start) / (PERIOD_NS * 1000)
+        cycles = toggles / 2
         print(f"run {test}: window {start / 1000:.3f} to {end / 1000:.3f} ns ({cycles:.0f} cycles), "
               f"activity on {annotated_pct:.1f} % of pins, standard cells {1000 * cells_w:.3f} mW, "
               f"macros {1000 * macros_w:.3f} mW, spare leakage {1e6 * spare_leakage[test]:.4f} uW")
+
+    print(f"FIGURE constraints_period_ps {constraints_ps:.3f}")
+    for test in (FULL, "half_load", "idle"):
+        print(f"FIGURE activity_period_{test}_ps {periods[test]:.2f}")
+    if period_misses:
+        for miss in period_misses:
+            print(f"MISS {miss}")
+        return 1
 
     if power[FULL] <= 0:
         raise Unreadable(f"run {FULL} shows no standard-cell power")

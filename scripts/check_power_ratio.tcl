@@ -8,14 +8,24 @@ foreach lib [concat $::env(POWER_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_def $::env(POWER_DEF)
+read_sdc $::env(SDC_FUNC)
+
+# Period of each clock on the bench's clock port, in ps whatever unit the constraints use
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_full_name $source] eq $::env(POWER_CLOCK_PORT)} {
+            set period_ps [expr {[get_property $clock period] * [sta::unit_scale time] / 1e-12}]
+            puts [format "constraints: clock %s on port %s, period %.3f ps" \
+                [get_property $clock name] $::env(POWER_CLOCK_PORT) $period_ps]
+        }
+    }
+}
 
 # The simulation runs the netlist of this DEF, so that every activity finds its pin
 if {[info exists ::env(POWER_NETLIST_OUT)]} {
     write_verilog $::env(POWER_NETLIST_OUT)
     exit
 }
-
-read_sdc $::env(SDC_FUNC)
 
 # Parasitics as extracted, or else estimated from the placement
 if {$::env(POWER_SPEF) ne ""} {

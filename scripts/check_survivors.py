@@ -13,6 +13,7 @@ CHECK_CLOCK_GATING = "scripts/check_clock_gating.py"
 BENCH_TOP = "pohang_frc_tb"
 BENCH_FILE = "tb/pohang_frc_tb.sv"
 BENCH_RUNS = ("core_reset", "both_resets")
+CLOCK_PORT = "core_clk"
 
 # Survivors of the draw, as sign-off reports them, with the sed expressions that make each one
 # in a copy of the RTL. A mutant of one generate instance gets a parameter that names it.
@@ -101,10 +102,12 @@ def bench(label, rtl, test, design, settings):
         handle.writelines(f"{source}\n" for source in rtl + settings.macros)
         handle.writelines(f"-v {cells}\n" for cells in settings.cells)
         handle.write(f"{BENCH_FILE}\n")
-    period = design["clocks"][0]["period_ns"]
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == CLOCK_PORT]
+    if len(periods) != 1:
+        raise Unreadable(f"wanted one clock on port {CLOCK_PORT} in {settings.design}, found {len(periods)}")
     log = work / f"{test}.log"
     command = (shlex.split(settings.simulator) + ["-f", str(file_list), "--top", BENCH_TOP, "--seed", "1",
-                                                  f"+test={test}", "+seed=1", f"+period_ns={period}"])
+                                                  f"+test={test}", "+seed=1", f"+period_ns={periods[0]}"])
     try:
         with open(log, "w") as handle:
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=settings.timeout)

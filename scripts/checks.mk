@@ -28,14 +28,14 @@ POWER_TOOL = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks checks-bad check-gating-vt check-gating-vt-bad check-gating-vt-tie-bad check-outline \
 	check-outline-bad check-scan-shift check-scan-shift-bad check-scan-shift-spares-bad check-reset-x \
-	check-reset-x-bad check-power-ratio check-power-ratio-bad check-simulator check-clock-gating \
+	check-reset-x-bad check-power-ratio check-power-ratio-bad check-power-period-bad check-simulator check-clock-gating \
 	check-clock-gating-bad check-survivors check-floorplan-spares-bad eco-checks eco-checks-bad check-floorplan-eco \
 	check-floorplan-eco-bad check-scan-shift-eco-spares-bad check-changes-bad
 
 checks: check-gating-vt check-outline check-scan-shift check-reset-x check-power-ratio check-clock-gating
 checks-bad: check-gating-vt-bad check-gating-vt-tie-bad check-outline-bad check-scan-shift-bad \
-	check-scan-shift-spares-bad check-reset-x-bad check-power-ratio-bad check-clock-gating-bad \
-	check-floorplan-spares-bad
+	check-scan-shift-spares-bad check-reset-x-bad check-power-ratio-bad check-power-period-bad \
+	check-clock-gating-bad check-floorplan-spares-bad
 
 # The simulator's commands come from tools/tools.mk. SIM runs RTL and SIM_NETLIST a netlist from
 # X with the kit's cell models, and each takes -f FILELIST, --top MODULE and plusargs.
@@ -204,6 +204,15 @@ $(CHECKS)/bad/power_ratio.def: FORCE
 
 check-power-ratio-bad: check-simulator $(CHECKS)/vt_models.v $(CHECKS)/bad/power_ratio.def
 	$(call expect_miss,$(CHECK_POWER_RATIO) --def $(CHECKS)/bad/power_ratio.def --work $(CHECKS)/bad/power_ratio,check_power_ratio)
+
+# Activity of the same design from bench runs at release 2.0's core period, which must be refused
+# for every run because it differs from the constraints' period by 6 %
+STALE_PERIOD_NS := 0.94117
+
+check-power-period-bad: check-simulator $(CHECKS)/vt_models.v
+	$(call expect_miss,$(CHECK_POWER_RATIO) --def $(FINAL_DEF) --force-period-ns $(STALE_PERIOD_NS) \
+		--work $(CHECKS)/bad/power_period,check_power_period, \
+		run.workload:.activity.at.a.period run.half_load:.activity.at.a.period run.idle:.activity.at.a.period)
 
 # Clock gates and stage valid resets of the RTL, white-box, from X, all ones and two random starts
 CLOCK_GATING_STARTS = --start x= --start "ones=$(call SIM_START_ONES,pohang_frc)" \
