@@ -198,9 +198,9 @@ place_edge_pins $north_pins north [expr {$core_x0 + 1.0}] [expr {$eq_x0 - 2.0}]
 # Equalizer register stages
 # The first stage sits in a strip along the south edge and the second along the north edge, both under
 # the pin column, so the bus crosses the bank band once between them. The flops are found from the ports.
-proc flops_after_port {bterm} {
+proc flops_after_net {net} {
     set found {}
-    set nets [list [$bterm getNet]]
+    set nets [list $net]
     for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
@@ -252,13 +252,40 @@ set first_stage {}
 set second_stage {}
 foreach bterm [$block getBTerms] {
     if {[string match eq_in_* [$bterm getName]]} {
-        lappend first_stage {*}[flops_after_port $bterm]
+        lappend first_stage {*}[flops_after_net [$bterm getNet]]
     } elseif {[string match eq_out_* [$bterm getName]]} {
         lappend second_stage {*}[flops_before_port $bterm]
     }
 }
 region_for_stage eq_first_stage $first_stage $eq_x0 $core_y0 $eq_x1 [expr {$core_y0 + $::env(EQ_STRIP)}]
 region_for_stage eq_second_stage $second_stage $eq_x0 [expr {$core_y1 - $::env(EQ_STRIP)}] $eq_x1 $core_y1
+
+# Tap registers
+# Global placement left about a fifth of the tap registers west of the tables, in the input strip
+# and the gap, and their read data ran back over the tables on M6. Each table's registers are
+# fenced into a strip in front of its read pins, reaching toward the middle of the core. The fence
+# also keeps every other cell out of the strip.
+set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
+foreach table $tables name {tap_registers_north tap_registers_south} {
+    set registers {}
+    set pins_low $core_y1
+    set pins_high $core_y0
+    foreach iterm [$table getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lappend registers {*}[flops_after_net [$iterm getNet]]
+        lassign [$iterm getAvgXY] found x y
+        set pins_low [expr {min($pins_low, [microns $y])}]
+        set pins_high [expr {max($pins_high, [microns $y])}]
+    }
+    if {$pins_high > $core_middle} {
+        set strip_y0 [expr {$pins_high - $::env(TAP_STRIP_LENGTH)}]
+        set strip_y1 $pins_high
+    } else {
+        set strip_y0 $pins_low
+        set strip_y1 [expr {$pins_low + $::env(TAP_STRIP_LENGTH)}]
+    }
+    region_for_stage $name $registers $table_east $strip_y0 [expr {$table_east + $::env(TAP_STRIP_WIDTH)}] $strip_y1
+}
 
 # Taps, with the rows cut back from every macro by its halo
 tapcell -distance $::env(TAP_DISTANCE) \

@@ -6,8 +6,6 @@ load_clocked_stage cts
 set reports $flow_dir/reports
 
 # Global route
-# The cut on M4 to M7 is below the platform's 0.25: at 0.25 the wires that leave the tap tables'
-# east faces and turn north and south into the kernel lanes overflow one to four gcell edges there.
 foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -18,6 +16,14 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
     -congestion_report_file $reports/route_congestion.rpt -verbose
 
 set congested [count_markers $reports/route_congestion.rpt]
+
+# The router keeps its congestion markers in the database and writes them again into the report of
+# a later route that finds no overflow, so they are dropped once counted.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/global_route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/global_route_hold.rpt

@@ -57,6 +57,10 @@ export BANK_ROW_INSET := 8.0
 export OUTPUT_BAND := 12.0
 export EQ_STRIP := 4.32
 export PIN_KEEPOUT := 2.0
+# Each tap table's 208 registers are fenced in front of its read pins. At 0.36 um2 a scan flop, a
+# strip of 4 x 30 um is filled to 63%, about the placement density.
+export TAP_STRIP_WIDTH := 4.0
+export TAP_STRIP_LENGTH := 30.0
 export TAP_DISTANCE := 25
 
 # Power grid, pitches in um
@@ -119,7 +123,12 @@ export HOLD_MARGIN := 16
 export HOLD_MAX_BUFFER_PERCENT := 30
 
 # Routing
-export ROUTE_LAYER_ADJUSTMENTS := M2-M3 0.2 M4-M7 0.2
+# M4 to M7 keep the platform's cut of 0.25. It had been 0.2 because placement left a fifth of the
+# tap registers west of the tables, so their read data ran back over the tables on M6 and overflowed
+# just inside the pin faces. With the registers fenced in front of the pins the tables are clear,
+# and the first route leaves only one row of one-track overflows on M6 over bank 1, which the
+# route after repair clears.
+export ROUTE_LAYER_ADJUSTMENTS := M2-M3 0.2 M4-M7 0.25
 export ROUTE_CONGESTION_ITERATIONS := 100
 export ROUTE_SETUP_MARGIN := 5
 export ROUTE_BOTTOM_LAYER := M2
