@@ -429,7 +429,11 @@ are inset 6 um from the west edge, which leaves the strip for the input
 registers. A soft placement blockage fills the gap between the two tables,
 because the placer otherwise put the table 0 tap registers there and pulled
 that table's wires round its corner, which left the last congested gcells
-of global routing.
+of global routing. From release 3.0 each table's 208 tap registers are held
+in a region 4 um wide and 30 um long in front of its read pins, reaching
+toward the middle of the core. Without it, placement left about a fifth of
+them west of the tables, and their read data ran back over the tables on
+M6, the only horizontal layer that a table leaves free (run r15).
 
 The equalizer bus enters on the south edge and leaves on the north edge in
 one column over the east part of the bank array. Its first register stage
@@ -487,9 +491,10 @@ drop of run r07 is 1.34% (9.35 mV, under a bank), and it stays under 6 mV
 in the kernel, merge and output regions. The supplies take 5.6% of M5 and
 7.0% of M6 over the die. The vias between M6 and M7 and between M8 and M9
 use a wider cut pitch than the default arrays, which break the cut spacing
-rules. Global routing keeps 20% of M4 to M7 back for the detailed router,
-against the platform's 25%. At 25%, one to four gcell edges overflow at
-the tap tables' pin faces.
+rules. Global routing keeps the platform's 25% of M4 to M7 back for the
+detailed router (20% on M2 and M3). Up to release 2.0 it kept only 20% of
+M4 to M7, because at 25% a few gcell edges overflowed just inside the tap
+tables' pin faces (run r15).
 
 Spare cells
 ~~~~~~~~~~~

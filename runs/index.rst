@@ -163,3 +163,13 @@ rehearsal.
      - 0
      - 6388
      - ``r14_trial_1_125ghz.rst``
+   * - r15
+     - 547f90d
+     - routing cut 0.25 with the tap registers fenced, routed, slack and routing passed
+     - +42.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - not read
+     - ``r15_routing_cut.rst``
