@@ -12,6 +12,76 @@ set reports $flow_dir/reports
 # The platform prices clock wires at about 51 ohm/um. The trunks are routed on M5, at 19.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+proc is_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+proc pin_name {iterm} {
+    format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+}
+
+# Clock input and output of a buffer, gate or register
+proc clock_pins {cell} {
+    set input ""
+    set output ""
+    foreach iterm [$cell getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        } elseif {[[$iterm getMTerm] getName] in {A CLK}} {
+            set input $iterm
+        }
+    }
+    list $input $output
+}
+
+proc register_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc clock_gates {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {[is_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# Leaf buffers for the registers on a gate's own net, one for each CTS_CLUSTER_SIZE of them or
+# part of it. The registers are cut into equal slices along the longer side of their box, and each
+# buffer sits at the centre of its slice.
+proc add_leaf_buffers {gate} {
+    set loads [register_loads [[$gate findITerm GCLK] getNet]]
+    set count [llength $loads]
+    if {$count == 0} {
+        return 0
+    }
+    set placed [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
+    set xs [lsort -integer [lmap entry $placed { lindex $entry 1 }]]
+    set ys [lsort -integer [lmap entry $placed { lindex $entry 2 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set slices [expr {($count + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
+    set per_slice [expr {($count + $slices - 1) / $slices}]
+    for {set first 0} {$first < $count} {incr first $per_slice} {
+        set slice [lrange $placed $first [expr {$first + $per_slice - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $slice { lindex $entry 1 }]] / [llength $slice]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $slice { lindex $entry 2 }]] / [llength $slice]}]
+        set pins [get_pins [lmap entry $slice { pin_name [lindex $entry 0] }]]
+        insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pins -location [list [microns $x] [microns $y]] \
+            -buffer_name clock_leaf -net_name clock_leaf
+    }
+    return $slices
+}
+
 # Macro clock pins
 # The tree builder would put the ten macros on a branch of their own, clocked well before the
 # registers that feed them. Their pins leave the net here and join the register tree afterwards.
@@ -29,79 +99,217 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off their nets"
 
+# Leaf buffers under the small gates
+# The builder lets a gate with up to about two clusters of registers drive them itself, which
+# leaves that branch a level short of the others. Those gates get their leaf buffers here, and the
+# builder then balances the tree with them in place.
+set small_gates 0
+set leaf_buffers 0
+foreach gate [clock_gates] {
+    if {[llength [register_loads [[$gate findITerm GCLK] getNet]]] > 2 * $::env(CTS_CLUSTER_SIZE)} continue
+    set added [add_leaf_buffers $gate]
+    if {$added} {
+        incr small_gates
+        incr leaf_buffers $added
+    }
+}
+puts "clock tree: $leaf_buffers leaf buffers under $small_gates gates of at most [expr {2 * $::env(CTS_CLUSTER_SIZE)}] registers"
+detailed_placement
+
 # Tree
-# Branches behind the 96 clock gates are balanced against the free ones
 set clock_tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -balance_levels]
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -balance_levels]
 run_hook clock_tree
 clock_tree_synthesis {*}$clock_tree_options
 
-# Macros onto the register tree
-# The tree under the macros' old net feeds only clock gates, so the registers behind them come
-# later than any of its nets. Each macro gets a driver of its own, hung on the nearest net of that
-# tree that is early enough, and buffers in front of the driver until its slow-corner arrival comes
-# within one buffer of the mean register arrival.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-proc tree_nets {net_name} {
-    set nets [list [$::block findNet $net_name]]
+# A gate that the builder still left on its registers gets its leaf buffers now
+set late_leaves 0
+foreach gate [clock_gates] {
+    incr late_leaves [add_leaf_buffers $gate]
+}
+puts "clock tree: $late_leaves leaf buffers added after the tree"
+
+# Branches
+# A branch is a gate with the registers behind it, a leaf of the registers that no gate drives, or
+# a macro with a clock driver of its own. The builder leaves the branches some ps apart. Each is
+# brought to its target in steps of a few ps by the strength and threshold voltage of its cell (the
+# gate, the leaf buffer or the macro's driver). Only the macros get delay buffers, on their own
+# nets: a buffer or a move on a shared net of the tree shifts every other branch on it, and trials
+# of that went on shifting branches that were already tuned.
+
+# Midpoint of the early and late arrival of the rising clock at a pin at the slow corner
+proc clock_arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin_name"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pins} {
+    set times [lmap pin $pins { clock_arrival $pin }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# The nets of a tree, from a net down through its buffers
+proc tree_nets {net} {
+    set nets [list $net]
     set found {}
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         lappend found $net
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![buffer_like $inst]} continue
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            if {![$iterm isInputSignal] || ![buffer_like [$iterm getInst]]} continue
+            set output [lindex [clock_pins [$iterm getInst]] 1]
+            if {$output ne ""} {
+                lappend nets [$output getNet]
             }
         }
     }
     return $found
 }
 
-# Midpoint of the early and late arrival of the rising core clock at a pin, at one corner
-proc clock_arrival {pin_name corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising core_clk arrival at $pin_name"
+# Register clock pins behind a net through buffers, up to the next gate
+proc branch_registers {net} {
+    set found {}
+    foreach tree_net [tree_nets $net] {
+        lappend found {*}[lmap iterm [register_loads $tree_net] { pin_name $iterm }]
     }
-    expr {($early + $late) / 2.0}
+    return $found
 }
 
-# Tree nets by their driver: {net x y arrival}
-proc tree_drivers {net_name} {
-    set drivers {}
-    foreach net [tree_nets $net_name] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
-            set arrival [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]" slow]
-            lappend drivers [list $net $x $y $arrival]
+# At most 16 registers, spread over the list, stand for a branch when it is timed. Each timing
+# after a change costs about 0.1 s, and the registers of one branch lie within a few ps.
+proc sample {pins} {
+    set step [expr {max(1, [llength $pins] / 16)}]
+    set sampled {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend sampled [lindex $pins $index]
+    }
+    return $sampled
+}
+
+# Mean arrival at the probes with the cell made of a master, or nothing where that master drives a
+# slower edge than the branch allows
+proc trial {cell master probes slew_limit} {
+    $cell swapMaster $master
+    if {[get_property [get_pins [pin_name [lindex [clock_pins $cell] 1]]] slew_max] > $slew_limit} {
+        return ""
+    }
+    mean_arrival $probes
+}
+
+# A master in the grid of strengths and threshold voltages, both slowest first
+proc cell_master {sizes size vt} {
+    set name [format $::env(CTS_CELL_FORMAT) [lindex $sizes $size] [lindex $::env(CTS_TUNE_VTS) $vt]]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "no cell $name for clock tuning"
+    }
+    return $master
+}
+
+# Walks a branch's cell through the grid, one or two sizes or one threshold voltage at a time, to
+# the master whose mean arrival comes closest to the target. Returns the mean.
+proc walk_cell {cell probes target sizes slew_limit} {
+    set name [[$cell getMaster] getName]
+    set size ""
+    foreach vt_index [lsearch -all $::env(CTS_TUNE_VTS) *] {
+        foreach size_index [lsearch -all $sizes *] {
+            if {[[cell_master $sizes $size_index $vt_index] getName] eq $name} {
+                set size $size_index
+                set vt $vt_index
+            }
         }
     }
-    return $drivers
+    if {$size eq ""} {
+        error "clock tuning: [$cell getName] is a $name, which is not in the grid"
+    }
+    set mean [mean_arrival $probes]
+    while {abs($mean - $target) > $::env(CTS_BALANCE_TOLERANCE)} {
+        set direction [expr {$mean < $target ? -1 : 1}]
+        set best ""
+        foreach step [list [list $direction 0] [list [expr {2 * $direction}] 0] [list 0 $direction]] {
+            set next_size [expr {$size + [lindex $step 0]}]
+            set next_vt [expr {$vt + [lindex $step 1]}]
+            if {$next_size < 0 || $next_size >= [llength $sizes]} continue
+            if {$next_vt < 0 || $next_vt >= [llength $::env(CTS_TUNE_VTS)]} continue
+            set next_mean [trial $cell [cell_master $sizes $next_size $next_vt] $probes $slew_limit]
+            if {$next_mean eq ""} continue
+            if {$best eq "" || abs($next_mean - $target) < abs([lindex $best 2] - $target)} {
+                set best [list $next_size $next_vt $next_mean]
+            }
+        }
+        $cell swapMaster [cell_master $sizes $size $vt]
+        if {$best eq "" || abs([lindex $best 2] - $target) >= abs($mean - $target)} break
+        lassign $best size vt mean
+        $cell swapMaster [cell_master $sizes $size $vt]
+    }
+    return $mean
 }
 
-set register_mean [mean_clock_arrival core_clk slow]
-set latest_hook [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
+# Takes a delay buffer out again, its loads back on the net that feeds it
+proc remove_delay {buffer} {
+    lassign [clock_pins $buffer] input output
+    set feed [$input getNet]
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+proc add_delay {cell head} {
+    lassign [$cell getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_pins [pin_name $head]] \
+        -location [list [microns $x] [microns $y]] -buffer_name macro_clock_delay -net_name macro_clock]
+    $::block findInst [get_full_name $buffer]
+}
+
+# Macros onto the register tree
+# The tree under the macros' old net feeds only clock gates, so the registers behind them come
+# later than any of its nets. Each macro gets a driver of its own, hung on the nearest net of that
+# tree that comes at least MACRO_CLOCK_LEAD ps before its target and carries no other macro's
+# driver. Its target is the mean arrival at the registers of its own unit (the bank or the tap
+# tables), with which it exchanges its paths.
 set macro_pins_by_inst {}
 set drivers_by_net {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
     dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
-    if {![dict exists $drivers_by_net $net_name]} {
-        dict set drivers_by_net $net_name [tree_drivers $net_name]
+    if {[dict exists $drivers_by_net $net_name]} continue
+    set drivers {}
+    foreach net [tree_nets [$block findNet $net_name]] {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [[$driver getInst] getLocation] x y
+            lappend drivers [list $net $x $y [clock_arrival [pin_name $driver]]]
+        }
     }
+    dict set drivers_by_net $net_name $drivers
 }
 
-set balance_report [open $reports/cts_macros.rpt w]
-puts $balance_report [format "# macro clock pins against the mean register arrival at the slow corner, %.1f ps" $register_mean]
+set branches {}
+set hooks {}
 dict for {inst_name iterms} $macro_pins_by_inst {
+    set unit [join [lrange [split $inst_name .] 0 end-2] .]
+    set unit_registers {}
+    foreach inst [$block getInsts] {
+        if {[is_flop $inst] && [string first "$unit." [$inst getName]] == 0} {
+            lappend unit_registers [pin_name [lindex [clock_pins $inst] 0]]
+        }
+    }
+    set unit_registers [sample $unit_registers]
+    set target [mean_arrival $unit_registers]
+
     set net_name [lindex [lsearch -inline -index 0 $macro_clock_pins [lindex $iterms 0]] 1]
     lassign [[lindex $iterms 0] getAvgXY] found x y
     set hook ""
@@ -109,40 +317,140 @@ dict for {inst_name iterms} $macro_pins_by_inst {
     set earliest ""
     foreach driver [dict get $drivers_by_net $net_name] {
         lassign $driver net dx dy arrival
-        if {$earliest eq "" || $arrival < [lindex $earliest 3]} { set earliest $driver }
-        if {$arrival > $latest_hook} continue
+        if {$earliest eq "" || $arrival < [lindex $earliest 3]} {
+            set earliest $driver
+        }
+        if {$arrival > $target - $::env(MACRO_CLOCK_LEAD) || $net in $hooks} continue
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
             set hook $net
             set best_distance $distance
         }
     }
-    if {$hook eq ""} { set hook [lindex $earliest 0] }
+    if {$hook eq ""} {
+        set hook [lindex $earliest 0]
+    }
+    lappend hooks $hook
     foreach iterm $iterms {
         $iterm connect $hook
     }
 
-    set pin_names [lmap iterm $iterms { format "%s/%s" $inst_name [[$iterm getMTerm] getName] }]
+    set pin_names [lmap iterm $iterms { pin_name $iterm }]
     set location [list [expr {[microns $x] - $::env(MACRO_HALO) - 1.0}] [microns $y]]
-    set head [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DRIVER) -load_pins [get_pins $pin_names] \
+    set driver [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DRIVER) -load_pins [get_pins $pin_names] \
         -location $location -buffer_name macro_clock_driver -net_name macro_clock]
-    set chain_cells [list $head]
-    estimate_parasitics -placement
-    set before [clock_arrival [lindex $pin_names 0] slow]
+    set driver [$block findInst [get_full_name $driver]]
+    set chain {}
+    set head [lindex [clock_pins $driver] 0]
+    set before [mean_arrival $pin_names]
     set arrival $before
-    while {$arrival < $register_mean - 0.5 * $::env(MACRO_CLOCK_STEP) && [llength $chain_cells] <= $::env(MACRO_CLOCK_MAX_BUFFERS)} {
-        set input [get_pins -of_objects $head -filter "direction == input"]
-        set head [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $input \
-            -location $location -buffer_name macro_clock_delay -net_name macro_clock]
-        lappend chain_cells $head
-        estimate_parasitics -placement
-        set arrival [clock_arrival [lindex $pin_names 0] slow]
+    while {$target - $arrival > 0.5 * $::env(MACRO_CLOCK_STEP) && [llength $chain] < $::env(MACRO_CLOCK_MAX_BUFFERS)} {
+        set buffer [add_delay $driver $head]
+        lappend chain $buffer
+        set head [lindex [clock_pins $buffer] 0]
+        set arrival [mean_arrival $pin_names]
     }
-    set_dont_touch $chain_cells
-    puts $balance_report [format "%-36s on %-28s %6.1f um away, %6.1f -> %6.1f ps with %d delay buffers" \
-        $inst_name [$hook getName] [microns $best_distance] $before $arrival [expr {[llength $chain_cells] - 1}]]
+    dict set branches [string map {\\ {}} $inst_name] [dict create cell $driver probes $pin_names \
+        target_pins $unit_registers sizes $::env(CTS_DRIVER_SIZES) kind macro chain $chain \
+        hook [format "%s, %.1f um away, %.1f ps before its delay buffers" [$hook getName] [microns $best_distance] $before]]
 }
+
+# Gate branches, and the leaves of the registers that no gate drives
+foreach gate [clock_gates] {
+    set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} continue
+    dict set branches [string map {\\ {}} [$gate getName]] [dict create cell $gate probes [sample $registers] \
+        sizes $::env(CTS_GATE_SIZES) kind gate chain {}]
+}
+foreach clock {core_clk cfg_clk} {
+    foreach net [tree_nets [$block findNet $clock]] {
+        set registers [register_loads $net]
+        if {[llength $registers] == 0} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        dict set branches [$leaf getName] [dict create cell $leaf \
+            probes [sample [lmap iterm $registers { pin_name $iterm }]] sizes $::env(CTS_LEAF_SIZES) kind leaf chain {}]
+    }
+}
+
+# A branch may keep the edge that the builder gave it where that is slower than CTS_MAX_SLEW, as
+# at the macros' clock pins
+foreach name [dict keys $branches] {
+    set output [lindex [clock_pins [dict get $branches $name cell]] 1]
+    dict set branches $name slew_limit [expr {max($::env(CTS_MAX_SLEW), [get_property [get_pins [pin_name $output]] slew_max])}]
+}
+
+# Tuning
+# Gates and leaves go first, to the mean register arrival of their clock, and then the macros to
+# that of their units. A macro first gains or loses delay buffers on its own net where the tuning
+# of its unit moved the target by more than half a step, and then its top delay buffer is tuned.
+# There is one pass. A second one at a tolerance of 2 ps undid more than it mended, because a gate
+# of another size loads its net differently and moves the branches beside it.
+set balance_report [open $reports/cts_balance.rpt w]
+puts $balance_report "# clock branches brought to their targets at the slow corner, ps"
+puts $balance_report [format "%-40s %-5s %7s %7s %7s %-24s %-24s %s" \
+    branch kind target before after "cell before" "cell after" delays]
+set targets {}
+foreach clock {core_clk cfg_clk} {
+    dict set targets $clock [lindex [register_latency $clock slow] 3]
+}
+set tuned_cells {}
+foreach kind {gate leaf macro} {
+    dict for {name branch} $branches {
+        if {[dict get $branch kind] ne $kind} continue
+        set cell [dict get $branch cell]
+        set probes [dict get $branch probes]
+        set before [mean_arrival $probes]
+        if {$kind eq "macro"} {
+            set target [mean_arrival [dict get $branch target_pins]]
+            set chain [dict get $branch chain]
+            set arrival $before
+            while {$target - $arrival > 0.5 * $::env(MACRO_CLOCK_STEP) && [llength $chain] < $::env(MACRO_CLOCK_MAX_BUFFERS)} {
+                set head [lindex [clock_pins [expr {[llength $chain] ? [lindex $chain end] : $cell}]] 0]
+                lappend chain [add_delay $cell $head]
+                set arrival [mean_arrival $probes]
+            }
+            while {$arrival - $target > 0.5 * $::env(MACRO_CLOCK_STEP) && [llength $chain]} {
+                remove_delay [lindex $chain end]
+                set chain [lrange $chain 0 end-1]
+                set arrival [mean_arrival $probes]
+            }
+            dict set branches $name chain $chain
+            if {[llength $chain]} {
+                set cell [lindex $chain end]
+                dict set branch sizes $::env(CTS_LEAF_SIZES)
+                dict set branch slew_limit $::env(CTS_MAX_SLEW)
+            }
+        } else {
+            with_output_to_variable text [list report_arrival -scene slow [get_pins [lindex $probes 0]]]
+            regexp {\((\S+) \^\)} $text -> clock
+            set target [dict get $targets $clock]
+        }
+        if {abs([mean_arrival $probes] - $target) <= $::env(CTS_BALANCE_TOLERANCE)} continue
+
+        set master [[$cell getMaster] getName]
+        set after [walk_cell $cell $probes $target [dict get $branch sizes] [dict get $branch slew_limit]]
+        lappend tuned_cells $cell
+        puts $balance_report [format "%-40s %-5s %7.1f %7.1f %7.1f %-24s %-24s %d%s" $name $kind \
+            $target $before $after $master [[$cell getMaster] getName] [llength [dict get $branches $name chain]] \
+            [expr {$kind eq "macro" ? " on [dict get $branch hook]" : ""}]]
+    }
+}
+puts "clock tree: [llength $tuned_cells] of [dict size $branches] branches tuned"
 close $balance_report
+
+# The repair after the tree must keep the tuned cells, the macro drivers and the delay buffers
+set kept $tuned_cells
+dict for {name branch} $branches {
+    if {[dict get $branch kind] eq "macro"} {
+        lappend kept [dict get $branch cell]
+    }
+    lappend kept {*}[dict get $branch chain]
+}
+set_dont_touch [get_cells [lmap cell [lsort -unique $kept] { $cell getName }]]
 
 # Port budgets now count from the tree
 read_clocked_constraints 1

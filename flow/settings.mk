@@ -104,14 +104,30 @@ export SPARE_MIX := sdfh=SDFHx1_ASAP7_75t_R icg=ICGx1_ASAP7_75t_R \
 export CTS_WIRE_LAYER := M5
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE := 24
 export CTS_MAX_SLEW := 60
 export CTS_MAX_SKEW := 30
-# Each macro gets a driver of its own on the tree, hooked at least MACRO_CLOCK_LEAD ps ahead of the
-# mean register arrival, and delay buffers of about MACRO_CLOCK_STEP ps until it reaches that mean
+# A leaf drives 19 registers at most, within 30 um. The output lane gates drive 38 registers and
+# the banks' update gates 57, which 19 cuts into two and three full leaves, and the other gates of
+# the balanced groups (30 to 55 registers) get leaves of 15 to 19. At 19 ohm/um and 0.17 fF/um a
+# 30 um leaf with 19 clock pins of 0.45 fF puts about 4 ps between its nearest and farthest
+# register, within the tolerance below.
+export CTS_CLUSTER_SIZE := 19
+export CTS_CLUSTER_DIAMETER := 30
+export CTS_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+# After the tree every branch (a gate, a leaf of ungated registers or a macro driver) is brought
+# within CTS_BALANCE_TOLERANCE ps of its target by its cell's size and Vt, both listed slowest first
+export CTS_BALANCE_TOLERANCE := 5
+export CTS_TUNE_VTS := $(VT_TAGS)
+export CTS_CELL_FORMAT := %s_ASAP7_75t_%s
+export CTS_GATE_SIZES := ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC
+export CTS_LEAF_SIZES := BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f
+export CTS_DRIVER_SIZES := BUFx4 BUFx6f BUFx8 BUFx12f
+# Each macro gets a driver of its own, hung on a tree net at least MACRO_CLOCK_LEAD ps ahead of the
+# mean arrival at its unit's registers, and delay buffers of about MACRO_CLOCK_STEP ps until it
+# comes within half a step of that mean
 export MACRO_CLOCK_DRIVER := BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER := BUFx2_ASAP7_75t_L
-export MACRO_CLOCK_STEP := 15
+export MACRO_CLOCK_STEP := 18
 export MACRO_CLOCK_LEAD := 60
 export MACRO_CLOCK_MAX_BUFFERS := 8
 
