@@ -15,7 +15,7 @@ CORE_PERIOD_NS := $(shell python3 -c 'import json; print(*[c["period_ns"] for c 
 export CORE_PERIOD_NS
 include scripts/checks.mk
 include flow/reports.mk
--include flow/clock.mk
+include flow/clock.mk
 
 export SYNTH_NETLIST := $(BUILD)/1_synth.v
 LOGS := $(BUILD)/logs
@@ -106,9 +106,9 @@ include flow/release.mk
 include flow/metal_eco.mk
 
 # Sign-off
-# The whole sign-off of the final layout, then on the same layout the project's own checks and the
-# timing reports with the parasitics that sign-off extracted, the hand-off views with their reading
-# by a one-instance top at SS and FF, and the footprint against release 1.0. Then the metal-only
+# The whole sign-off of the final layout, then on the same layout the project's own checks, the
+# timing reports and the clock branches with the parasitics that sign-off extracted, the hand-off
+# views with their reading by a one-instance top at SS and FF, and the footprint against release 1.0. Then the metal-only
 # rehearsal on that layout (which first holds the base to the sums of the release that it patches),
 # its comparison with the base, the scan and floorplan checks and spare report of its netlist with
 # its change list, and its own sign-off. All run, and any failing fails the target.
@@ -125,6 +125,8 @@ signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF_STEP) checks FINAL_NETLIST=$(BUILD)/6_final.v FINAL_DEF=$(BUILD)/6_final.def \
 		SCAN_NETLIST=$(BUILD)/6_final.v FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1; \
 	$(SIGNOFF_STEP) timing-reports TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_STEP) clock-report CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		CLOCK_REPORT=$(REPORTS)/clock_branches_final.rpt || status=1; \
 	$(SIGNOFF_STEP) handoff || status=1; \
 	$(SIGNOFF_STEP) handoff-check || status=1; \
 	$(SIGNOFF_STEP) footprint-check || status=1; \

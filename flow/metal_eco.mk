@@ -2,7 +2,9 @@
 
 export METAL_ECO_DIR ?= $(dir $(BUILD))metal_eco
 ECO_CASE ?= tests/cases/rehearsal.case
-export METAL_ECO_CHANGES ?= $(ECO_CASE:.case=.changes)
+ECO_BASE_RELEASE ?= 3.0
+# The change list joins the nets of one base, so it stands beside that base's sums
+export METAL_ECO_CHANGES ?= eco/rehearsal_$(ECO_BASE_RELEASE).changes
 METAL_ECO_LOGS := $(METAL_ECO_DIR)/logs
 METAL_ECO_REPORTS := $(METAL_ECO_DIR)/reports
 PYTHON_EXE ?= python3
@@ -14,7 +16,6 @@ PYTHON ?= python3
 # Base sums
 # The base must be the layout of the release that the change patches, byte for byte, as that
 # release's build recorded it. make eco-base-sums writes the file from a release build.
-ECO_BASE_RELEASE ?= 2.0
 ECO_BASE_SUMS ?= eco/base_$(ECO_BASE_RELEASE).sha256
 ECO_BASE_CHECK = sed 's| build/flow/| $(BUILD)/|' $(1) | sha256sum --check --strict
 
