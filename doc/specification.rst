@@ -598,21 +598,53 @@ place, and checks the rules above.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from LVT buffers (BUFx4 to BUFx12f, a BUFx16f at the
-root) with clusters of 24 sinks, priced with M5 wires, and bounded to 30 ps
-of skew and 60 ps of slew. The macros' clock pins are taken off the net
-before the tree is built, because the tree builder would otherwise put them
-on a tree of their own, far ahead of the registers. Each macro then gets a
-BUFx6f driver of its own, hooked onto the register tree at least 60 ps
-ahead of the mean register arrival, and BUFx2 delay buffers until it
-reaches that mean. After the tree the constraints are read again with the
-clock marked as built, so the port budgets count from the mean arrival, and
-hold is repaired at FF with SS kept and ``scan_en`` free, which covers the
-shift mode. The hold repair aims at 16 ps. The routed tree of run r11 has
-a mean latency of 252 ps at SS (151 ps at FF), a clock skew of 25.8 ps and
-a clock slew of 42.5 ps at TT. The same script on the 1.1 placement (run
-r07) gave 270 ps, a spread of 19.3 ps and 36 ps, because the tree builder
-then made 494 leaf buffers where it now makes 322.
+From release 3.0 the tree is planned around the clock gates. Each of the
+96 gates drives its registers through leaf buffers, and no gate drives a
+register directly (in 2.0, 25 gates did, the four output lane gates among
+them). A leaf takes at most 19 registers within 30 um. The sizes follow
+from the sink counts of the gates whose branches must match: an output
+lane gate drives 38 registers and a bank's update gate 57, which 19 cuts
+into two and three full leaves, and the other gates of those groups (30 to
+55 registers) get leaves of 15 to 19. At 19 ohm/um and 0.17 fF/um, a 30 um
+leaf with 19 clock pins puts about 4 ps between its nearest and farthest
+register. Gates with up to two leaves get their leaf buffers before the
+tree is built, because the builder would otherwise leave them a level
+short, and any gate still on its registers gets them afterwards.
+
+The tree itself is built from LVT buffers (BUFx4 to BUFx12f, a BUFx16f at
+the root), priced with M5 wires and bounded to 30 ps of skew and 60 ps of
+slew. The macros' clock pins are taken off the net first, because the
+builder would put them on a tree of their own far ahead of the registers.
+Each macro then gets a BUFx6f driver, hung on a tree net at least 60 ps
+ahead of the mean arrival at its own unit's registers (its bank, or the
+tap registers for a table), with BUFx2 delay buffers until it comes within
+half a step of that mean. After that every branch (a gate with its
+registers, a leaf of ungated registers, or a macro driver) is brought within
+5 ps of its target by the size and threshold voltage of its own cell. Only
+the macros get delay buffers, on their own nets, because a buffer or a move
+on a shared net of the tree shifts every other branch below it. No skew is
+given to a branch on purpose.
+
+The groups of branches that exchange paths are balanced to each other:
+the position unit's five gates, each bank's four gates with its macro, the
+eight output lane gates, and each kernel lane's four gates.
+``make clock-report`` measures them at SS. On the routed layout of release
+3.0 with the sign-off parasitics (the same layout as run r16), the core
+registers see 285.4 to 305.3 ps, a skew of 19.8 ps, and the members of the
+groups lie within 4.5 ps (position), 11.3 ps (the worst bank) and 3.6 ps
+(output lanes) of each other. The tree has 663 leaf buffers. Before the
+hold repair the same figures on placement parasitics are 15.7 ps overall
+and 5.8, 11.2 and 5.5 ps.
+
+After the tree the constraints are read again with the clock marked as
+built, so the port budgets count from the mean arrival, and hold is
+repaired at FF with SS kept and ``scan_en`` free, which covers the shift
+mode. The hold repair aims at 16 ps. Each gate's clock leads its registers
+by its place in the tree, so the gate enables are timed as a class of their
+own. Their worst path after the tree is ``eq_in_valid`` into the first
+pass-through gate (+52.2 ps), whose clock arrives at 191.7 ps against about
+306 ps at its registers, and the top gate's clock arrives about 245 ps ahead
+of the register that launches its enable.
 
 Pins
 ~~~~
