@@ -7,11 +7,10 @@ time and power it. The ports and the register map are in the Pohang-FRC
 interface document. Release 3.0 is the 1.125 GHz speed grade of release
 2.0, with the same ports, the same cycles at every port and 1.0's
 footprint, and release 2.0 stays the 1.0625 GHz part. The clock and the
-budgets below are those of 3.0. The layout figures (insertion delay,
-power, IR drop, ``scan_en`` and the top read) are still those of release
-2.0 and come from its development run r11, whose layout the release run
-r12 rebuilt byte for byte. Release 3.0's hand-off run replaces them. What
-changed for the top since 1.1 is at the end.
+budgets below are those of 3.0, and so are the layout figures (insertion
+delay, power, IR drop, ``scan_en`` and the top read), from the release run
+r16, whose layout the clean run r17 rebuilt byte for byte. What changed
+for the top since 1.1 is at the end.
 
 Views
 -----
@@ -113,16 +112,17 @@ block's origin. The M8 straps under them run east to west at the same
 pitch. The top's grid lands on the block by running its own M9 straps of
 each net straight over the block's pins of that net (same x, same width),
 which keeps every one of the 34 straps fed. The block's static drop was analysed with every M9 strap as an ideal
-source: 1.34% (9.35 mV) at the sustained workload, at a bank. The top's own
+source: 1.41% (9.89 mV) at the sustained workload at 1.125 GHz, at a bank
+(1.34% in release 2.0). The top's own
 drop adds to this, and the 3% budget of the requirements is shared between
 the two levels.
 
-Power at the sustained workload is given in the README's table. For
-release 2.0 at 1.0625 GHz the standard cells take 30.11 mW (full load),
-17.50 mW (half load) and 0.69 mW (idle), and the macros the
-specification's estimate of 28 mW. At 1.125 GHz that estimate is 29.7 mW
-(eight banks at 2.65 mW and two tables at 4.24 mW), and the standard-cell
-figures of release 3.0 come from its hand-off run, measured at 1.125 GHz.
+Power at the sustained workload is given in the README's table. In
+release 3.0 at 1.125 GHz the standard cells take 34.18 mW (full load),
+19.79 mW (half load) and 0.857 mW (idle), measured from activity at 889.9
+ps, and the macros the specification's estimate of 29.7 mW (eight banks at
+2.65 mW and two tables at 4.24 mW), 63.9 mW in all. Release 2.0 at 1.0625
+GHz took 30.11, 17.50 and 0.69 mW and 28 mW of macro estimate.
 
 Clocks and timing
 -----------------
@@ -135,10 +135,9 @@ port budget counts from the mean clock arrival at the block's registers,
 so the top balances its tree to the block's clock pins allowing for the
 block's insertion delay.
 
-The insertion figures below are those of release 2.0. Release 3.0 builds
-its tree again, and its first trial at 1.125 GHz (run r14) read a mean
-register latency of 290.7 ps at SS on the routed layout, where 2.0 read
-252 ps, so a top balanced to 2.0 must be balanced again to 3.0's views.
+The insertion figures below are those of release 3.0. Its tree is built
+again and is later than 2.0's, so a top balanced to 2.0 must be balanced
+again to 3.0's views.
 
 .. list-table:: Insertion delay from the clock pin to the registers
    :header-rows: 1
@@ -148,15 +147,16 @@ register latency of 290.7 ps at SS on the routed layout, where 2.0 read
      - ``core_clk``
      - ``cfg_clk``
    * - SS
-     - 206.4 to 255.3 ps, midpoint 230.8
-     - 48.5 to 57.5 ps, midpoint 53.0
+     - 256.7 to 291.6 ps, midpoint 274.2
+     - 63.5 to 69.3 ps, midpoint 66.4
    * - FF
-     - 129.5 to 158.2 ps, midpoint 143.9
-     - 29.9 to 37.7 ps, midpoint 33.8
+     - 149.1 to 173.8 ps, midpoint 161.5
+     - 39.5 to 44.5 ps, midpoint 42.0
 
 These are the Liberty views' figures, from the clock pin without a port
 driver. The sign-off command, which puts a BUFx2 in front of each port,
-reads a mean of 252 ps at SS and 151 ps at FF for ``core_clk``.
+reads a mean of 295.6 ps at SS and 172.3 ps at FF for ``core_clk`` (252 and
+151 ps in 2.0).
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -188,16 +188,16 @@ path (Pohang-FRC specification, section "Port budgets").
 The Liberty views fold each register's own insertion into its arcs. Timed
 with an ideal clock at the top, a port's slack then counts from the
 earliest insertion for setup and the latest for hold, which is optimistic
-by up to the insertion spread (49 ps at SS for ``core_clk`` in 2.0). The
+by up to the insertion spread (34.9 ps at SS for ``core_clk`` in 3.0). The
 hand-off check therefore also judges each port's slack less that spread.
-In release 2.0's one-instance top, every port meets its budget on both
-counts at SS and at FF. The smallest bounds are 118.5 ps for setup at SS
-(``in_``) and 6.6 ps for hold at FF (scan inputs), and the run record
-gives the table. A top that times the block flat from the netlist, the
+In release 3.0's one-instance top at 888.9 ps, every port meets its budget
+on both counts at SS and at FF. The smallest bounds are 63.0 ps for setup
+at SS (``in_``) and 11.2 ps for hold at FF (scan inputs), against 118.5 and
+6.6 ps in 2.0, and the run record gives the table. A top that times the block flat from the netlist, the
 SPEF and the resolved SDC gets the block's own figures and needs no such
 allowance. Such a top reads hold inside the block a few ps worse than the
 block alone, which is why the block repairs hold to 16 ps. After
-extraction it keeps 4.1 ps at FF, on a register port scan input.
+extraction it keeps 10.4 ps at FF, on a register port scan input.
 
 Resets
 ------
@@ -304,7 +304,10 @@ on 1.0's footprint, and INFO still reads 0x28 at 8 lanes, so firmware
 cannot tell the two releases apart by INFO. Only the core clock changes.
 The layout is built again from synthesis at the new clock, so the views of
 3.0 replace those of 2.0 as a whole, and the insertion delay, the scan
-chain list and the power figures come from 3.0's own hand-off run.
+chain list (16 chains, up to 440 flops) and the power figures come from
+3.0's own hand-off run. ``scan_en`` reaches 6,775 SE pins through a tree of
+17 levels and must settle 1,371 ps before a capture edge at SS (1,188 ps in
+2.0), which the 5 ns shift cycle leaves room for.
 
 Estimates
 ---------

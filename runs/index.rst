@@ -6,7 +6,7 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded in
-the release run r12 for the design of release 2.0 and for its metal-only
+the release run r16 for the design of release 3.0 and for its metal-only
 rehearsal.
 
 .. list-table::
@@ -173,3 +173,13 @@ rehearsal.
      - 0
      - not read
      - ``r15_routing_cut.rst``
+   * - r16
+     - 64f965e
+     - release 3.0 release run, SIGNOFF OPEN (recorded), rehearsal SIGNOFF OPEN
+     - +36.7
+     - 0
+     - +10.4
+     - 2 after repair
+     - 0
+     - 6379
+     - ``r16_release_3_0.rst``
