@@ -14,6 +14,10 @@ include tools/tools.mk
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"])')
 export CORE_PERIOD_NS
 include scripts/checks.mk
+
+# The bench's own targets read the cell models, the generated Vt models among them
+lanes6 bench-local bench-bad: $(CHECKS)/vt_models.v
+
 include flow/reports.mk
 include flow/clock.mk
 
