@@ -183,3 +183,13 @@ rehearsal.
      - 0
      - 6379
      - ``r16_release_3_0.rst``
+   * - r17
+     - eebfe5a
+     - release 3.0 clean-checkout run, record checked, SIGNOFF OPEN on the same rows
+     - +36.7
+     - 0
+     - +10.4
+     - 2 after repair
+     - 0
+     - 6379
+     - ``r17_release_3_0_check.rst``
