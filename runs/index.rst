@@ -193,3 +193,13 @@ rehearsal.
      - 0
      - 6379
      - ``r17_release_3_0_check.rst``
+   * - r18
+     - 9800767
+     - the bench's disable sweep on the r17 layout, with two scratch copies of the bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r18_disable_sweep.rst``
