@@ -16,7 +16,40 @@ export CORE_PERIOD_NS
 include scripts/checks.mk
 
 # The bench's own targets read the cell models, the generated Vt models among them
-lanes6 bench-local bench-bad: $(CHECKS)/vt_models.v
+lanes6 bench-local bench-bad bench-periods bench-period-bad: $(CHECKS)/vt_models.v
+
+# The disable run on the RTL at core periods from 850 to 1,000 ps, so at many ratios to cfg_clk.
+# Every period must pass.
+BENCH_PERIODS_PS := $(shell seq 850 5 1000) 888.88 941.18
+.PHONY: bench-periods bench-period-bad
+bench-periods: $(TB_BUILD)/pohang_frc_tb.f
+	$(if $(SIM),,$(error SIM, the simulator command, is not set))
+	@mkdir -p $(TB_BUILD)/periods
+	@passed=0; failed=""; for period in $(BENCH_PERIODS_PS); do \
+	  log=$(TB_BUILD)/periods/disable.$$period.log; \
+	  $(SIM) -f $(TB_BUILD)/pohang_frc_tb.f --top pohang_frc_tb --seed 1 +test=disable +seed=1 \
+	    +period_ns=$$(echo "$$period" | awk '{ print $$1 / 1000 }') > $$log 2>&1; \
+	  clock=$$(sed -n 's/^test .*, core_clk \([0-9]* ps\) .*/\1/p' $$log); \
+	  covered=$$(sed -n 's/^disable sweep: .*covered:\(.*\)$$/\1/p' $$log); \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    verdict=pass; passed=$$((passed + 1)); else verdict=FAIL; failed="$$failed $$period"; fi; \
+	  echo "$$period ps: run at $${clock:-no clock}, offsets covered:$${covered:- none}, $$verdict"; \
+	done; \
+	echo "$$passed of $(words $(BENCH_PERIODS_PS)) periods pass"; \
+	if [ -n "$$failed" ]; then echo "failed at:$$failed ps"; exit 1; fi
+
+# A run without a core period, or with none usable, must stop instead of taking a period of its own
+bench-period-bad: $(TB_BUILD)/pohang_frc_tb.f
+	$(if $(SIM),,$(error SIM, the simulator command, is not set))
+	@mkdir -p $(TB_BUILD)/logs
+	@for trial in none:: zero:+period_ns=0:'shorter than'; do \
+	  name=$${trial%%:*}; option=$$(echo $$trial | cut -d: -f2); reason=$${trial##*:}; \
+	  log=$(TB_BUILD)/logs/pohang_frc_tb.period_$$name.log; \
+	  $(SIM) -f $(TB_BUILD)/pohang_frc_tb.f --top pohang_frc_tb --seed 1 +test=idle +seed=1 $$option > $$log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $$log || ! grep -q "^BENCH FAIL .*$${reason:-no core period given}" $$log; then \
+	    echo "FAIL bench-period-bad: the run with period $$name was not stopped (see $$log)"; exit 1; fi; \
+	  echo "pass bench-period-bad: the run with period $$name was stopped"; \
+	done
 
 include flow/reports.mk
 include flow/clock.mk
