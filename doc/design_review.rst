@@ -11,7 +11,8 @@ of two, the crossing of the core reset into the register port and the
 power-up order) were reviewed again in the same way, against the
 requirements and the specification documents only, which gave DR-9 to
 DR-13. DR-14 and DR-15 are faults that later tests and timing reports
-found in the specification. The plan of release 1.1 (spare cells in the
+found in the specification. DR-16 is a fault that the sign-off command
+found in the testbench at 1.125 GHz. The plan of release 1.1 (spare cells in the
 base, 1.0's footprint kept, a metal-only fix rehearsed) was read once for
 faults between the flow, the tools and the checks, against the released
 flow and the built 1.0 database, which gave DR-R1 to DR-R5. The plan of
@@ -213,6 +214,20 @@ DR-G1 to DR-G6.
        the time before a capture edge that ``scan_en`` must settle.
      - ``make timing-reports`` (scan_en arrival at every SE pin at SS and
        FF), run r05, and run r07 on the 1.1 layout (13 levels, 1,011 ps).
+   * - DR-16
+     - serious
+     - The bench rounded its half period twice, so 888.88 ps ran as 890 ps,
+       and took 941.2 ps when no period was given. Its disable sweep
+       shifted the frame's start by one of five fixed amounts, and at 890
+       ps no trial let the disable act 5 cycles after a frame's last beat,
+       so the disable run of release 3.0 failed although every trial was
+       bit-exact. Given 890, 910, 915 or 970 ps (run as 892, 912, 916 and
+       972 ps) it missed an offset too.
+     - The bench of release 3.1 draws the core clock within 1 ps of the
+       period given, stops without one, and plans each disable trial from
+       the two periods so that its request rises in the trial's cycle.
+     - ``make bench-periods`` (33 periods from 850 to 1,000 ps, every one
+       passing), ``make bench-period-bad``, runs r18 and r19.
    * - DR-R1
      - serious
      - Spare scan flops present when the chains are stitched: the

@@ -4,13 +4,15 @@ Pohang-FRC integration notes
 Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
-interface document. Release 3.0 is the 1.125 GHz speed grade of release
+interface document. Release 3.1 is the 1.125 GHz speed grade of release
 2.0, with the same ports, the same cycles at every port and 1.0's
-footprint, and release 2.0 stays the 1.0625 GHz part. The clock and the
-budgets below are those of 3.0, and so are the layout figures (insertion
-delay, power, IR drop, ``scan_en`` and the top read), from the release run
-r16, whose layout the clean run r17 rebuilt byte for byte. What changed
-for the top since 1.1 is at the end.
+footprint, and release 2.0 stays the 1.0625 GHz part. Release 3.1 has the
+layout and views of release 3.0, byte for byte, and differs from it only
+in its testbench. The clock and the budgets below are those of 3.0 and
+3.1, and so are the layout figures (insertion delay, ``scan_en`` and the
+top read), from the release run r16, whose layout the runs r17 and r19
+rebuilt byte for byte. The power and IR figures come from the release run
+r19 of 3.1. What changed for the top since 1.1 is at the end.
 
 Views
 -----
@@ -112,22 +114,24 @@ block's origin. The M8 straps under them run east to west at the same
 pitch. The top's grid lands on the block by running its own M9 straps of
 each net straight over the block's pins of that net (same x, same width),
 which keeps every one of the 34 straps fed. The block's static drop was analysed with every M9 strap as an ideal
-source: 1.41% (9.89 mV) at the sustained workload at 1.125 GHz, at a bank
-(1.34% in release 2.0). The top's own
+source: 1.42% (9.91 mV) at the sustained workload at 1.125 GHz, at a bank
+(1.34% in release 2.0, run r19 for 3.1). The top's own
 drop adds to this, and the 3% budget of the requirements is shared between
 the two levels.
 
 Power at the sustained workload is given in the README's table. In
-release 3.0 at 1.125 GHz the standard cells take 34.18 mW (full load),
-19.79 mW (half load) and 0.857 mW (idle), measured from activity at 889.9
-ps, and the macros the specification's estimate of 29.7 mW (eight banks at
-2.65 mW and two tables at 4.24 mW), 63.9 mW in all. Release 2.0 at 1.0625
+release 3.1 at 1.125 GHz the standard cells take 34.40 mW (full load),
+19.82 mW (half load) and 0.857 mW (idle), measured from activity at 888 ps
+(run r19), and the macros the specification's estimate of 29.7 mW (eight
+banks at 2.65 mW and two tables at 4.24 mW), 64.1 mW in all. The same
+layout measured from activity at 890 ps in release 3.0 gave 34.18, 19.79
+and 0.857 mW. Release 2.0 at 1.0625
 GHz took 30.11, 17.50 and 0.69 mW and 28 mW of macro estimate.
 
 Clocks and timing
 -----------------
 
-``core_clk`` runs at 1.125 GHz (888.9 ps) in release 3.0 and at
+``core_clk`` runs at 1.125 GHz (888.9 ps) in releases 3.0 and 3.1 and at
 1.0625 GHz (941.2 ps) in release 2.0. ``cfg_clk`` stays at 4.0 ns, and the
 two are asynchronous, now 4.5 core cycles to a configuration cycle. The
 uncertainty is the same at either speed (28 ps setup, 8 ps hold). Each
@@ -308,6 +312,15 @@ chain list (16 chains, up to 440 flops) and the power figures come from
 3.0's own hand-off run. ``scan_en`` reaches 6,775 SE pins through a tree of
 17 levels and must settle 1,371 ps before a capture edge at SS (1,188 ps in
 2.0), which the 5 ns shift cycle leaves room for.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 signed off. Its layout, views, netlist and
+constraints are those of 3.0 to the byte, and INFO reads 0x28 as before.
+Only the testbench changed, so that it runs the constraints' core period
+and reaches every offset of its disable sweep at any clock ratio. A top
+that has integrated 3.0 takes 3.1 without change.
 
 Estimates
 ---------

@@ -400,10 +400,11 @@ the saturation flags tests for a revision of at least 1.
      - 2
      - both flags as above, with the low limit exact at every SHIFT. INFO
        reads 0x28 at 8 lanes.
-   * - 3.0
+   * - 3.0, 3.1
      - 2
      - as 2.0, at 1.125 GHz. The register map and flags are unchanged, so
-       INFO does not tell 3.0 from 2.0.
+       INFO does not tell 3.0 or 3.1 from 2.0. Release 3.1 has the layout
+       of 3.0.
 
 Enable, clear sweep and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -755,14 +755,28 @@ expected data in ``tests/cases/``. The self-checking testbench
 independently of the RTL. Its runs are listed in the design review document
 and in ``design.json``.
 
-The bench is locked as it stands in release 2.0, and the sign-off command
-runs it at the core period of ``design.json``, which it passes as
-``+period_ns``. At 1.125 GHz its disable run fails for a reason of its own
-(run r14). The run's fill loop never raises the disable request in a
-frame's last beat, so offset 5 of its sweep stays uncovered. Every frame
-that it cut or kept whole was bit-exact, and the delay of the disable kept
-within the bench's own rule of one cycle of spread. The run stands as an
-open item, with coverage and mutants, which need every run to pass.
+The sign-off command runs the bench at the core period of ``design.json``,
+which it passes as ``+period_ns``, and a run without that argument stops.
+Both clocks are drawn on a 1 ps grid. The core clock takes the even number
+of picoseconds nearest to the period given, in two even halves (888 ps for
+888.88 ps), and every ``cfg_clk`` edge falls on an odd picosecond, so the
+edges of the two domains never coincide. The first line of each run's log
+gives the period that it used.
+
+The disable run raises the CTRL write that clears ``enable`` once in every
+cycle from 20 cycles before a frame's last beat to 12 cycles after it, then
+fills any of the offsets 0 to 10 (the cycle after the last beat in which
+the disable acts) that the sweep did not reach. A request can only rise at a
+``cfg_clk`` falling edge, so where it falls against the frame depends on
+the ratio of the two clocks. Each trial therefore picks its edge first,
+works out from the two periods the core cycle in which that edge falls, and
+starts the frame so that its last beat lies the trial's offset before that
+cycle. The bench then checks that the request rose in the planned cycle.
+Up to release 3.0 the bench shifted the frame's start by one of five fixed
+amounts instead, which reaches every offset only at some ratios. At
+888.88 ps, about 4.5 core cycles to a ``cfg_clk`` cycle, offset 5 was never
+reached (run r18). With planned trials the disable run covered every offset
+at each of 33 periods from 850 to 1,000 ps (run r19).
 
 Change record
 -------------
@@ -801,3 +815,9 @@ Change record
        with the port delays, uncertainties, ``cfg_clk`` and scan shift of
        2.0, and the macro estimates for IR scale to 2.65 mW and 4.24 mW.
        The footprint is that of 1.0.
+   * - 3.1
+     - The layout of 3.0, unchanged to the byte, signed off with the
+       testbench corrected: the core clock runs at the period of the
+       constraints to within 1 ps, a run without a period stops, and each
+       disable trial is planned from the two periods. There is no change of
+       RTL, model, cases, constraints or flow.

@@ -6,7 +6,7 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded in
-the release run r16 for the design of release 3.0 and for its metal-only
+the release run r19 for the design of release 3.1 and for its metal-only
 rehearsal.
 
 .. list-table::
@@ -203,3 +203,13 @@ rehearsal.
      - not run
      - not run
      - ``r18_disable_sweep.rst``
+   * - r19
+     - 0e15a5a
+     - release 3.1 release run, SIGNOFF PASS (recorded), rehearsal SIGNOFF PASS
+     - +36.7
+     - 0
+     - +10.4
+     - 2 after repair
+     - 0
+     - 6379
+     - ``r19_release_3_1.rst``

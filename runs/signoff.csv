@@ -5,8 +5,8 @@ pohang_frc,bench_lanes,8
 pohang_frc,bench_latency_cycles,9
 pohang_frc,bench_out_saturated_cycles,1
 pohang_frc,bench_passthrough_cycles,2
-pohang_frc,bench_window_end_ns,38109.4
-pohang_frc,bench_window_start_ns,37187.4
+pohang_frc,bench_window_end_ns,38054.8
+pohang_frc,bench_window_start_ns,37135.4
 pohang_frc,cell_area_um2,6379.36
 pohang_frc,core_area_um2,18383.5
 pohang_frc,die_area_um2,19475.2
@@ -16,7 +16,7 @@ pohang_frc,frame_cycles_over_ideal,0
 pohang_frc,hold_slack_ns,0.010379
 pohang_frc,max_delays_ns,0.88888
 pohang_frc,period_ns,0.88888
-pohang_frc,power_mw,119.685
+pohang_frc,power_mw,119.916
 pohang_frc,setup_slack_ns,0.036718
 pohang_frc,synth_cells,34373
 pohang_frc,timed_endpoints,30034
@@ -27,8 +27,8 @@ pohang_frc_rehearsal,bench_lanes,8
 pohang_frc_rehearsal,bench_latency_cycles,9
 pohang_frc_rehearsal,bench_out_saturated_cycles,1
 pohang_frc_rehearsal,bench_passthrough_cycles,2
-pohang_frc_rehearsal,bench_window_end_ns,38109.4
-pohang_frc_rehearsal,bench_window_start_ns,37187.4
+pohang_frc_rehearsal,bench_window_end_ns,38054.8
+pohang_frc_rehearsal,bench_window_start_ns,37135.4
 pohang_frc_rehearsal,cell_area_um2,6379.36
 pohang_frc_rehearsal,core_area_um2,18383.5
 pohang_frc_rehearsal,die_area_um2,19475.2
@@ -38,7 +38,7 @@ pohang_frc_rehearsal,frame_cycles_over_ideal,0
 pohang_frc_rehearsal,hold_slack_ns,0.010387
 pohang_frc_rehearsal,max_delays_ns,0.88888
 pohang_frc_rehearsal,period_ns,0.88888
-pohang_frc_rehearsal,power_mw,119.687
+pohang_frc_rehearsal,power_mw,119.918
 pohang_frc_rehearsal,setup_slack_ns,0.036718
 pohang_frc_rehearsal,synth_cells,34373
 pohang_frc_rehearsal,timed_endpoints,30038
