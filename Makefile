@@ -38,11 +38,12 @@ bench-periods: $(TB_BUILD)/pohang_frc_tb.f
 	echo "$$passed of $(words $(BENCH_PERIODS_PS)) periods pass"; \
 	if [ -n "$$failed" ]; then echo "failed at:$$failed ps"; exit 1; fi
 
-# A run without a core period, or with none usable, must stop instead of taking a period of its own
+# A run without a core period, or with one too short or too long to use, must stop instead of
+# taking a period of its own
 bench-period-bad: $(TB_BUILD)/pohang_frc_tb.f
 	$(if $(SIM),,$(error SIM, the simulator command, is not set))
 	@mkdir -p $(TB_BUILD)/logs
-	@for trial in none:: zero:+period_ns=0:'shorter than'; do \
+	@for trial in none:: zero:+period_ns=0:'shorter than' long:+period_ns=5000000:'too long'; do \
 	  name=$${trial%%:*}; option=$$(echo $$trial | cut -d: -f2); reason=$${trial##*:}; \
 	  log=$(TB_BUILD)/logs/pohang_frc_tb.period_$$name.log; \
 	  $(SIM) -f $(TB_BUILD)/pohang_frc_tb.f --top pohang_frc_tb --seed 1 +test=idle +seed=1 $$option > $$log 2>&1; \

@@ -772,11 +772,17 @@ the ratio of the two clocks. Each trial therefore picks its edge first,
 works out from the two periods the core cycle in which that edge falls, and
 starts the frame so that its last beat lies the trial's offset before that
 cycle. The bench then checks that the request rose in the planned cycle.
+Where the edge falls within the core cycle decides whether the request's
+synchronizer takes one cycle more, so successive trials also step that
+place by 0.618 of a core cycle, which spreads them evenly over the cycle.
+A trial takes, of the edges within one frame's length of the first that
+fits, the one nearest its place. At a ratio of exactly 4 (1,000 ps) every
+edge falls at the same place, and only one of the two delays can occur.
 Up to release 3.0 the bench shifted the frame's start by one of five fixed
 amounts instead, which reaches every offset only at some ratios. At
 888.88 ps, about 4.5 core cycles to a ``cfg_clk`` cycle, offset 5 was never
 reached (run r18). With planned trials the disable run covered every offset
-at each of 33 periods from 850 to 1,000 ps (run r19).
+at each of 33 periods from 850 to 1,000 ps (run r21).
 
 Change record
 -------------
