@@ -225,9 +225,10 @@ DR-G1 to DR-G6.
        972 ps) it missed an offset too.
      - The bench of release 3.1 draws the core clock within 1 ps of the
        period given, stops without one, and plans each disable trial from
-       the two periods so that its request rises in the trial's cycle.
+       the two periods so that its request rises in the trial's cycle,
+       with successive requests stepped across the core cycle.
      - ``make bench-periods`` (33 periods from 850 to 1,000 ps, every one
-       passing), ``make bench-period-bad``, runs r18 and r19.
+       passing), ``make bench-period-bad``, runs r18, r19 and r21.
    * - DR-R1
      - serious
      - Spare scan flops present when the chains are stitched: the

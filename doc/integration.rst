@@ -10,9 +10,9 @@ footprint, and release 2.0 stays the 1.0625 GHz part. Release 3.1 has the
 layout and views of release 3.0, byte for byte, and differs from it only
 in its testbench. The clock and the budgets below are those of 3.0 and
 3.1, and so are the layout figures (insertion delay, ``scan_en`` and the
-top read), from the release run r16, whose layout the runs r17 and r19
-rebuilt byte for byte. The power and IR figures come from the release run
-r19 of 3.1. What changed for the top since 1.1 is at the end.
+top read), from the release run r16, whose layout the runs r17, r19, r20
+and r21 rebuilt byte for byte. The power and IR figures come from the
+release run r21 of 3.1. What changed for the top since 1.1 is at the end.
 
 Views
 -----
@@ -115,14 +115,14 @@ pitch. The top's grid lands on the block by running its own M9 straps of
 each net straight over the block's pins of that net (same x, same width),
 which keeps every one of the 34 straps fed. The block's static drop was analysed with every M9 strap as an ideal
 source: 1.42% (9.91 mV) at the sustained workload at 1.125 GHz, at a bank
-(1.34% in release 2.0, run r19 for 3.1). The top's own
+(1.34% in release 2.0, run r21 for 3.1). The top's own
 drop adds to this, and the 3% budget of the requirements is shared between
 the two levels.
 
 Power at the sustained workload is given in the README's table. In
 release 3.1 at 1.125 GHz the standard cells take 34.40 mW (full load),
 19.82 mW (half load) and 0.857 mW (idle), measured from activity at 888 ps
-(run r19), and the macros the specification's estimate of 29.7 mW (eight
+(run r21), and the macros the specification's estimate of 29.7 mW (eight
 banks at 2.65 mW and two tables at 4.24 mW), 64.1 mW in all. The same
 layout measured from activity at 890 ps in release 3.0 gave 34.18, 19.79
 and 0.857 mW. Release 2.0 at 1.0625

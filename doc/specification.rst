@@ -825,5 +825,6 @@ Change record
      - The layout of 3.0, unchanged to the byte, signed off with the
        testbench corrected: the core clock runs at the period of the
        constraints to within 1 ps, a run without a period stops, and each
-       disable trial is planned from the two periods. There is no change of
-       RTL, model, cases, constraints or flow.
+       disable trial is planned from the two periods, with successive
+       requests stepped across the core cycle. There is no change of RTL,
+       model, cases, constraints or flow.

@@ -6,7 +6,7 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded in
-the release run r19 for the design of release 3.1 and for its metal-only
+the release run r21 for the design of release 3.1 and for its metal-only
 rehearsal.
 
 .. list-table::
@@ -205,6 +205,26 @@ rehearsal.
      - ``r18_disable_sweep.rst``
    * - r19
      - 0e15a5a
+     - first bench correction, release run, SIGNOFF PASS (recorded), rehearsal SIGNOFF PASS
+     - +36.7
+     - 0
+     - +10.4
+     - 2 after repair
+     - 0
+     - 6379
+     - ``r19_bench_correction.rst``
+   * - r20
+     - efdba3d
+     - first bench correction, clean-checkout run, record checked, SIGNOFF PASS
+     - +36.7
+     - 0
+     - +10.4
+     - 2 after repair
+     - 0
+     - 6379
+     - ``r19_bench_correction.rst``
+   * - r21
+     - ee2a75f
      - release 3.1 release run, SIGNOFF PASS (recorded), rehearsal SIGNOFF PASS
      - +36.7
      - 0
@@ -212,4 +232,4 @@ rehearsal.
      - 2 after repair
      - 0
      - 6379
-     - ``r19_release_3_1.rst``
+     - ``r21_release_3_1.rst``

@@ -1,13 +1,16 @@
-r19: release 3.1, the 3.0 layout signed off with the bench corrected
-=====================================================================
+r19 and r20: the bench's first correction, signed off on the 3.0 layout
+=======================================================================
 
 Release 3.0 ended SIGNOFF OPEN on one bench run, the disable run at
 888.88 ps, and on coverage, mutants and the gate-level runs that need it.
 Run r18 traced that to the bench. Release 3.1 keeps the RTL, model, cases,
 constraints, flow and layout of 3.0 and corrects the bench in two places.
-The release run built commit 0e15a5a from a clean clone with an empty
-build folder and ran ``make signoff SIGNOFF_ARGS=--record`` there (1,768 s,
-8 threads for the layout).
+This record covers the first correction. Run r19 built commit 0e15a5a from
+a clean clone with an empty build folder and ran ``make signoff
+SIGNOFF_ARGS=--record`` there (1,768 s, 8 threads for the layout), and run
+r20 checked it from a clean checkout. A probe afterwards found two faults
+in the sweep's retries and phases, which the bench of run r21 corrects, so
+3.1 is released from r21 and not from these runs.
 
 .. code-block:: text
 
@@ -65,7 +68,7 @@ Before and after
 ----------------
 
 The 3.0 bench was run from a checkout of commit 0ce7ee4 outside the
-project, the 3.1 bench with ``make bench-periods`` and the same loop at
+project, the corrected one with ``make bench-periods`` and the same loop at
 other seeds. All runs are on the RTL. The 33 periods are 850 to 1,000 ps
 in steps of 5 ps, plus 888.88 and 941.18 ps.
 
@@ -75,7 +78,7 @@ in steps of 5 ps, plus 888.88 and 941.18 ps.
 
    * - item
      - bench of 3.0
-     - bench of 3.1
+     - first correction
    * - core_clk in the bench for 888.88 ps
      - 890 ps
      - 888 ps
@@ -141,6 +144,42 @@ The run renewed ``runs/signoff.csv``. Only three figures of each
 configuration moved: ``power_mw`` from 119.685 to 119.916 (rehearsal
 119.687 to 119.918), and the workload's window from 37,187.4 to
 38,109.4 ns to 37,135.4 to 38,054.8 ns, both for the faster bench clock.
+
+Clean-checkout run r20
+----------------------
+
+Commit efdba3d (commit 1dfd50a, which holds this record and the renewed
+``runs/signoff.csv``, with ``releases.txt`` listing it) was cloned clean and
+built with ``make signoff`` without recording (2,705 s, on a machine shared
+with the next release run and CI). It gave the same DEF and GDS bytes and
+passed the record check without renewing it:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc_rehearsal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+What the probe found
+--------------------
+
+A probe of the bench, run on a scratch copy with each trial's edge and
+place printed, found two faults in this correction and no case where a bad
+design would pass:
+
+- A retry of the fill loop asked for a later edge, but the planning loop
+  then kept going until the frame fitted, so every retry took the same edge
+  as the first try. The fill loop never ran in any run, since the sweep
+  itself covered every offset.
+- Each trial's place in the core cycle was left to the trial's start. That
+  place decides whether the request's synchronizer takes a cycle more, and
+  at 886 ps seeds 1 to 4 saw only the shorter delay (seeds 5 to 8 saw both).
+
+It also showed that a period of 4.29 ms or more overflowed the bench's
+period in picoseconds, and that at 110 ps and below the sweep's fixed range
+no longer reaches a cut frame. Run r21 gives the changes that followed.
 
 Not run here
 ------------
