@@ -233,3 +233,13 @@ rehearsal.
      - 0
      - 6379
      - ``r21_release_3_1.rst``
+   * - r22
+     - 4e137c5
+     - release 3.1 clean-checkout run, record checked, SIGNOFF PASS, rehearsal SIGNOFF PASS
+     - +36.7
+     - 0
+     - +10.4
+     - 2 after repair
+     - 0
+     - 6379
+     - ``r21_release_3_1.rst``

@@ -125,6 +125,27 @@ clean run r17 of 3.0. The rehearsal kept every cell (0 of 96,292 added,
 removed, moved or resized) with the M1, V7, M8, V8 and M9 masks
 unchanged.
 
+Clean-checkout run r22
+----------------------
+
+Commit 4e137c5 (the release commit 6f403fd, which holds this record, with
+``releases.txt`` and the README listing it) was cloned clean and built with
+``make signoff`` without recording (1,910 s, alone on the machine). It gave
+the same DEF and GDS bytes, the same disable sweep (33 trials, 15 cut,
+every offset, delays 6 to 7) and every own check passing, and passed the
+record check without renewing it:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc_rehearsal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make release-views RELEASE=3.1`` then built the views from 6f403fd in
+84 s, with the DEF and GDS sums above and the hand-off sums of r17.
+
 Not run here
 ------------
 
