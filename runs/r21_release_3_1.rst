@@ -145,6 +145,9 @@ record check without renewing it:
 
 ``make release-views RELEASE=3.1`` then built the views from 6f403fd in
 84 s, with the DEF and GDS sums above and the hand-off sums of r17.
+CI (``.ci/run``) passed its 11 steps with an empty HOME on clean clones of
+ee2a75f, the release run's commit, and of 5bf7a82, which adds the record of
+r22 (317 s, alone on the machine).
 
 Not run here
 ------------
