@@ -33,3 +33,10 @@ clock-report-bad: $(BUILD)/detail_place.odb $(BUILD)/cts.odb
 	$(call clock_report_failure,no_tree,CLOCK_DB=$(BUILD)/detail_place.odb,core_clk has no tree)
 	$(call clock_report_failure,missing_spef,CLOCK_DB=$(BUILD)/cts.odb CLOCK_SPEF=$(CLOCK_BAD)/missing.spef,no SPEF at)
 	@echo "the clock report fails on a database without a tree and on a missing SPEF, as it must"
+
+# The tree builder's own tree on the same placement, a reference for the planned tree, and the
+# planned tree before its repair, each as a DEF for the power breakdown
+.PHONY: cts-reference
+cts-reference: $(BUILD)/cts.odb flow/cts_reference.tcl
+	$(LAYOUT) flow/cts_reference.tcl > $(BUILD)/logs/cts_reference.log 2>&1 || { tail -20 $(BUILD)/logs/cts_reference.log; exit 1; }
+	@cat $(BUILD)/reports/cts_reference.rpt

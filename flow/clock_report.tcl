@@ -203,8 +203,8 @@ dict for {name times} $macro_arrivals {
 }
 
 # Groups of branches that exchange paths
-# The position unit's gates, each bank's gates with its macro, the output lane gates and each
-# kernel lane's pipeline gates
+# The position unit's gates, each bank's gates with its macro, the output lane gates, each
+# kernel lane's pipeline gates and the saturation registers
 set groups {}
 foreach name [dict keys $branches] {
     if {[string match u_position.* $name]} {
@@ -220,6 +220,27 @@ foreach name [dict keys $branches] {
 dict for {name times} $macro_arrivals {
     if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} $name -> bank]} {
         dict lappend groups "bank $bank" $name
+    }
+}
+
+# Saturation status: the clip registers of the banks and the output, and the two STATUS flags
+# that capture them, against the output lane gates whose registers launch the output's clip
+set saturation_times {}
+dict for {name data} $branches {
+    foreach iterm [dict get $data registers] time [dict get $data times] {
+        if {[regexp {(update_clipped|^u_output\.clipped|saturated_flag)} [short_name [[$iterm getInst] getName]]]} {
+            lappend saturation_times $time
+        }
+    }
+}
+if {[llength $saturation_times] == 0} {
+    error "no saturation register found"
+}
+dict set macro_arrivals "saturation registers" $saturation_times
+dict lappend groups saturation "saturation registers"
+foreach name [dict keys $branches] {
+    if {[regexp {^u_output\.g_lane\[\d+\]\.u_lane_gate$} $name]} {
+        dict lappend groups saturation $name
     }
 }
 

@@ -197,6 +197,21 @@ CHECK_POWER_RATIO = $(PYTHON) scripts/check_power_ratio.py --simulator "$(SIM_NE
 check-power-ratio: check-simulator $(CHECKS)/vt_models.v
 	$(CHECK_POWER_RATIO) --def $(FINAL_DEF) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) --work $(CHECKS)/power_ratio
 
+# Power by group, unit and clock tree level, from the power check's runs of the same logic.
+# A layout that was not simulated (a trial tree) takes each net's activity by name, and each clock
+# tree net that of the net above its buffers.
+BREAKDOWN_DEF ?= $(FINAL_DEF)
+BREAKDOWN_SPEF ?= $(FINAL_SPEF)
+BREAKDOWN_ACTIVITY ?= $(CHECKS)/power_ratio
+BREAKDOWN_LABEL ?= $(DESIGN_TOP)
+BREAKDOWN_WORK ?= $(CHECKS)/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --label "$(BREAKDOWN_LABEL)" --def $(BREAKDOWN_DEF) \
+		$(if $(BREAKDOWN_SPEF),--spef $(BREAKDOWN_SPEF)) --activity $(BREAKDOWN_ACTIVITY) --openroad "$(POWER_TOOL)" \
+		--lef $(CHECK_LEFS) --work $(BREAKDOWN_WORK) $(BREAKDOWN_OPTIONS)
+
 # Bad design, whose data path clock gates are held open, so that idle clocks most flops
 $(CHECKS)/bad/power_ratio.def: FORCE
 	@mkdir -p $(dir $@)
