@@ -745,6 +745,120 @@ the nearest to 48,000, and ``LANES`` is 8. The kernel came out at about
 12,700 cells against the 15,000 estimated, which accounts for most of the
 difference.
 
+Power
+-----
+
+Power is the standard-cell power at the typical corner that the project's
+power check (``make check-power-ratio``) gives for the routed netlist, with
+the parasitics that sign-off extracts at TT and the activity of three runs
+of the locked testbench on that netlist: the sustained workload (full
+load), a frame in every other slot (half load) and idle. Each run's
+activity is taken over the window that the testbench prints. The macros
+are left out, because their views give a flat estimate that does not
+follow the activity. ``make power-breakdown`` splits the same figures by
+group, by unit and by clock tree level, and gives for each the part that
+does not follow the load, twice the half-load figure less the full-load
+one. A comparison between releases holds only where both were measured
+this way. Release 2.0 was measured by rebuilding it from its commit and
+running the same testbench on its netlist at its own period (942 ps on the
+testbench's grid for 941.17 ps).
+
+.. list-table:: Standard-cell power by group, mW (breakdown run r23)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - group
+     - 2.0 full
+     - 2.0 half
+     - 2.0 idle
+     - 3.1 full
+     - 3.1 half
+     - 3.1 idle
+   * - clock network
+     - 4.212
+     - 2.817
+     - 0.279
+     - 5.996
+     - 3.818
+     - 0.399
+   * - registers
+     - 12.711
+     - 7.326
+     - 0.371
+     - 14.076
+     - 8.058
+     - 0.400
+   * - combinational logic
+     - 13.240
+     - 7.353
+     - 0.036
+     - 14.267
+     - 7.945
+     - 0.058
+   * - power check (groups rounded by the timer)
+     - 30.110
+     - 17.500
+     - 0.686
+     - 34.400
+     - 19.820
+     - 0.857
+
+Scaled by 941.17 / 888.88, 2.0's clock network would draw 4.46 mW, so 3.1's
+tree takes 1.54 mW more at full load, its registers 0.62 mW more and its
+logic 0.16 mW more. Leakage is 0.05 mW of the full-load figure at TT. The
+part that does not follow the load is 5.30 mW in 3.1 and 4.83 mW in 2.0
+(5.11 mW scaled), most of it the pass-through bus, whose valid runs at the
+same rate in every run (3.32 mW), and the tree above the gates.
+
+Release 3.2 aims at the power that 3.1 spends without need, with these
+targets, all measured as above:
+
+.. list-table:: Power targets of release 3.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - target
+   * - full load
+     - at most 95% of 3.1's, 32.7 mW. The aim is 2.0's figure scaled to
+       the clock, 31.9 mW.
+   * - half load
+     - at most 3.1's figure less half of the full-load saving (18.96 mW at
+       32.7 mW), and at most 60% of full load
+   * - idle
+     - at most 3.1's 0.857 mW, and at most 15% of full load
+   * - SLVT cells
+     - no more than 3.1's 3,641, and at most 28%
+
+The breakdown names these sources, each with the saving that it should
+give at full load:
+
+- The planned tree drives each large gate's leaves through a level of 103
+  buffers (0.92 mW with their nets), and its 653 leaf buffers carry 10
+  registers on average against a limit of 19 (3.71 mW). A buffer switches
+  nearly the same energy whatever its load. On 3.1's placement the
+  builder's own tree, which has no such level and 248 leaves, drew
+  0.83 mW less in the clock network than the planned tree, both before
+  repair. A tree whose gates drive their leaves directly, with leaves
+  sized by load, should save about 0.9 mW.
+- 157 registers of the register unit run on the free clock and draw
+  0.29 mW at every load, 34% of idle. Most of them load only on a register
+  access or a frame start, and gating those should save about 0.25 mW at
+  full load, half load and idle alike. Every other gate follows its
+  stage's valid. The top gate and the two pass-through gates stay open
+  between frames at half load, the first because the macros' clocks hang
+  under it and the others because the bus has its own valid.
+- Threshold voltage gives little at the power corner. Leakage is 0.05 mW in
+  all, so moving cells to a slower flavour saves at most some of that and
+  a little internal energy.
+- Downsizing on paths with slack to spare should take a share of the
+  logic's 14.3 mW, not known before the trial.
+
+The tree and the gates should give about 1.15 mW of the 1.72 mW that the
+target needs. Whether downsizing and threshold voltage give the rest was
+not known before the trial. The aim of 31.9 mW needs 2.5 mW, more than the
+named sources are expected to give.
+
 Verification
 ------------
 
