@@ -10,6 +10,7 @@ module frc_csr #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        request,
     input  wire        request_write,
     input  wire [11:0] request_address,
@@ -69,6 +70,8 @@ module frc_csr #(
     localparam [1:0] SERVE_TABLE_END = 2'b11;
 
     wire        request_sync;
+    wire        copy_clk;
+    wire        acknowledge_clk;
 
     reg         copy_write;
     reg  [11:0] copy_address;
@@ -107,12 +110,17 @@ module frc_csr #(
 
     // Request copy
     // No reset is needed, because every access starts from a fresh copy.
-    always @(posedge clk) begin
-        if (serve_start) begin
-            copy_write   <= request_write;
-            copy_address <= request_address;
-            copy_data    <= request_data;
-        end
+    clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (serve_start),
+        .test_enable (test_enable),
+        .gated_clk   (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        copy_write   <= request_write;
+        copy_address <= request_address;
+        copy_data    <= request_data;
     end
 
     // Address decode
@@ -220,13 +228,18 @@ module frc_csr #(
             acknowledge_level <= 1'b1;
     end
 
-    always @(posedge clk) begin
-        if (acknowledge_load) begin
-            if (table_finish)
-                acknowledge_value <= table_result;
-            else
-                acknowledge_value <= register_result;
-        end
+    clock_gate u_acknowledge_gate (
+        .clk         (clk),
+        .enable      (acknowledge_load),
+        .test_enable (test_enable),
+        .gated_clk   (acknowledge_clk)
+    );
+
+    always @(posedge acknowledge_clk) begin
+        if (table_finish)
+            acknowledge_value <= table_result;
+        else
+            acknowledge_value <= register_result;
     end
 
     // CTRL

@@ -102,6 +102,7 @@ module pohang_frc #(
     ) u_csr (
         .clk                   (core_clk),
         .rst_n                 (core_reset_n),
+        .test_enable           (scan_en),
         .request               (request),
         .request_write         (request_write),
         .request_address       (request_address),

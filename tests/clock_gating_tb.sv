@@ -5,7 +5,7 @@
 module clock_gating_tb;
 
   localparam int LANES = 8;
-  localparam int GATES = 96;
+  localparam int GATES = 98;
   localparam int VALIDS = 61;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 4;
@@ -31,6 +31,7 @@ module clock_gating_tb;
   localparam int KERNEL = 16;
   localparam int BANKS = 48;
   localparam int OUTPUT = 80;
+  localparam int CSR = 96;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -239,6 +240,17 @@ module clock_gating_tb;
 
   assign rule_after[OUTPUT-1:0] = '0;
 
+  // The register unit copies a request in the cycle it is first seen, and
+  // takes the acknowledge data when the access ends with the request still up.
+  assign gate_clock[CSR] = dut.u_csr.copy_clk;
+  assign rule_before[CSR] = dut.u_csr.request_sync & !dut.u_csr.acknowledge_level & dut.u_csr.serve_state == 2'b00
+                          & !reset_active;
+  assign gate_clock[CSR + 1] = dut.u_csr.acknowledge_clk;
+  assign rule_before[CSR + 1] = dut.u_csr.serve_done & dut.u_csr.request_sync & !dut.u_csr.request_withdrawn
+                              & !reset_active;
+
+  assign rule_after[GATES-1:CSR] = '0;
+
   initial begin
     gate_name[TOP] = "u_datapath_gate";
     gate_name[INPUT] = "u_input.u_input_gate";
@@ -272,11 +284,14 @@ module clock_gating_tb;
       gate_name[OUTPUT + 2 * lane] = $sformatf("u_output.g_lane[%0d].u_config_gate", lane);
       gate_name[OUTPUT + 2 * lane + 1] = $sformatf("u_output.g_lane[%0d].u_lane_gate", lane);
     end
+    gate_name[CSR] = "u_csr.u_copy_gate";
+    gate_name[CSR + 1] = "u_csr.u_acknowledge_gate";
     under_top = '1;
     under_top[TOP] = 1'b0;
     under_top[TAPS] = 1'b0;
     under_top[BUS] = 1'b0;
     under_top[BUS + 1] = 1'b0;
+    under_top[GATES-1:CSR] = '0;
   end
 
   // Edge counters
