@@ -72,6 +72,7 @@ module frc_csr #(
     wire        request_sync;
     wire        copy_clk;
     wire        acknowledge_clk;
+    wire        config_clk;
 
     reg         copy_write;
     reg  [11:0] copy_address;
@@ -296,21 +297,30 @@ module frc_csr #(
 
     // Configuration
     // Bit 15 of every legal STEP is 1, so only bits 14:0 are stored.
-    always @(posedge clk) begin
+    wire config_load = step_write || fold_write || shift_write;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (config_load || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (config_clk)
+    );
+
+    always @(posedge config_clk) begin
         if (!rst_n)
             step_value <= STEP_RESET;
         else if (step_write)
             step_value <= copy_data[14:0];
     end
 
-    always @(posedge clk) begin
+    always @(posedge config_clk) begin
         if (!rst_n)
             fold_value <= FOLD_RESET;
         else if (fold_write)
             fold_value <= copy_data[6:0];
     end
 
-    always @(posedge clk) begin
+    always @(posedge config_clk) begin
         if (!rst_n)
             shift_value <= SHIFT_RESET;
         else if (shift_write)

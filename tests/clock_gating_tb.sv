@@ -5,7 +5,7 @@
 module clock_gating_tb;
 
   localparam int LANES = 8;
-  localparam int GATES = 98;
+  localparam int GATES = 99;
   localparam int VALIDS = 61;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 4;
@@ -17,6 +17,9 @@ module clock_gating_tb;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h001;
+  localparam logic [11:0] STEP = 12'h002;
+  localparam logic [11:0] FOLD = 12'h003;
+  localparam logic [11:0] SHIFT = 12'h004;
   localparam logic [11:0] TABLE0 = 12'h800;
   localparam logic [11:0] TABLE1 = 12'hA00;
   localparam logic [31:0] TABLE_BITS = 32'h1FFF_1FFF;
@@ -248,6 +251,8 @@ module clock_gating_tb;
   assign gate_clock[CSR + 1] = dut.u_csr.acknowledge_clk;
   assign rule_before[CSR + 1] = dut.u_csr.serve_done & dut.u_csr.request_sync & !dut.u_csr.request_withdrawn
                               & !reset_active;
+  assign gate_clock[CSR + 2] = dut.u_csr.config_clk;
+  assign rule_before[CSR + 2] = dut.u_csr.step_write | dut.u_csr.fold_write | dut.u_csr.shift_write | reset_active;
 
   assign rule_after[GATES-1:CSR] = '0;
 
@@ -286,6 +291,7 @@ module clock_gating_tb;
     end
     gate_name[CSR] = "u_csr.u_copy_gate";
     gate_name[CSR + 1] = "u_csr.u_acknowledge_gate";
+    gate_name[CSR + 2] = "u_csr.u_config_gate";
     under_top = '1;
     under_top[TOP] = 1'b0;
     under_top[TAPS] = 1'b0;
@@ -655,6 +661,20 @@ module clock_gating_tb;
       reset_when(AT_TABLE_READ, 0);
     join
     bus_running = 0;
+    core_wait(20);
+
+    // Configuration writes: legal values load, and a value out of range and
+    // a write while enabled are refused
+    reg_write(STEP, 32'h0000_A000);
+    reg_write(FOLD, 32'd8);
+    reg_write(FOLD, 32'd48);
+    reg_write(SHIFT, 32'd3);
+    enable_engine();
+    reg_write(SHIFT, 32'd5);
+    reg_write(CTRL, 32'h0);
+    reg_check(STEP, 32'h0000_A000);
+    reg_check(FOLD, 32'd48);
+    reg_check(SHIFT, 32'd3);
     core_wait(20);
 
     // Idle: disabled, bus quiet, configuration clock running
