@@ -73,6 +73,7 @@ module frc_csr #(
     wire        copy_clk;
     wire        acknowledge_clk;
     wire        config_clk;
+    wire        frame_clk;
 
     reg         copy_write;
     reg  [11:0] copy_address;
@@ -387,10 +388,18 @@ module frc_csr #(
     end
 
     // Frame counter
-    always @(posedge clk) begin
+    // The gate opens on the frame start itself, so no start can be missed.
+    clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (frame_start || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (frame_clk)
+    );
+
+    always @(posedge frame_clk) begin
         if (!rst_n)
             frame_count <= 32'd0;
-        else if (frame_start)
+        else
             frame_count <= frame_count + 32'd1;
     end
 

@@ -5,7 +5,7 @@
 module clock_gating_tb;
 
   localparam int LANES = 8;
-  localparam int GATES = 99;
+  localparam int GATES = 100;
   localparam int VALIDS = 61;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 4;
@@ -253,6 +253,8 @@ module clock_gating_tb;
                               & !reset_active;
   assign gate_clock[CSR + 2] = dut.u_csr.config_clk;
   assign rule_before[CSR + 2] = dut.u_csr.step_write | dut.u_csr.fold_write | dut.u_csr.shift_write | reset_active;
+  assign gate_clock[CSR + 3] = dut.u_csr.frame_clk;
+  assign rule_before[CSR + 3] = dut.u_input.frame_start | reset_active;
 
   assign rule_after[GATES-1:CSR] = '0;
 
@@ -292,6 +294,7 @@ module clock_gating_tb;
     gate_name[CSR] = "u_csr.u_copy_gate";
     gate_name[CSR + 1] = "u_csr.u_acknowledge_gate";
     gate_name[CSR + 2] = "u_csr.u_config_gate";
+    gate_name[CSR + 3] = "u_csr.u_frame_gate";
     under_top = '1;
     under_top[TOP] = 1'b0;
     under_top[TAPS] = 1'b0;
