@@ -55,31 +55,45 @@ proc clock_gates {} {
     return $gates
 }
 
-# Leaf buffers for the registers on a gate's own net, one for each CTS_CLUSTER_SIZE of them or
-# part of it. The registers are cut into equal slices along the longer side of their box, and each
-# buffer sits at the centre of its slice.
+# Load of a leaf: the registers' clock pins and their share of the leaf's wire, in fF
+proc leaf_load {count} {
+    expr {$count * ($::env(CTS_REGISTER_CLOCK_CAP) + $::env(CTS_LEAF_WIRE_CAP))}
+}
+
+# Registers as {iterm x y}, cut in two at the middle of the longer side of their box until each
+# part's load fits one leaf buffer and its span fits CTS_CLUSTER_DIAMETER
+proc leaf_clusters {placed} {
+    set xs [lsort -integer [lmap entry $placed { lindex $entry 1 }]]
+    set ys [lsort -integer [lmap entry $placed { lindex $entry 2 }]]
+    set width [microns [expr {[lindex $xs end] - [lindex $xs 0]}]]
+    set height [microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+    set count [llength $placed]
+    if {$count == 1 || ([leaf_load $count] <= $::env(CTS_LEAF_MAX_CAP)
+            && max($width, $height) <= $::env(CTS_CLUSTER_DIAMETER))} {
+        return [list $placed]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set half [expr {$count / 2}]
+    concat [leaf_clusters [lrange $placed 0 [expr {$half - 1}]]] [leaf_clusters [lrange $placed $half end]]
+}
+
+# Leaf buffers for the registers on a gate's own net, one at the centre of each cluster
 proc add_leaf_buffers {gate} {
     set loads [register_loads [[$gate findITerm GCLK] getNet]]
-    set count [llength $loads]
-    if {$count == 0} {
+    if {[llength $loads] == 0} {
         return 0
     }
     set placed [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
-    set xs [lsort -integer [lmap entry $placed { lindex $entry 1 }]]
-    set ys [lsort -integer [lmap entry $placed { lindex $entry 2 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set placed [lsort -integer -index $axis $placed]
-    set slices [expr {($count + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
-    set per_slice [expr {($count + $slices - 1) / $slices}]
-    for {set first 0} {$first < $count} {incr first $per_slice} {
-        set slice [lrange $placed $first [expr {$first + $per_slice - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap entry $slice { lindex $entry 1 }]] / [llength $slice]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap entry $slice { lindex $entry 2 }]] / [llength $slice]}]
-        set pins [get_pins [lmap entry $slice { pin_name [lindex $entry 0] }]]
+    set clusters [leaf_clusters $placed]
+    foreach cluster $clusters {
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $cluster { lindex $entry 1 }]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $cluster { lindex $entry 2 }]] / [llength $cluster]}]
+        set pins [get_pins [lmap entry $cluster { pin_name [lindex $entry 0] }]]
         insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pins -location [list [microns $x] [microns $y]] \
             -buffer_name clock_leaf -net_name clock_leaf
     }
-    return $slices
+    llength $clusters
 }
 
 # Macro clock pins
@@ -99,21 +113,23 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off their nets"
 
-# Leaf buffers under the small gates
-# The builder lets a gate with up to about two clusters of registers drive them itself, which
-# leaves that branch a level short of the others. Those gates get their leaf buffers here, and the
-# builder then balances the tree with them in place.
-set small_gates 0
+# Gates and their leaves
+# Each gate moves to the centre of its registers, and its registers get their leaf buffers before
+# the tree is built, so that the gate drives its leaves itself. The builder would otherwise cluster
+# a large gate's registers and put a level of buffers between the gate and those leaves, and leave
+# a small gate on its registers a level short of the others.
+set moved_gates 0
 set leaf_buffers 0
 foreach gate [clock_gates] {
-    if {[llength [register_loads [[$gate findITerm GCLK] getNet]]] > 2 * $::env(CTS_CLUSTER_SIZE)} continue
-    set added [add_leaf_buffers $gate]
-    if {$added} {
-        incr small_gates
-        incr leaf_buffers $added
-    }
+    set loads [register_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] == 0} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $loads]}]
+    $gate setLocation $x $y
+    incr moved_gates
+    incr leaf_buffers [add_leaf_buffers $gate]
 }
-puts "clock tree: $leaf_buffers leaf buffers under $small_gates gates of at most [expr {2 * $::env(CTS_CLUSTER_SIZE)}] registers"
+puts "clock tree: $moved_gates gates at the centre of their registers, $leaf_buffers leaf buffers under them"
 detailed_placement
 
 # Tree
@@ -216,7 +232,13 @@ proc cell_master {sizes size vt} {
 
 # Walks a branch's cell through the grid, one or two sizes or one threshold voltage at a time, to
 # the master whose mean arrival comes closest to the target. Returns the mean.
-proc walk_cell {cell probes target sizes slew_limit} {
+proc walk_cell {cell probes target sizes slew_limit {tolerance ""}} {
+    if {$tolerance eq ""} {
+        set tolerance $::env(CTS_BALANCE_TOLERANCE)
+        if {[grouped $name] || ([dict exists $branch gate] && [grouped [dict get $branch gate]])} {
+            set tolerance $::env(CTS_GROUP_TOLERANCE)
+        }
+    }
     set name [[$cell getMaster] getName]
     set size ""
     foreach vt_index [lsearch -all $::env(CTS_TUNE_VTS) *] {
@@ -231,7 +253,7 @@ proc walk_cell {cell probes target sizes slew_limit} {
         error "clock tuning: [$cell getName] is a $name, which is not in the grid"
     }
     set mean [mean_arrival $probes]
-    while {abs($mean - $target) > $::env(CTS_BALANCE_TOLERANCE)} {
+    while {abs($mean - $target) > $tolerance} {
         set direction [expr {$mean < $target ? -1 : 1}]
         set best ""
         foreach step [list [list $direction 0] [list [expr {2 * $direction}] 0] [list 0 $direction]] {
@@ -362,6 +384,22 @@ foreach gate [clock_gates] {
     dict set branches [string map {\\ {}} [$gate getName]] [dict create cell $gate probes [sample $registers] \
         sizes $::env(CTS_GATE_SIZES) kind gate chain {}]
 }
+# Each leaf buffer under a gate is a branch of its own too, tuned after its gate, since leaves of
+# one gate with other loads and wires otherwise spread its registers by up to 15 ps
+foreach gate [clock_gates] {
+    set gate_name [string map {\\ {}} [$gate getName]]
+    foreach net [lrange [tree_nets [[$gate findITerm GCLK] getNet]] 1 end] {
+        set registers [lmap iterm [register_loads $net] { pin_name $iterm }]
+        if {[llength $registers] == 0} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        dict set branches [$leaf getName] [dict create cell $leaf probes [sample $registers] \
+            sizes $::env(CTS_LEAF_SIZES) kind gate_leaf chain {} gate $gate_name]
+    }
+}
 foreach clock {core_clk cfg_clk} {
     foreach net [tree_nets [$block findNet $clock]] {
         set registers [register_loads $net]
@@ -383,6 +421,27 @@ foreach name [dict keys $branches] {
     dict set branches $name slew_limit [expr {max($::env(CTS_MAX_SLEW), [get_property [get_pins [pin_name $output]] slew_max])}]
 }
 
+# Branches in the groups that exchange paths: the position unit's gates, each bank's gates, the
+# output lane gates, each kernel lane's pipeline gates, and the leaves of the saturation registers
+proc grouped {name} {
+    if {[regexp {^(u_position\.|g_bank\[\d+\]\.u_bank\.|u_output\.g_lane\[\d+\]\.u_lane_gate|u_kernel\.g_lane\[\d+\]\.)} $name]} {
+        return 1
+    }
+    expr {[lsearch -exact $::saturation_leaves $name] >= 0}
+}
+
+set saturation_leaves {}
+dict for {name branch} $branches {
+    if {[dict get $branch kind] ne "leaf"} continue
+    set net [[lindex [clock_pins [dict get $branch cell]] 1] getNet]
+    foreach iterm [register_loads $net] {
+        if {[regexp {(update_clipped|^u_output\.clipped|saturated_flag)} [string map {\\ {}} [[$iterm getInst] getName]]]} {
+            lappend saturation_leaves $name
+            break
+        }
+    }
+}
+
 # Tuning
 # Gates and leaves go first, to the mean register arrival of their clock, and then the macros to
 # that of their units. A macro first gains or loses delay buffers on its own net where the tuning
@@ -398,9 +457,13 @@ foreach clock {core_clk cfg_clk} {
     dict set targets $clock [lindex [register_latency $clock slow] 3]
 }
 set tuned_cells {}
-foreach kind {gate leaf macro} {
+# The leaves of grouped gates get a second pass, because tuning one leaf changes the load on its
+# gate's net and moves the leaves beside it by a few ps.
+foreach kind {gate gate_leaf gate_leaf_again leaf macro} {
     dict for {name branch} $branches {
-        if {[dict get $branch kind] ne $kind} continue
+        if {$kind eq "gate_leaf_again"} {
+            if {[dict get $branch kind] ne "gate_leaf" || ![grouped [dict get $branch gate]]} continue
+        } elseif {[dict get $branch kind] ne $kind} continue
         set cell [dict get $branch cell]
         set probes [dict get $branch probes]
         set before [mean_arrival $probes]
@@ -429,10 +492,23 @@ foreach kind {gate leaf macro} {
             regexp {\((\S+) \^\)} $text -> clock
             set target [dict get $targets $clock]
         }
-        if {abs([mean_arrival $probes] - $target) <= $::env(CTS_BALANCE_TOLERANCE)} continue
+        set tolerance $::env(CTS_BALANCE_TOLERANCE)
+        if {[grouped $name] || ([dict exists $branch gate] && [grouped [dict get $branch gate]])} {
+            set tolerance $::env(CTS_GROUP_TOLERANCE)
+        }
+
+        # The input ports' capture gate keeps the place that release 3.1's tree gave it against
+        # the mean arrival, from which the port budgets count. Each ps that it comes earlier costs
+        # about 0.95 ps of in_ setup.
+        if {$name eq $::env(CTS_INPUT_CAPTURE_GATE) || ([dict exists $branch gate]
+                && [dict get $branch gate] eq $::env(CTS_INPUT_CAPTURE_GATE))} {
+            set target [expr {$target + $::env(CTS_INPUT_CAPTURE_OFFSET)}]
+            set tolerance $::env(CTS_INPUT_CAPTURE_TOLERANCE)
+        }
+        if {abs([mean_arrival $probes] - $target) <= $tolerance} continue
 
         set master [[$cell getMaster] getName]
-        set after [walk_cell $cell $probes $target [dict get $branch sizes] [dict get $branch slew_limit]]
+        set after [walk_cell $cell $probes $target [dict get $branch sizes] [dict get $branch slew_limit] $tolerance]
         lappend tuned_cells $cell
         puts $balance_report [format "%-40s %-5s %7.1f %7.1f %7.1f %-24s %-24s %d%s" $name $kind \
             $target $before $after $master [[$cell getMaster] getName] [llength [dict get $branches $name chain]] \
@@ -481,6 +557,11 @@ foreach clock {core_clk cfg_clk} {
             $clock $corner $count $earliest $latest $mean [expr {$latest - $earliest}]]
     }
 }
+set input_gate [$block findInst $::env(CTS_INPUT_CAPTURE_GATE)]
+set input_mean [mean_arrival [branch_registers [[$input_gate findITerm GCLK] getNet]]]
+set core_mean [lindex [register_latency core_clk slow] 3]
+puts $channel [format "input capture gate: mean %6.1f ps at SS, %+5.1f ps from the core_clk mean (aim %+.1f)" \
+    $input_mean [expr {$input_mean - $core_mean}] $::env(CTS_INPUT_CAPTURE_OFFSET)]
 close $channel
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -format slack_only >> $summary

@@ -100,23 +100,42 @@ export SPARE_MIX := sdfh=SDFHx1_ASAP7_75t_R icg=ICGx1_ASAP7_75t_R \
 	ao21=AO21x1_ASAP7_75t_R oa21=OA21x2_ASAP7_75t_R xor2=XOR2x1_ASAP7_75t_R buf=BUFx4_ASAP7_75t_R
 
 # Clock tree
-# LVT buffers on a tree priced at M5, skew bounded for the port registers and the macros
+# LVT buffers on a tree priced at M5, skew bounded for the port registers and the macros. The
+# trunk takes BUFx6f and up: with BUFx4 in the list the builder reached the registers at a mean
+# of 320 ps on the 3.2 placement, against 288 ps without it, for the same clock power (run r24).
 export CTS_WIRE_LAYER := M5
-export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SLEW := 60
 export CTS_MAX_SKEW := 30
-# A leaf drives 19 registers at most, within 30 um. The output lane gates drive 38 registers and
-# the banks' update gates 57, which 19 cuts into two and three full leaves, and the other gates of
-# the balanced groups (30 to 55 registers) get leaves of 15 to 19. At 19 ohm/um and 0.17 fF/um a
-# 30 um leaf with 19 clock pins of 0.45 fF puts about 4 ps between its nearest and farthest
-# register, within the tolerance below.
-export CTS_CLUSTER_SIZE := 19
+# Leaves are sized by load. A leaf buffer drives its registers' clock pins (0.48 fF each in the
+# typical view) and about 0.11 fF of wire for each of them, a fit over the 647 leaf nets of the
+# routed 3.1 layout. A BUFx4 in LVT gives a 45 ps edge into 21 fF at the typical corner, which
+# leaves 15 ps of sign-off's 60 ps for a slower input edge and for detailed routing, so a leaf takes
+# up to 20 fF, 33 registers, within 30 um. At 19 ohm/um and 0.17 fF/um such a leaf puts about 6 ps
+# between its nearest and farthest register. A buffer switches the same energy whatever its
+# load, and the 3.1 tree's leaves of at most 19 registers carried 10 on average, so its 653 leaf
+# buffers drew 1.8 mW of their own at the workload. The builder's leaves of ungated registers
+# take the same count. The builder then copies a leaf into smaller ones where its own aim at SS
+# needs it (256 copies on the 3.2 placement). With copies forbidden it put levels of its own under
+# the gates instead, with slower edges and 1 mW more in the clock network and registers (run r24).
+export CTS_REGISTER_CLOCK_CAP := 0.48
+export CTS_LEAF_WIRE_CAP := 0.11
+export CTS_LEAF_MAX_CAP := 20
+export CTS_CLUSTER_SIZE := 33
 export CTS_CLUSTER_DIAMETER := 30
 export CTS_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+# The input ports' capture gate stays 2.5 ps behind the mean register arrival, as in the 3.1 tree
+# at this stage (308.3 against 305.8 ps), within 1 ps
+export CTS_INPUT_CAPTURE_GATE := u_input.u_input_gate.u_icg
+export CTS_INPUT_CAPTURE_OFFSET := 2.5
+export CTS_INPUT_CAPTURE_TOLERANCE := 1.0
 # After the tree every branch (a gate, a leaf of ungated registers or a macro driver) is brought
 # within CTS_BALANCE_TOLERANCE ps of its target by its cell's size and Vt, both listed slowest first
 export CTS_BALANCE_TOLERANCE := 5
+# Members of the groups that exchange paths, and the leaves under their gates, come within 2 ps, so
+# that each group's spread stays at that of the 3.1 tree
+export CTS_GROUP_TOLERANCE := 2
 export CTS_TUNE_VTS := $(VT_TAGS)
 export CTS_CELL_FORMAT := %s_ASAP7_75t_%s
 export CTS_GATE_SIZES := ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC
