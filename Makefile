@@ -61,7 +61,7 @@ REPORTS := $(BUILD)/reports
 FLOW_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(wildcard tools/hooks/*.tcl) $(SDC_FUNC)
 
 .PHONY: synth floorplan grid place picture ci-flow equivalence early check-floorplan check-floorplan-test \
-	cts route eco finish handoff signoff versions doc-pictures
+	cts route eco vt-swap finish handoff signoff versions doc-pictures
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -107,6 +107,7 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/spare_cells.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb))
+$(eval $(call layout_stage,vt_swap,$(BUILD)/eco.odb))
 
 floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/power_grid.odb
@@ -114,10 +115,11 @@ ci-flow: $(BUILD)/spare_cells.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+vt-swap: $(BUILD)/vt_swap.odb
 
 # Fill and the final database, DEF and netlist
-$(BUILD)/finish.stamp: $(BUILD)/eco.odb flow/finish.tcl FORCE
-	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON))
+$(BUILD)/finish.stamp: $(BUILD)/vt_swap.odb flow/finish.tcl FORCE
+	$(call stamp,$(BUILD)/vt_swap.odb flow/finish.tcl $(FLOW_COMMON))
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	$(LAYOUT) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -40 $(LOGS)/finish.log; exit 1; }

@@ -82,3 +82,8 @@ global_connect
 check_supplies
 check_macros
 save_stage eco
+
+# Parasitics of the database as saved, for the threshold voltage stage. Extraction drops the
+# router's patches, so it comes after the database is written.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/eco.spef

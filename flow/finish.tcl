@@ -1,7 +1,7 @@
 # Fill, final checks and the final database, DEF and netlist
 
 source flow/common.tcl
-load_clocked_stage eco
+load_clocked_stage vt_swap
 
 set reports $flow_dir/reports
 

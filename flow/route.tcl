@@ -41,6 +41,11 @@ report_tns -min -digits 1 >> $summary
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+
+# Power recovery
+# Cells on paths with slack to spare get a smaller drive here, before detailed routing, because
+# another drive strength has other pin shapes. Threshold voltages move only after routing.
+repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(POWER_RECOVERY_MARGIN) -skip_vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

@@ -166,8 +166,18 @@ export HOLD_MAX_BUFFER_PERCENT := 30
 export ROUTE_LAYER_ADJUSTMENTS := M2-M3 0.2 M4-M7 0.25
 export ROUTE_CONGESTION_ITERATIONS := 100
 export ROUTE_SETUP_MARGIN := 5
+# Downsizing on global routes gives up slack down to 20 ps. The extraction after detailed routing
+# read setup 14 ps better than the global route on the first layout of this tree.
+export POWER_RECOVERY_PERCENT := 100
+export POWER_RECOVERY_MARGIN := 20
 export ROUTE_BOTTOM_LAYER := M2
 export ROUTE_TOP_LAYER := M7
+
+# Threshold voltage recovery on the routed database
+# Cells move to a slower flavour only where their paths keep 25 ps at SS, 5 ps over the floor of
+# 20 ps for every path class. On the 3.1 layout the flow's extraction read the worst setup slack
+# 7 ps under sign-off's (29.3 against 36.7 ps), so the margin is not spent by the extraction.
+export VT_SETUP_FLOOR := 25
 
 # Finish
 # Decaps first, then plain fillers for the gaps that are left, in each Vt, since a gap takes the
