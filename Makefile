@@ -61,7 +61,7 @@ REPORTS := $(BUILD)/reports
 FLOW_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(wildcard tools/hooks/*.tcl) $(SDC_FUNC)
 
 .PHONY: synth floorplan grid place picture ci-flow equivalence early check-floorplan check-floorplan-test \
-	cts route eco vt-swap finish handoff signoff versions doc-pictures
+	cts route eco clock-trim vt-swap finish handoff signoff versions doc-pictures
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -107,7 +107,8 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/spare_cells.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb))
-$(eval $(call layout_stage,vt_swap,$(BUILD)/eco.odb))
+$(eval $(call layout_stage,clock_trim,$(BUILD)/eco.odb))
+$(eval $(call layout_stage,vt_swap,$(BUILD)/clock_trim.odb))
 
 floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/power_grid.odb
@@ -115,6 +116,7 @@ ci-flow: $(BUILD)/spare_cells.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+clock-trim: $(BUILD)/clock_trim.odb
 vt-swap: $(BUILD)/vt_swap.odb
 
 # Fill and the final database, DEF and netlist

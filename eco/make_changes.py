@@ -332,7 +332,10 @@ def main():
         pins = design.instances[cell]["pins"]
         if plain not in following:
             raise SystemExit(f"make_changes: {register} is in no scan chain or ends one")
-        if pins.get("CLK") not in leaves:
+        # A clone shares its register's leaf, gated or not, so it loads exactly when the register does
+        clock_loads = [other for other, instance in design.instances.items()
+                       if pins.get("CLK") in (net for pin, net in instance["pins"].items() if pin != "Y")]
+        if not pins.get("CLK") or not all(design.instances[other]["master"].startswith("SDFH") for other in clock_loads):
             raise SystemExit(f"make_changes: {register} is clocked by {pins.get('CLK')}, not by a clock leaf of "
                              f"registers alone")
         x, y = place_of(cell)

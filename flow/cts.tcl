@@ -235,9 +235,6 @@ proc cell_master {sizes size vt} {
 proc walk_cell {cell probes target sizes slew_limit {tolerance ""}} {
     if {$tolerance eq ""} {
         set tolerance $::env(CTS_BALANCE_TOLERANCE)
-        if {[grouped $name] || ([dict exists $branch gate] && [grouped [dict get $branch gate]])} {
-            set tolerance $::env(CTS_GROUP_TOLERANCE)
-        }
     }
     set name [[$cell getMaster] getName]
     set size ""
@@ -456,6 +453,29 @@ set targets {}
 foreach clock {core_clk cfg_clk} {
     dict set targets $clock [lindex [register_latency $clock slow] 3]
 }
+
+# Branches outside the top gate of the data path: the gates on the trunk itself and the leaves of
+# ungated registers. Routed, they came about 6 ps earlier against the branches under the top gate
+# than the placement estimate had them, so they aim that much later.
+set inside_top_gate {}
+set nets [list [[[$block findInst $::env(CTS_TOP_GATE)] findITerm GCLK] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    dict set inside_top_gate [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || !([buffer_like $inst] || [is_gate $inst])} continue
+        set output [lindex [clock_pins $inst] 1]
+        if {$output ne "" && ![dict exists $inside_top_gate [[$output getNet] getName]]} {
+            lappend nets [$output getNet]
+        }
+    }
+}
+proc outside_top_gate {cell} {
+    set input [[lindex [clock_pins $cell] 0] getNet]
+    expr {![dict exists $::inside_top_gate [$input getName]]}
+}
 set tuned_cells {}
 # The leaves of grouped gates get a second pass, because tuning one leaf changes the load on its
 # gate's net and moves the leaves beside it by a few ps.
@@ -494,6 +514,10 @@ foreach kind {gate gate_leaf gate_leaf_again leaf macro} {
         }
         set tolerance $::env(CTS_BALANCE_TOLERANCE)
         if {[grouped $name] || ([dict exists $branch gate] && [grouped [dict get $branch gate]])} {
+            set tolerance $::env(CTS_GROUP_TOLERANCE)
+        }
+        if {$kind ne "macro" && $clock eq "core_clk" && [outside_top_gate $cell]} {
+            set target [expr {$target + $::env(CTS_OUTSIDE_TOP_GATE_OFFSET)}]
             set tolerance $::env(CTS_GROUP_TOLERANCE)
         }
 

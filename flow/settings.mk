@@ -133,6 +133,11 @@ export CTS_INPUT_CAPTURE_TOLERANCE := 1.0
 # After the tree every branch (a gate, a leaf of ungated registers or a macro driver) is brought
 # within CTS_BALANCE_TOLERANCE ps of its target by its cell's size and Vt, both listed slowest first
 export CTS_BALANCE_TOLERANCE := 5
+# The branches outside the top gate of the data path (the trunk's own gates and the leaves of
+# ungated registers) came 6 ps earlier against those under it on the routed 3.2 layout than on the
+# placement estimate (run r24), so they aim 6 ps behind the mean, within 2 ps
+export CTS_TOP_GATE := u_datapath_gate.u_icg
+export CTS_OUTSIDE_TOP_GATE_OFFSET := 6
 # Members of the groups that exchange paths, and the leaves under their gates, come within 2 ps, so
 # that each group's spread stays at that of the 3.1 tree
 export CTS_GROUP_TOLERANCE := 2
@@ -172,6 +177,13 @@ export POWER_RECOVERY_PERCENT := 100
 export POWER_RECOVERY_MARGIN := 20
 export ROUTE_BOTTOM_LAYER := M2
 export ROUTE_TOP_LAYER := M7
+
+# Clock leaves on the routed database
+# The tree is balanced on placement parasitics, and routed its leaves drift a few ps apart again
+# (17.4 ps of skew on the routed layout of run r24). Leaf buffers move by threshold voltage alone
+# to within 1.5 ps of the mean, while hold keeps 4 ps.
+export CLOCK_TRIM_TOLERANCE := 1.5
+export CLOCK_TRIM_HOLD_MARGIN := 4
 
 # Threshold voltage recovery on the routed database
 # Cells move to a slower flavour only where their paths keep 25 ps at SS, 5 ps over the floor of

@@ -5,7 +5,7 @@
 # their cells.
 
 source flow/common.tcl
-load_clocked_stage eco
+load_clocked_stage clock_trim
 read_spef $flow_dir/eco.spef
 
 set block [ord::get_db_block]
