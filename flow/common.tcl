@@ -100,6 +100,15 @@ proc read_clocked_constraints {{again 0}} {
     set_false_path -from [get_ports scan_en]
 }
 
+# Hold repair aims at HOLD_MARGIN because a top that times the block flat reads its inside paths a
+# few ps worse. A data input's hold is the top's own budget, which it reads from the hand-off views
+# against its real drivers, so during hold repair those ports get their minimum delay raised by the
+# difference and their paths aim at PORT_HOLD_MARGIN only. The minimum goes back to 0 afterwards.
+proc port_hold_credit {on} {
+    set credit [expr {$on ? $::env(HOLD_MARGIN) - $::env(PORT_HOLD_MARGIN) : 0.0}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $credit [get_ports $::env(PORT_HOLD_INPUTS)]
+}
+
 # A stage after the clock tree starts from its database at both corners
 proc load_clocked_stage {name} {
     read_corner_libraries

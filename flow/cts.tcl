@@ -564,7 +564,9 @@ write_db $flow_dir/cts_tree.odb
 # so the scan paths get their hold buffers here too. The macro views ask 50 ps of hold at every input.
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+port_hold_credit 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+port_hold_credit 0
 
 detailed_placement
 check_placement -verbose

@@ -29,7 +29,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
+    port_hold_credit 1
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+    port_hold_credit 0
 
     # Only new and resized cells move in legalization; the others are locked for it
     set locked {}

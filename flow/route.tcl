@@ -46,7 +46,9 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 # Cells on paths with slack to spare get a smaller drive here, before detailed routing, because
 # another drive strength has other pin shapes. Threshold voltages move only after routing.
 repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(POWER_RECOVERY_MARGIN) -skip_vt_swap
+port_hold_credit 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+port_hold_credit 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 

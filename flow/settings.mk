@@ -161,6 +161,11 @@ export CTS_SETUP_MARGIN := 10
 # at 16 ps, which leaves about 11 ps at FF after extraction.
 export HOLD_MARGIN := 16
 export HOLD_MAX_BUFFER_PERCENT := 30
+# The data inputs' hold is the top's budget, read from the hand-off views, so their paths aim at
+# 4 ps, enough for sign-off's extraction. At 16 ps, 3.1 put 1,868 hold buffers behind these ports
+# (four on each equalizer bit), which drew 1.03 mW at the workload (run r24).
+export PORT_HOLD_MARGIN := 4
+export PORT_HOLD_INPUTS := in_valid in_sof in_re* in_im* eq_in_coef* eq_in_valid
 
 # Routing
 # M4 to M7 keep the platform's cut of 0.25. It had been 0.2 because placement left a fifth of the
