@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--top", help="top module of a netlist that holds several")
     parser.add_argument("design", help="flat Verilog netlist (.v) or DEF")
     parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEF files")
+    parser.add_argument("--max-slvt-cells", type=int,
+                        help="most SLVT cells allowed, a count that the share alone would let grow with the design")
     options = parser.parse_args()
 
     masters, _ = read_lefs(options.lefs)
@@ -110,6 +112,7 @@ def main():
     print(f"FIGURE gated_flop_pct_without_spares {design_gated_pct:.2f}")
     print(f"FIGURE spare_flops {len(spare_flops)}")
     print(f"FIGURE slvt_cell_pct {slvt_pct:.2f}")
+    print(f"FIGURE slvt_cells {flavors.get('SL', 0)}")
     misses = []
     if gated_pct < GATED_MIN_PCT:
         misses.append(f"gated flops {gated_pct:.2f} % below {GATED_MIN_PCT:.0f} %, spare flops counted as ungated")
@@ -117,10 +120,13 @@ def main():
         misses.append(f"design flops clocked from a tie cell: {len(tied)} ({', '.join(tied[:5])})")
     if slvt_pct > SLVT_MAX_PCT:
         misses.append(f"SLVT cells {slvt_pct:.2f} % above {SLVT_MAX_PCT:.0f} %")
+    if options.max_slvt_cells is not None and flavors.get("SL", 0) > options.max_slvt_cells:
+        misses.append(f"SLVT cells {flavors.get('SL', 0)}, more than {options.max_slvt_cells}")
     for miss in misses:
         print(f"MISS {miss}")
     if not misses:
-        print(f"PASS gated flops at least {GATED_MIN_PCT:.0f} %, SLVT cells at most {SLVT_MAX_PCT:.0f} %")
+        print(f"PASS gated flops at least {GATED_MIN_PCT:.0f} %, SLVT cells at most {SLVT_MAX_PCT:.0f} %"
+              + ("" if options.max_slvt_cells is None else f" and at most {options.max_slvt_cells}"))
     return 1 if misses else 0
 
 

@@ -196,6 +196,11 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[], help="macro models")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds a step")
     parser.add_argument("--design", default="design.json", help="design description, which gives the core period")
+    parser.add_argument("--max-mw", nargs="*", default=[], metavar="RUN=MW",
+                        help="most standard-cell power of a run, for example idle=0.857")
+    parser.add_argument("--half-load-saving", metavar="FULL:HALF",
+                        help="a reference's full-load and half-load power in mW: half load must be at most the "
+                             "reference's, less half of what full load saves against it")
     parser.add_argument("--force-period-ns", type=float,
                         help="bench period instead of the design's, for the bad case whose activity must be refused")
     options = parser.parse_args()
@@ -338,10 +343,25 @@ def main():
         print(f"FIGURE power_{test}_over_workload_pct {share:.2f}")
         if share > limit:
             misses.append(f"{test} standard-cell power {share:.2f} % of the workload's, limit {limit:.0f} %")
+    for entry in options.max_mw:
+        test, _, value = entry.partition("=")
+        if test not in power or not value:
+            raise Unreadable(f"--max-mw {entry}: wanted RUN=MW with RUN one of {', '.join(power)}")
+        if 1000 * power[test] > float(value):
+            misses.append(f"{test} standard-cell power {1000 * power[test]:.3f} mW, limit {float(value):.3f} mW")
+    if options.half_load_saving:
+        full_reference, half_reference = (float(value) for value in options.half_load_saving.split(":"))
+        limit = half_reference - (full_reference - 1000 * power[FULL]) / 2
+        print(f"FIGURE power_half_load_limit_mw {limit:.3f}")
+        if 1000 * power["half_load"] > limit:
+            misses.append(f"half_load standard-cell power {1000 * power['half_load']:.3f} mW, limit {limit:.3f} mW "
+                          f"({half_reference} mW less half of the full-load saving against {full_reference} mW)")
     for miss in misses:
         print(f"MISS {miss}")
     if not misses:
         print("PASS idle at most 15 % and half load at most 60 % of the workload's standard-cell power"
+              + "".join(f", {entry} mW at most" for entry in options.max_mw)
+              + (", half load within its saving" if options.half_load_saving else "")
               + (" (estimate)" if estimate else ""))
     return 1 if misses else 0
 

@@ -79,8 +79,9 @@ endef
 # Bad inputs rename a chained design flop to this spare name
 BAD_SPARE_FLOP := spare_kernel0_sdfh_9999
 
-# Clock gating and SLVT share
-CHECK_GATING_VT = $(PYTHON) scripts/check_gating_vt.py
+# Clock gating and SLVT share. Release 3.2 has no more SLVT cells than 3.1 had (run r21).
+SLVT_MAX_CELLS := 3641
+CHECK_GATING_VT = $(PYTHON) scripts/check_gating_vt.py --max-slvt-cells $(SLVT_MAX_CELLS)
 GATING_DESIGN ?= $(FINAL_DEF)
 
 check-gating-vt:
@@ -96,7 +97,7 @@ $(CHECKS)/bad/gating_vt.v: FORCE
 	@grep -q "AND3x1_ASAP7_75t_R" $@ && ! grep -q "^ *ICG" $@ || { echo "no clock gate was replaced"; exit 1; }
 
 check-gating-vt-bad: $(CHECKS)/bad/gating_vt.v
-	$(call expect_miss,$(CHECK_GATING_VT) $< $(CHECK_LEFS),check_gating_vt)
+	$(call expect_miss,$(CHECK_GATING_VT) $< $(CHECK_LEFS),check_gating_vt,SLVT.cells.[0-9]*,.more.than)
 
 # Bad netlist, in which the first design flop takes its clock from a new tie-low cell
 $(CHECKS)/bad/gating_tie.v: FORCE
@@ -188,11 +189,14 @@ check-reset-x-bad: check-simulator $(CHECKS)/vt_models.v $(CHECKS)/bad/rtl/frc_o
 	$(call expect_miss,$(CHECK_RESET_X) --rtl $(filter-out rtl/frc_output.v,$(RTL_FILES)) $(CHECKS)/bad/rtl/frc_output.v \
 		--work $(CHECKS)/bad/reset_x,check_reset_x)
 
-# Idle and half-load power against the workload, from the bench's top
+# Idle and half-load power against the workload, from the bench's top. Release 3.2's goals: at
+# most 95% of 3.1's full load (34.40 mW, run r21), half load at most 3.1's 19.82 mW less half of the
+# full-load saving, and idle at most 3.1's 0.857 mW.
 POWER_BENCH ?= tb/pohang_frc_tb.sv
+POWER_GOALS ?= --max-mw workload=32.7 idle=0.857 --half-load-saving 34.40:19.82
 CHECK_POWER_RATIO = $(PYTHON) scripts/check_power_ratio.py --simulator "$(SIM_NETLIST)" --bench $(POWER_BENCH) \
 	--activity "$(call SIM_ACTIVITY,{saif},{scope},{start},{end})" --openroad "$(POWER_TOOL)" \
-	--cells $(CELL_MODELS) --macros $(MACRO_MODELS)
+	--cells $(CELL_MODELS) --macros $(MACRO_MODELS) $(POWER_GOALS)
 
 check-power-ratio: check-simulator $(CHECKS)/vt_models.v
 	$(CHECK_POWER_RATIO) --def $(FINAL_DEF) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) --work $(CHECKS)/power_ratio
@@ -218,7 +222,8 @@ $(CHECKS)/bad/power_ratio.def: FORCE
 	awk -f scripts/open_clock_gates.awk $(FINAL_DEF) $(FINAL_DEF) > $@
 
 check-power-ratio-bad: check-simulator $(CHECKS)/vt_models.v $(CHECKS)/bad/power_ratio.def
-	$(call expect_miss,$(CHECK_POWER_RATIO) --def $(CHECKS)/bad/power_ratio.def --work $(CHECKS)/bad/power_ratio,check_power_ratio)
+	$(call expect_miss,$(CHECK_POWER_RATIO) --def $(CHECKS)/bad/power_ratio.def --work $(CHECKS)/bad/power_ratio,check_power_ratio, \
+		idle.standard-cell.power.[0-9.]*.%.of idle.standard-cell.power.[0-9.]*.mW,.limit)
 
 # Activity of the same design from bench runs at release 2.0's core period, which must be refused
 # for every run because it differs from the constraints' period by 6 %
