@@ -1,2 +1,2 @@
-f86dd3780200eefc639363e4688211432844318bc296d2e6288ce4f66f186132  build/flow/6_final.def
-fa6c597b93c7151ff336a19ae42baf9a37f37110cc6d02af8346ae3a89945ec3  build/flow/6_final.gds
+e47c4ffcf7943898dcfc899d38b8b1b9f317dc3df80e737f69d18d20caffd654  build/flow/6_final.def
+f8712f7df72f796c238633e741f7300be86b0d74c3e2ad7cdd192ad9e9579b3f  build/flow/6_final.gds

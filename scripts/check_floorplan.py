@@ -366,8 +366,8 @@ def main(argv):
           f"{': ' + ', '.join(spares_chained[:5]) if spares_chained else ''})")
 
     # A spare flop that the ECO uses is spliced in by metal. Its clock net must come from its chain's clock
-    # port through buffers alone and already drive other registers, because a flop behind a stage's clock
-    # gate would hold its last value.
+    # port and already drive other registers, through buffers alone, because a flop behind a stage's clock
+    # gate would hold its last value. Only a clone of a register on the same leaf may sit behind a gate.
     clock_of = {inst: clock for members in chains.values() for _, inst, clock in members}
     net_pins = {}
     for (inst, pin), net_name in pin_net.items():
@@ -395,10 +395,13 @@ def main(argv):
         registers = [inst for inst in sinks if inst in flops - spare_flops]
         gate_sinks = [inst for inst in sinks if components[inst]["master"].startswith("ICG")]
         chain_clock = clock_of.get(name)
-        check(misses, root == chain_clock and not gates and registers and not gate_sinks,
+        # A clone takes the D of a register on its own leaf, so behind a gate it loads when that register does
+        data = pin_net.get((name, "D"))
+        clone_of = [inst for inst in registers if data is not None and pin_net.get((inst, "D")) == data]
+        check(misses, root == chain_clock and (not gates or clone_of) and registers and not gate_sinks,
               f"used spare flop {name} in {f'a {chain_clock} chain' if chain_clock else 'no chain'}, clocked by "
-              f"{net_name} from {root} through {gates} clock gates, beside {len(registers)} design registers and "
-              f"{len(gate_sinks)} clock gates")
+              f"{net_name} from {root} through {gates} clock gates, beside {len(registers)} design registers "
+              f"{f'(a clone of {clone_of[0]}) ' if clone_of else ''}and {len(gate_sinks)} clock gates")
 
     # No chain ends on a synchronizer's first stage: one whose D comes from a reset port or a flop of the other clock
     asynchronous = set(setting("ASYNC_INPUTS").split())
