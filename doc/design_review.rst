@@ -31,7 +31,9 @@ operation at the new clock, at limits and mode changes and against the
 budgets, and without running anything it recomputed the port budgets, the
 52.3 ps lost by every setup path, the clock ratio of 4.5, the IR
 estimates, the die area and the pin count, found them right and gave
-DR-G1 to DR-G6.
+DR-G1 to DR-G6. The plan of release 3.2 (3.1's power recovered at
+1.125 GHz on the same footprint) was read once for faults in its targets,
+its measurements and the order of its steps, which gave DR-H1 to DR-H10.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +525,121 @@ DR-G1 to DR-G6.
      - The project's clock report (``make clock-report``) gives the
        arrival behind every clock gate and the spread between the branches
        that exchange paths, which the command does not report.
+   * - DR-H1
+     - serious
+     - The full-load aim of 31.9 mW was set before anything was measured and
+       laid the rise on the tree and on SLVT. Idle holds all leakage and
+       rose by at most 0.17 mW, so a threshold voltage swap returns little,
+       enable changes return nothing at full load, and no run had measured
+       what the builder's tree draws.
+     - A breakdown by group, unit and tree level comes first, with the
+       builder's tree measured on the same placement, and gives each
+       step's expected saving. The firm target is 95% of 3.1's full load
+       (32.7 mW), and 31.9 mW stays an aim.
+     - Run r23 and the specification, section "Power"; the release run's
+       power by group and unit against it.
+   * - DR-H2
+     - serious
+     - The aim came from 2.0's run r11 under 2.0's testbench, and two runs
+       of one layout (r16, r21) read 0.22 mW apart. A check that read every
+       layout 4% low would pass 3.2 with 1.1 mW of real saving.
+     - Every power figure comes from the locked testbench and r21's power
+       check. 2.0 is rebuilt from its commit and measured the same way at
+       its own period, and both references are measured again if the
+       method changes.
+     - Run r23: 2.0 reads 30.110 mW under this testbench and check, as in
+       r11. The method did not change after it.
+   * - DR-H3
+     - serious
+     - An enable cut to "any stage valid" without ``in_valid`` shuts the
+       input gate after every gap between frames, so the first bins of the
+       next frame come from stale registers. The full-load workload has no
+       gaps, and no register-by-register proof can pass an enable change.
+     - Each enable change names its proof. The four new gates of the
+       register unit are each enabled by the exact load condition of their
+       registers (or that condition and the reset), so every register holds
+       the same value in every cycle. Their proof is the white-box gate
+       test, which checks every edge of each gate against that condition,
+       and the locked testbench's runs that cross them (registers, frames,
+       the resets, disable, half load with its gaps) on the RTL and both
+       netlists. No data path gate changed.
+     - ``make check-clock-gating`` (100 gates, 4 starts, seen to fail on a
+       wrong enable of each kind); the bench and gate-level runs of the
+       sign-off command in the release run.
+   * - DR-H4
+     - moderate
+     - A half-load limit of 58% of a 31.9 mW full load allows 18.50 mW,
+       so half load would have to fall by 53% of the full-load saving,
+       while tree and data-path power follow the load and fall by about
+       half. It would fail with the method working.
+     - Half load is held as power: 3.1's 19.82 mW less half of the
+       full-load saving, and the specification's 60% as a ratio. Both
+       parts of the split are reported.
+     - The power check's goals (``--half-load-saving 34.40:19.82``), with
+       the part that follows the load and the part that does not in the
+       breakdown of the release run.
+   * - DR-H5
+     - moderate
+     - The kernel adder and the saturation registers sit 16 to 17 ps above
+       the 20 ps floor, and a tree that brings the kernel's second stage
+       17 ps ahead of the first meets every tree target and breaks the
+       floor.
+     - The kernel lanes' stage gates and the saturation registers with
+       the output lane gates that launch into them are groups in the
+       clock report, and group members and their leaves are tuned to
+       within 2 ps. Each group's spread is held at 3.1's.
+     - ``make clock-report`` on the routed layout with sign-off's SS
+       parasitics, 3.1 (run r23) against 3.2 (the release run).
+   * - DR-H6
+     - moderate
+     - Each picosecond of capture latency taken off an input register
+       costs about 0.95 ps of ``in_`` setup, which stands at +61.7 ps. A
+       tree two levels shorter would leave about +5 ps.
+     - The input capture gate keeps the place that 3.1's tree gave it, 2.5
+       ps behind the mean arrival from which the port budgets count,
+       within 1 ps, as a step of the tree script. ``in_`` is a path class
+       under the 20 ps floor like every other.
+     - The tree report's line for the input capture gate; the port class
+       in the timing report and the hand-off top read at SS and FF.
+   * - DR-H7
+     - moderate
+     - Keeping "the better tree" would most likely keep the builder's
+       stock tree, which led on skew, setup and hold in r15, although stock
+       settings are not a clock structure and 2.0's builder tree left gates
+       driving registers directly.
+     - The builder's tree is a reference (``make cts-reference``). What
+       made it cheaper, no level of buffers between a gate and its leaves,
+       is carried into the planned tree, with every setting and its
+       reason in the flow settings.
+     - The clock report's count of gates without a leaf buffer (0); the
+       tree comparison in runs r23 and r24.
+   * - DR-H8
+     - moderate
+     - Downsizing on the routed database changes width and pin shapes under
+       routed vias, and the tied spares and the ``scan_en`` tree have no
+       timed path, so a "keeps the floor" rule accepts any change to them
+       and alters the spare grid that the metal-only stage counts.
+     - Downsizing runs in the repair on global routes, before detailed
+       routing. The stage on the routed database swaps threshold voltage
+       alone, and leaves spares, ties, dont_touch cells, the clock network
+       and the ``scan_en`` tree out by query.
+     - The spare report against 1.1's types per cluster; sign-off in both
+       modes at SS and FF; the stage's report (``vt_swap.rpt``).
+   * - DR-H9
+     - minor
+     - A cap on SLVT at 3.1's 8.25% share fails with no SLVT added once
+       leaf buffers leave, and passes a tree that adds buffers and leaks
+       more.
+     - The cap is 3.1's SLVT cell count (3,641), beside the specification's
+       28% share.
+     - ``make check-gating-vt`` (``--max-slvt-cells 3641``), seen to fail
+       on a netlist made all SLVT.
+   * - DR-H10
+     - minor
+     - A tree planned for 3.1's gates would be built again after enable
+       changes add and split gates.
+     - Enables first, then the tree, planned and compared once.
+     - The order of the commits and of runs r23 and r24.
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the

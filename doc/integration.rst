@@ -4,15 +4,13 @@ Pohang-FRC integration notes
 Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
-interface document. Release 3.1 is the 1.125 GHz speed grade of release
+interface document. Release 3.2 is the 1.125 GHz speed grade of release
 2.0, with the same ports, the same cycles at every port and 1.0's
-footprint, and release 2.0 stays the 1.0625 GHz part. Release 3.1 has the
-layout and views of release 3.0, byte for byte, and differs from it only
-in its testbench. The clock and the budgets below are those of 3.0 and
-3.1, and so are the layout figures (insertion delay, ``scan_en`` and the
-top read), from the release run r16, whose layout the runs r17, r19, r20
-and r21 rebuilt byte for byte. The power and IR figures come from the
-release run r21 of 3.1. What changed for the top since 1.1 is at the end.
+footprint, at less power than releases 3.0 and 3.1, and release 2.0 stays
+the 1.0625 GHz part. The clock and the budgets below are those of 3.0 to
+3.2, and the layout, power and IR figures (insertion delay, ``scan_en``,
+the top read) are those of 3.2 from its release run r25. What changed for
+the top since 1.1 is at the end.
 
 Views
 -----
@@ -120,18 +118,18 @@ drop adds to this, and the 3% budget of the requirements is shared between
 the two levels.
 
 Power at the sustained workload is given in the README's table. In
-release 3.1 at 1.125 GHz the standard cells take 34.40 mW (full load),
-19.82 mW (half load) and 0.857 mW (idle), measured from activity at 888 ps
-(run r21), and the macros the specification's estimate of 29.7 mW (eight
-banks at 2.65 mW and two tables at 4.24 mW), 64.1 mW in all. The same
-layout measured from activity at 890 ps in release 3.0 gave 34.18, 19.79
-and 0.857 mW. Release 2.0 at 1.0625
-GHz took 30.11, 17.50 and 0.69 mW and 28 mW of macro estimate.
+release 3.2 at 1.125 GHz the standard cells take 32.21 mW (full load),
+18.57 mW (half load) and 0.555 mW (idle), measured from activity at 888 ps
+(run r25), and the macros the specification's estimate of 29.7 mW (eight
+banks at 2.65 mW and two tables at 4.24 mW), 61.9 mW in all. Release 3.1
+took 34.40, 19.82 and 0.857 mW under the same testbench and check, and
+release 2.0 at 1.0625 GHz 30.11, 17.50 and 0.69 mW and 28 mW of macro
+estimate.
 
 Clocks and timing
 -----------------
 
-``core_clk`` runs at 1.125 GHz (888.9 ps) in releases 3.0 and 3.1 and at
+``core_clk`` runs at 1.125 GHz (888.9 ps) in releases 3.0 to 3.2 and at
 1.0625 GHz (941.2 ps) in release 2.0. ``cfg_clk`` stays at 4.0 ns, and the
 two are asynchronous, now 4.5 core cycles to a configuration cycle. The
 uncertainty is the same at either speed (28 ps setup, 8 ps hold). Each
@@ -139,9 +137,9 @@ port budget counts from the mean clock arrival at the block's registers,
 so the top balances its tree to the block's clock pins allowing for the
 block's insertion delay.
 
-The insertion figures below are those of release 3.0. Its tree is built
-again and is later than 2.0's, so a top balanced to 2.0 must be balanced
-again to 3.0's views.
+The insertion figures below are those of release 3.2. Its tree is built
+again and is earlier than 3.1's by about 46 ps at SS in the views, so a top
+balanced to 3.0 or 3.1 must be balanced again to 3.2's views.
 
 .. list-table:: Insertion delay from the clock pin to the registers
    :header-rows: 1
@@ -151,16 +149,16 @@ again to 3.0's views.
      - ``core_clk``
      - ``cfg_clk``
    * - SS
-     - 256.7 to 291.6 ps, midpoint 274.2
-     - 63.5 to 69.3 ps, midpoint 66.4
+     - 214.4 to 242.3 ps, midpoint 228.4
+     - 85.1 to 90.2 ps, midpoint 87.7
    * - FF
-     - 149.1 to 173.8 ps, midpoint 161.5
-     - 39.5 to 44.5 ps, midpoint 42.0
+     - 128.1 to 149.3 ps, midpoint 138.7
+     - 53.2 to 57.3 ps, midpoint 55.2
 
 These are the Liberty views' figures, from the clock pin without a port
 driver. The sign-off command, which puts a BUFx2 in front of each port,
-reads a mean of 295.6 ps at SS and 172.3 ps at FF for ``core_clk`` (252 and
-151 ps in 2.0).
+reads a mean of 271.6 ps at SS and 154.7 ps at FF for ``core_clk`` (295.6
+and 172.3 ps in 3.1, 252 and 151 ps in 2.0).
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -192,16 +190,19 @@ path (Pohang-FRC specification, section "Port budgets").
 The Liberty views fold each register's own insertion into its arcs. Timed
 with an ideal clock at the top, a port's slack then counts from the
 earliest insertion for setup and the latest for hold, which is optimistic
-by up to the insertion spread (34.9 ps at SS for ``core_clk`` in 3.0). The
+by up to the insertion spread (27.9 ps at SS for ``core_clk`` in 3.2). The
 hand-off check therefore also judges each port's slack less that spread.
-In release 3.0's one-instance top at 888.9 ps, every port meets its budget
-on both counts at SS and at FF. The smallest bounds are 63.0 ps for setup
-at SS (``in_``) and 11.2 ps for hold at FF (scan inputs), against 118.5 and
-6.6 ps in 2.0, and the run record gives the table. A top that times the block flat from the netlist, the
+In release 3.2's one-instance top at 888.9 ps, every port meets its budget
+on both counts at SS and at FF. The smallest bounds are 47.1 ps for setup
+at SS (``in_``) and 8.7 ps for hold at FF (``in_``), against 63.0 and
+11.2 ps in 3.1, and the release record gives the table. The data inputs'
+hold bounds fell by about 12 ps because their paths are now repaired to
+4 ps, their own budget, in place of the 16 ps of the block's inside paths. A top that times the block flat from the netlist, the
 SPEF and the resolved SDC gets the block's own figures and needs no such
 allowance. Such a top reads hold inside the block a few ps worse than the
-block alone, which is why the block repairs hold to 16 ps. After
-extraction it keeps 10.4 ps at FF, on a register port scan input.
+block alone, which is why the block repairs its inside paths to 16 ps. After
+extraction it keeps 7.5 ps at FF, on an ``in_`` port path, whose hold is the
+top's budget.
 
 Resets
 ------
@@ -230,11 +231,11 @@ holds the ``cfg_clk`` flops and the others the ``core_clk`` flops. Scan
 flops have an inverting output, so a chain inverts once for each flop. In
 shift mode both clocks run at 5.0 ns with ``scan_en`` at 1.
 
-``scan_en`` reaches 6,775 SE pins (flops and clock gates) through a tree
-of 13 levels. At SS it must settle at the block's pin at least 1,188 ps
-before a capture edge of ``core_clk`` (916 ps for ``cfg_clk``), and must
-not change earlier than 187 ps after the edge before it. At FF these are
-557 ps and 121 ps. Changing ``scan_en`` in the middle of a 5.0 ns shift
+``scan_en`` reaches 6,779 SE pins (flops and clock gates) through a tree
+of 14 levels. At SS it must settle at the block's pin at least 1,218 ps
+before a capture edge of ``core_clk`` (622 ps for ``cfg_clk``), and must
+not change earlier than 211 ps after the edge before it. At FF these are
+587 ps and 133 ps. Changing ``scan_en`` in the middle of a 5.0 ns shift
 cycle leaves more than 1.4 ns on either side. Launch-off-shift at the
 functional clock is not possible.
 
@@ -321,6 +322,19 @@ constraints are those of 3.0 to the byte, and INFO reads 0x28 as before.
 Only the testbench changed, so that it runs the constraints' core period
 and reaches every offset of its disable sweep at any clock ratio. A top
 that has integrated 3.0 takes 3.1 without change.
+
+Release 3.2
+-----------
+
+Release 3.2 has the ports, registers, cycles, INFO value and 1,290 pins of
+3.1 on 1.0's footprint, and every other layer is new, so its views replace
+those of 3.1 as a whole. Four new clock gates in the register unit hold
+registers that load only on a register access or a frame start, with no
+change of what any register holds in any cycle. The tree is built again
+and reaches the registers about 24 ps earlier at SS, so the top's tree must
+be balanced again to 3.2's views, and the data inputs' hold bounds are
+about 12 ps smaller. The scan chains have new orders (16 chains), and the
+patterns come from the new chain list.
 
 Estimates
 ---------

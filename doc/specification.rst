@@ -335,10 +335,19 @@ pending or running sweep, a table access, any beat in the pipeline, or the
 synchronized core reset. Under it, each pipeline stage's data registers
 have a gate enabled by that stage's valid or the reset. The multiplier
 input registers are held by their stage gate, which is the operand
-isolation, so no gates sit on the multiplier inputs. Valid flops, the frame
-tracker, the configuration registers, the handshake and the pass-through
-valids run on the free clock. The pass-through data registers are gated by
-their stage's valid. Every gate has its test enable on ``scan_en``. At
+isolation, so no gates sit on the multiplier inputs. The pass-through data
+registers are gated by their stage's valid.
+
+In the register unit, four gates outside the top gate hold registers that
+load only on a known condition. The request copy loads when a request is
+first served and the acknowledge data when the acknowledge is set, both
+from their exact load condition, because neither has a reset. STEP, FOLD
+and SHIFT load on their write strobes or the reset, and the frame counter
+on a frame start or the reset. A gate that opens on the event itself
+cannot close on it. Valid flops, the frame tracker, the handshake, the
+request synchronizer, the sticky status and error flags and the
+pass-through valids run on the free clock, because each of them samples an
+event in any cycle. Every gate has its test enable on ``scan_en``. At
 least 90% of the flops must be behind a gate.
 
 Scan
@@ -598,53 +607,85 @@ place, and checks the rules above.
 Clock tree
 ~~~~~~~~~~
 
-From release 3.0 the tree is planned around the clock gates. Each of the
-96 gates drives its registers through leaf buffers, and no gate drives a
-register directly (in 2.0, 25 gates did, the four output lane gates among
-them). A leaf takes at most 19 registers within 30 um. The sizes follow
-from the sink counts of the gates whose branches must match: an output
-lane gate drives 38 registers and a bank's update gate 57, which 19 cuts
-into two and three full leaves, and the other gates of those groups (30 to
-55 registers) get leaves of 15 to 19. At 19 ohm/um and 0.17 fF/um, a 30 um
-leaf with 19 clock pins puts about 4 ps between its nearest and farthest
-register. Gates with up to two leaves get their leaf buffers before the
-tree is built, because the builder would otherwise leave them a level
-short, and any gate still on its registers gets them afterwards.
+The tree is planned around the clock gates, and from release 3.2 by load.
+Each of the 100 gates moves to the centre of its registers and drives its
+leaf buffers itself, and no gate drives a register directly. The registers
+behind a gate are cut in two along the longer side of their box until each
+part fits one leaf, that is at most 20 fF of clock pins and wire and at
+most 30 um across. A register's clock pin takes 0.48 fF and its share of
+the leaf's wire about 0.11 fF (a fit over the leaf nets of the routed 3.1
+layout), so a leaf holds up to 33 registers. A BUFx4 in LVT drives 20 fF
+with a 45 ps edge at TT, 15 ps inside the sign-off command's limit. At 19
+ohm/um and 0.17 fF/um such a leaf puts about 6 ps between its nearest and
+farthest register. The builder then copies a leaf into smaller ones where
+its own slew aim at SS needs it. Release 3.1 cut leaves at 19 registers
+and let the builder put a level of 103 buffers between each large gate and
+its leaves. A buffer switches nearly the same energy into a light load as
+into a full one, so that tree spent 1.81 mW in leaf buffers that carried
+10 registers on average and 0.92 mW in the level under the gates.
 
-The tree itself is built from LVT buffers (BUFx4 to BUFx12f, a BUFx16f at
-the root), priced with M5 wires and bounded to 30 ps of skew and 60 ps of
-slew. The macros' clock pins are taken off the net first, because the
-builder would put them on a tree of their own far ahead of the registers.
-Each macro then gets a BUFx6f driver, hung on a tree net at least 60 ps
-ahead of the mean arrival at its own unit's registers (its bank, or the
-tap registers for a table), with BUFx2 delay buffers until it comes within
-half a step of that mean. After that every branch (a gate with its
-registers, a leaf of ungated registers, or a macro driver) is brought within
-5 ps of its target by the size and threshold voltage of its own cell. Only
-the macros get delay buffers, on their own nets, because a buffer or a move
-on a shared net of the tree shifts every other branch below it. No skew is
-given to a branch on purpose.
+The trunk, from the root to the gates and to the leaves of the ungated
+registers, is built by the builder from LVT buffers of BUFx6f to BUFx16f
+(a BUFx16f at the root), priced with M5 wires and bounded to 30 ps of
+skew and 60 ps of slew. With BUFx4 in the list it reached the registers
+about 30 ps later at the same power (run r24). The macros' clock pins are
+taken off the net first, because the builder would put them on a tree of
+their own far ahead of the registers. Each macro then gets a BUFx6f driver,
+hung on a tree net at least 60 ps ahead of the mean arrival at its own
+unit's registers (its bank, or the tap registers for a table), with BUFx2
+delay buffers until it comes within half a step of that mean.
 
-The groups of branches that exchange paths are balanced to each other:
-the position unit's five gates, each bank's four gates with its macro, the
-eight output lane gates, and each kernel lane's four gates.
-``make clock-report`` measures them at SS. On the routed layout of release
-3.0 with the sign-off parasitics (the same layout as run r16), the core
-registers see 285.4 to 305.3 ps, a skew of 19.8 ps, and the members of the
-groups lie within 4.5 ps (position), 11.3 ps (the worst bank) and 3.6 ps
-(output lanes) of each other. The tree has 663 leaf buffers. Before the
-hold repair the same figures on placement parasitics are 15.7 ps overall
-and 5.8, 11.2 and 5.5 ps.
+After that every branch (a gate with its registers, each leaf buffer
+under a gate, a leaf of ungated registers, or a macro driver) is brought
+within 5 ps of the mean register arrival by the size and threshold voltage
+of its own cell, gates first. Only the macros get delay buffers, on their
+own nets, because a buffer or a move on a shared net of the tree shifts
+every other branch below it. Three kinds of branch get more. The groups
+that exchange paths and their leaves come within 2 ps, and the leaves of
+grouped gates are tuned twice, since tuning one leaf changes the load on
+its gate's net. The branches outside the data path's top gate (the
+register unit's and the pass-through gates and the ungated leaves) aim
+6 ps behind the mean within 2 ps, because routed they came that much
+earlier against the others than the placement estimate had them (run
+r24). The input ports' capture gate stays 2.5 ps behind the mean, as in
+3.1's tree, because the port budgets count from the mean arrival and each
+ps that it comes earlier costs about 0.95 ps of ``in_`` setup. No other
+skew is given on purpose.
+
+On the routed database a stage after the timing ECO trims the tree once
+more. Each leaf buffer of ``core_clk`` moves towards the mean register
+arrival by its threshold voltage alone, which keeps its footprint and pins,
+so nothing is routed again. A step stands only where it brings the leaf
+closer, setup keeps 25 ps and hold 4 ps.
+
+The groups of branches that exchange paths are the position unit's five
+gates, each bank's four gates with its macro, the eight output lane gates,
+each kernel lane's four pipeline gates, and the saturation registers (the
+banks' and the output's clip registers and the two STATUS flags) with the
+output lane gates that launch into them. ``make clock-report`` measures
+them at SS, and its figures for releases 3.1 and 3.2 are in the release
+record of 3.2.
 
 After the tree the constraints are read again with the clock marked as
 built, so the port budgets count from the mean arrival, and hold is
 repaired at FF with SS kept and ``scan_en`` free, which covers the shift
-mode. The hold repair aims at 16 ps. Each gate's clock leads its registers
-by its place in the tree, so the gate enables are timed as a class of their
-own. Their worst path after the tree is ``eq_in_valid`` into the first
-pass-through gate (+52.2 ps), whose clock arrives at 191.7 ps against about
-306 ps at its registers, and the top gate's clock arrives about 245 ps ahead
-of the register that launches its enable.
+mode. The hold repair aims at 16 ps, because a top that times the block
+flat reads its inside paths a few ps worse. The paths from ``in_`` and
+``eq_in`` aim at 4 ps only, since their hold is the top's own budget, read
+from the hand-off views: during hold repair their minimum input delay is
+raised by 12 ps and put back afterwards. At 16 ps, release 3.1 carried 1,868
+hold buffers behind these ports, four on each equalizer bit, which drew
+1.03 mW at the workload. Each gate's clock leads its registers by its place
+in the tree, so the gate enables are timed as a class of their own.
+
+Power is recovered in two steps after the tree. The repair on global routes
+gives up setup slack down to 20 ps for smaller drives, before detailed
+routing, because another drive strength has other pin shapes. On the
+routed database a stage then moves cells one threshold voltage up (SL to L,
+L to R), which keeps footprint and pins, wherever every path through the
+cell keeps 25 ps at SS, and takes swaps back on any path that ends under
+that. Spares, ties, dont_touch cells, the clock network and the ``scan_en``
+tree keep their cells.
 
 Pins
 ~~~~
@@ -737,9 +778,11 @@ Sizing
 
 ``LANES`` sets the size of the kernel and of the input. It was counted at
 the first synthesis and then chosen within 4 to 8 to come nearest 48,000
-placed cells. At 8 lanes the engine synthesizes to 33,799 cells (6,668
-flops and 96 clock gates) and places and routes to 42,028 standard cells
-plus 3,980 taps and the 1,372 spare and tie cells (run r07). The largest
+placed cells. At 8 lanes the engine synthesized to 33,799 cells (6,668
+flops and 96 clock gates) and placed and routed to 42,028 standard cells
+plus 3,980 taps and the 1,372 spare and tie cells (run r07). Release 3.2
+synthesizes to 34,641 cells (100 clock gates) and places 44,433 cells with
+the spares and ties (run r25). The largest
 value that the plan allows is therefore also
 the nearest to 48,000, and ``LANES`` is 8. The kernel came out at about
 12,700 cells against the 15,000 estimated, which accounts for most of the
@@ -859,6 +902,19 @@ target needs. Whether downsizing and threshold voltage give the rest was
 not known before the trial. The aim of 31.9 mW needs 2.5 mW, more than the
 named sources are expected to give.
 
+Release 3.2 measured 32.21 mW at full load, 18.57 mW at half load
+(57.65%, within the 18.73 mW that its saving allows) and 0.555 mW idle
+(release run r25). By group, against 3.1, the clock network fell from
+5.996 to 5.207 mW, the registers from 14.076 to 13.044 mW and the logic
+from 14.267 to 14.047 mW. The tree alone took the clock network to 5.08 mW
+with the registers unchanged (run r24, trial 5). The register unit's gates,
+downsizing and the threshold voltage stage came in together (trial 6) and
+took the registers down by 1.03 mW. The gates account for about 0.2 mW of
+that, by the fall in idle, and the rest, most likely flops moved to a
+slower flavour, was not split by a run of its own. Repairing the data
+inputs' hold to their own budget gave 0.2 mW. The aim of 31.9 mW is not
+reached.
+
 Verification
 ------------
 
@@ -942,3 +998,14 @@ Change record
        disable trial is planned from the two periods, with successive
        requests stepped across the core cycle. There is no change of RTL,
        model, cases, constraints or flow.
+   * - 3.2
+     - Release 3.1's power recovered, on 1.0's footprint with the same
+       function, cycles at every port, constraints and limits, on a new
+       mask set. The register unit puts 134 registers behind four clock
+       gates enabled by their load conditions. The tree is planned by load,
+       with no level of buffers between a gate and its leaves, and trimmed
+       after routing. The data inputs' hold is repaired to 4 ps, and power
+       is recovered by downsizing before detailed routing and by threshold
+       voltage on the routed database, keeping 20 ps of setup in every path
+       class. The model, the cases and the testbench are those of 3.1, and
+       INFO still reads revision 2.

@@ -6,7 +6,7 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded in
-the release run r21 for the design of release 3.1 and for its metal-only
+the release run r25 for the design of release 3.2 and for its metal-only
 rehearsal.
 
 .. list-table::
@@ -243,3 +243,33 @@ rehearsal.
      - 0
      - 6379
      - ``r21_release_3_1.rst``
+   * - r23
+     - 28505b6
+     - power breakdown of the layouts of r21 (3.1) and r12 (2.0), no new layout
+     - +36.7
+     - 0
+     - +10.4
+     - 2 after repair
+     - 0
+     - 6379
+     - ``r23_power_breakdown.rst``
+   * - r24
+     - a329ef8
+     - 3.2 trial 7, routed, SIGNOFF PASS, skew 21.1 ps over 3.1's
+     - +27.1
+     - 0
+     - +13.1
+     - 2 after repair
+     - 0
+     - 6320
+     - ``r24_power_trials.rst``
+   * - r24
+     - b163faa without the trim stage
+     - 3.2 trial 9, routed, SIGNOFF PASS
+     - +28.7
+     - 0
+     - +7.7
+     - 0 after repair
+     - 0
+     - 6299
+     - ``r24_power_trials.rst``
