@@ -273,3 +273,13 @@ rehearsal.
      - 0
      - 6299
      - ``r24_power_trials.rst``
+   * - r25
+     - 3c8cc97
+     - release 3.2 release run, SIGNOFF PASS (recorded), rehearsal SIGNOFF PASS
+     - +28.7
+     - 0
+     - +7.5
+     - 0 after repair
+     - 0
+     - 6299
+     - ``r25_release_3_2.rst``
