@@ -321,8 +321,10 @@ request, which holds at either ratio.
 Each reset passes a two-flop synchronizer in its own domain and then acts
 synchronously on every flop that needs it. The minimum reset length is four
 cycles of the reset's own clock: two for the synchronizer, one edge for the
-clock gates to open (the synchronized core reset is part of every gate's
-enable) and one of margin for a metastable first stage. The held request
+clock gates to open (the synchronized core reset is part of the enable of
+every gate whose registers have a reset) and one of margin for a
+metastable first stage. The request copy and the acknowledge data have no
+reset, and their gates open on their load conditions alone. The held request
 registers have no reset, and the core copies the request in the cycle in
 which it first sees it, so neither reset can change what an access does
 once the core has started it.
@@ -849,8 +851,8 @@ testbench's grid for 941.17 ps).
 Scaled by 941.17 / 888.88, 2.0's clock network would draw 4.46 mW, so 3.1's
 tree takes 1.54 mW more at full load, its registers 0.62 mW more and its
 logic 0.16 mW more. Leakage is 0.05 mW of the full-load figure at TT. The
-part that does not follow the load is 5.30 mW in 3.1 and 4.83 mW in 2.0
-(5.11 mW scaled), most of it the pass-through bus, whose valid runs at the
+part that does not follow the load is, by the breakdown's sums, 5.30 mW
+in 3.1 and 4.83 mW in 2.0 (5.11 mW scaled), most of it the pass-through bus, whose valid runs at the
 same rate in every run (3.32 mW), and the tree above the gates.
 
 Release 3.2 aims at the power that 3.1 spends without need, with these
