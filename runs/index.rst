@@ -283,3 +283,13 @@ rehearsal.
      - 0
      - 6299
      - ``r25_release_3_2.rst``
+   * - r26
+     - 4195838
+     - release 3.2 clean-checkout run, record checked, SIGNOFF PASS, rehearsal SIGNOFF PASS
+     - +28.7
+     - 0
+     - +7.5
+     - 0 after repair
+     - 0
+     - 6299
+     - ``r25_release_3_2.rst``

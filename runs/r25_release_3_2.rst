@@ -172,4 +172,20 @@ cell added, removed, resized or moved, rebased on 3.2 with its clone on the
 acknowledge register's gated leaf. ``runs/signoff.csv`` is renewed from
 this run.
 
-Not run here: the clean-checkout run, which is r26.
+r26: the clean-checkout run
+---------------------------
+
+Run r26 built commit 4195838 (the release commit 96d837f with only
+``releases.txt`` and the README changed) from a clean clone with an empty
+build folder and ran ``make signoff`` without renewing the record (1,691 s).
+It rebuilt the same DEF and GDS bytes, passed the record check against the
+renewed ``runs/signoff.csv`` and every own check, and ``make release-views
+RELEASE=3.1`` then rebuilt 3.1's views with r21's sums (DEF fbb177bb...,
+GDS ccc96d53...).
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc_rehearsal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
