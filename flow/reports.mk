@@ -124,3 +124,16 @@ trial-reports: $(BUILD)/cts.odb
 			|| { tail -20 $(TRIAL_DIR)/paths_$$stage.log; exit 1; }; \
 		echo "$$stage, $$clocks clocks:"; grep -E "^(clock|setup|hold)" $(TRIAL_DIR)/paths_$$stage.rpt; \
 	done
+
+# Cell area by unit and band of a layout, and its density in square windows. The bands are given
+# by their east edges in um, west to east. The default is the floorplan of release 4.0.
+BUDGET_STAGE ?= 6_final
+BUDGET_BANDS ?= strip 7.5 tables 42.75 kernel 88.29 banks 151.73 output 159.73
+BUDGET_WINDOW ?= 10
+BUDGET_REPORT ?= $(REPORTS)/band_budget_$(BUDGET_STAGE).rpt
+
+.PHONY: band-budget
+band-budget: $(BUILD)/$(BUDGET_STAGE).odb
+	BUDGET_DB=$< BUDGET_BANDS="$(BUDGET_BANDS)" BUDGET_WINDOW=$(BUDGET_WINDOW) BUDGET_REPORT=$(BUDGET_REPORT) \
+		$(LAYOUT) scripts/band_budget.tcl > $(LOGS)/band_budget.log 2>&1 || { tail -20 $(LOGS)/band_budget.log; exit 1; }
+	@cat $(BUDGET_REPORT)
