@@ -355,7 +355,10 @@ dict for {inst_name iterms} $macro_pins_by_inst {
     }
 
     set pin_names [lmap iterm $iterms { pin_name $iterm }]
-    set location [list [expr {[microns $x] - $::env(MACRO_HALO) - 1.0}] [microns $y]]
+    # The driver stands just outside the halo of the face that carries the clock pin
+    set macro_box [[[lindex $iterms 0] getInst] getBBox]
+    set outward [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -1.0 : 1.0}]
+    set location [list [expr {[microns $x] + $outward * ($::env(MACRO_HALO) + 1.0)}] [microns $y]]
     set driver [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DRIVER) -load_pins [get_pins $pin_names] \
         -location $location -buffer_name macro_clock_driver -net_name macro_clock]
     set driver [$block findInst [get_full_name $driver]]

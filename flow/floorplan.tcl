@@ -70,8 +70,17 @@ proc place_macro_at {inst x y orientation} {
         set x [expr {$x - ($over_x > 0 ? $over_x + 0.048 : 0)}]
         set y [expr {$y - ($over_y > 0 ? $over_y + 0.048 : 0)}]
     }
-    set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
-    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Halos
+# The pin face keeps MACRO_HALO for the pins' escape. The other three sides only keep cells off the
+# macro's edge and take MACRO_BACK_HALO.
+proc set_halo {inst pins} {
+    set pin [expr {round($::env(MACRO_HALO) * $::dbu)}]
+    set back [expr {round($::env(MACRO_BACK_HALO) * $::dbu)}]
+    set west [expr {$pins eq "west" ? $pin : $back}]
+    set east [expr {$pins eq "east" ? $pin : $back}]
+    odb::dbBox_create $inst $west $back $east $back
 }
 
 # Tap tables at the north-west and south-west corners, mirrored so their pins face the kernel.
@@ -82,22 +91,41 @@ set table_height [expr {double([[[lindex $tables 0] getMaster] getHeight]) / $db
 set table_width [expr {double([[[lindex $tables 0] getMaster] getWidth]) / $dbu}]
 place_macro_at [lindex $tables 0] $table_x [expr {$core_y1 - $table_height}] MY
 place_macro_at [lindex $tables 1] $table_x $core_y0 MY
+foreach table $tables {
+    set_halo $table east
+}
 set table_east [expr {$table_x + $table_width + $::env(MACRO_HALO)}]
 
-# Accumulator banks in four columns east of the kernel, bank j north and bank j+4 south.
-# Pins face west into a channel that holds each bank's update logic.
+# Accumulator banks in two pairs of columns east of the kernel, bank j north and bank j+4 south,
+# columns 0 to 3 from west to east. The west bank of a pair is mirrored so that the two face each
+# other across one channel, which holds the update logic of both. The pairs stand back to back,
+# their halos touching.
 set banks [macros_of fakeregfile_64x64]
 set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
 set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
 set columns [expr {[llength $banks] / 2}]
+set back_halo $::env(MACRO_BACK_HALO)
+set pair_width [expr {2 * $bank_width + 2 * $::env(MACRO_HALO) + $::env(BANK_CHANNEL)}]
+set pair_pitch [expr {$pair_width + 2 * $back_halo}]
 set bank_band_east [expr {$core_x1 - $::env(OUTPUT_BAND)}]
-set bank_band_west [expr {$bank_band_east - $columns * $::env(BANK_PITCH)}]
+set bank_band_west [expr {$bank_band_east - $columns / 2 * $pair_pitch}]
 set north_row_y [expr {$core_y1 - $::env(BANK_ROW_INSET) - $bank_height}]
 set south_row_y [expr {$core_y0 + $::env(BANK_ROW_INSET)}]
 for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$bank_band_west + $column * $::env(BANK_PITCH) + $::env(BANK_CHANNEL)}]
-    place_macro_at [lindex $banks $column] $x $north_row_y R0
-    place_macro_at [lindex $banks [expr {$column + $columns}]] $x $south_row_y R0
+    set pair_x [expr {$bank_band_west + $back_halo + $column / 2 * $pair_pitch}]
+    if {$column % 2 == 0} {
+        set x $pair_x
+        set orientation MY
+        set pins east
+    } else {
+        set x [expr {$pair_x + $pair_width - $bank_width}]
+        set orientation R0
+        set pins west
+    }
+    foreach bank [list [lindex $banks $column] [lindex $banks [expr {$column + $columns}]]] y [list $north_row_y $south_row_y] {
+        place_macro_at $bank $x $y $orientation
+        set_halo $bank $pins
+    }
 }
 puts [format "bands: tables to %.2f, kernel to %.2f, banks to %.2f, output to %.2f um" \
     $table_east $bank_band_west $bank_band_east $core_x1]
@@ -107,8 +135,13 @@ puts [format "bands: tables to %.2f, kernel to %.2f, banks to %.2f, output to %.
 if {$::env(PIN_KEEPOUT) > 0} {
     foreach bank $banks {
         set box [$bank getBBox]
-        set x1 [expr {[microns [$box xMin]] - $::env(MACRO_HALO)}]
-        set x0 [expr {$x1 - $::env(PIN_KEEPOUT)}]
+        if {[$bank getOrient] eq "MY"} {
+            set x0 [expr {[microns [$box xMax]] + $::env(MACRO_HALO)}]
+            set x1 [expr {$x0 + $::env(PIN_KEEPOUT)}]
+        } else {
+            set x1 [expr {[microns [$box xMin]] - $::env(MACRO_HALO)}]
+            set x0 [expr {$x1 - $::env(PIN_KEEPOUT)}]
+        }
         create_blockage -soft -region [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]]]
     }
 }
@@ -118,9 +151,9 @@ if {$::env(PIN_KEEPOUT) > 0} {
 # where global routing overflowed. The blockage is soft, so the legalizer may still use it.
 set north_table [[lindex $tables 0] getBBox]
 set south_table [[lindex $tables 1] getBBox]
-create_blockage -soft -region [list [expr {$table_x - $::env(MACRO_HALO)}] \
-    [expr {[microns [$south_table yMax]] + $::env(MACRO_HALO)}] $table_east \
-    [expr {[microns [$north_table yMin]] - $::env(MACRO_HALO)}]]
+create_blockage -soft -region [list [expr {$table_x - $::env(MACRO_BACK_HALO)}] \
+    [expr {[microns [$south_table yMax]] + $::env(MACRO_BACK_HALO)}] $table_east \
+    [expr {[microns [$north_table yMin]] - $::env(MACRO_BACK_HALO)}]]
 
 # Pins
 # Each list is spread evenly over a span of its edge, in the order given: north to south on the
@@ -181,8 +214,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 place_edge_pins $east_pins east [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}]
 
-# Equalizer bus: one column over the east bank columns, each south pin under its north twin
-set eq_x0 [expr {$bank_band_west + $::env(BANK_PITCH)}]
+# Equalizer bus: one column over the east part of the bank band, each south pin under its north twin
+set eq_x0 [expr {$bank_band_east - $::env(EQ_COLUMN)}]
 set eq_x1 $bank_band_east
 set eq_bits [llength [bus_bits eq_in_coef]]
 place_edge_pins [list eq_in_valid {*}[bus_slice eq_in_coef 0 $eq_bits]] south $eq_x0 $eq_x1
@@ -287,10 +320,11 @@ foreach table $tables name {tap_registers_north tap_registers_south} {
     region_for_stage $name $registers $table_east $strip_y0 [expr {$table_east + $::env(TAP_STRIP_WIDTH)}] $strip_y1
 }
 
-# Taps, with the rows cut back from every macro by its halo
+# Taps, with the rows cut back from every macro by its back halo. The wider halo on a pin face is
+# kept clear by the placer.
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+    -halo_width_x $::env(MACRO_BACK_HALO) -halo_width_y $::env(MACRO_BACK_HALO)
 
 check_macros
 save_stage floorplan

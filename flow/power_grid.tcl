@@ -37,9 +37,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps can reach. Each macro gets its own M5 and M6 straps at a dense pitch, tied to the core
 # grid's M7 straps above. The grid covers the macro's side halos but not those above and below,
 # so that the core grid's M5 straps still reach the row rails along the macro's top and bottom
-# edges; cut off, those rails ran up to 40 um without a via.
+# edges; cut off, those rails ran up to 40 um without a via. The side halo covered is the narrow
+# one, since rows run up to 1 um from a macro's back.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
-    -halo [list $::env(MACRO_HALO) 0]
+    -halo [list $::env(MACRO_BACK_HALO) 0]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MACRO_M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(MACRO_M6_STRAP_PITCH) -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -42,20 +42,35 @@ export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 export SYNTH_EFFORT := medium
 
 # Floorplan, lengths in um
-# The core was sized from the first synthesized netlist at 54% utilization and a ratio of 1.6, and is
-# fixed here since RTL freeze (die 175.5 x 110.97 um).
+# Release 4.0 is the area derivative of the 3.2 part: the same netlist on a core of 2,921 sites by
+# 365 rows, the least height that holds the two tap tables stacked (362 rows) with a ratio of 1.6,
+# frozen here (die 161.730 x 102.330 um, 16,549.8 um2, 85.0% of 3.2's). It starts at about 64%
+# utilization where 3.2 started at 54%.
 export CORE_UTILIZATION := 54
 export CORE_ASPECT := 1.6
 export CORE_MARGIN := 2.0
-export CORE_WIDTH ?= 171.504
-export CORE_HEIGHT ?= 107.19
+export CORE_WIDTH ?= 157.734
+export CORE_HEIGHT ?= 98.55
+# A macro's pin face keeps 2 um for the pins' escape, its other sides 1 um, enough to keep cells
+# off its edge. Against 2 um all round this gives back about 500 um2 to the cells.
 export MACRO_HALO := 2.0
-export TABLE_INSET := 6.0
+export MACRO_BACK_HALO := 1.0
+# The input strip west of the tables holds the input registers and their hold buffers, 265 um2
+# in 3.2 (run r25), at about 60% in 4.5 um of free width
+export TABLE_INSET := 5.5
+# The banks stand in two mirrored pairs, each pair's two pin faces across one channel. The channel
+# and the kernel band share the width that the tables, banks and output band leave, so that both
+# bands come to the same density (band budget, run r27).
+export BANK_CHANNEL := 9.0
 export BANK_PITCH := 20.4
-export BANK_CHANNEL := 10.0
-export BANK_ROW_INSET := 8.0
-export OUTPUT_BAND := 12.0
+# The bank rows stand 6.5 um from the north and south core edges: 1 um of halo and 1.2 um clear of
+# the 4.32 um equalizer strips, which leaves 29.6 um for the merge between the rows
+export BANK_ROW_INSET := 6.5
+# The output band holds the output formatting and registers, 484 um2 in 3.2, at about 60%
+export OUTPUT_BAND := 8.0
 export EQ_STRIP := 4.32
+# The equalizer pins keep the 3.2 column's width, 61.2 um over the east part of the bank band
+export EQ_COLUMN := 61.2
 export PIN_KEEPOUT := 2.0
 # Each tap table's 208 registers are fenced in front of its read pins. At 0.36 um2 a scan flop, a
 # strip of 4 x 30 um is filled to 63%, about the placement density.
@@ -78,7 +93,7 @@ export TOP_STRAP_PITCH := 10.0
 # Placement
 export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
-export PLACE_DENSITY := 0.62
+export PLACE_DENSITY := 0.70
 export PLACE_REPAIR_TIMING := 1
 
 # Scan chains

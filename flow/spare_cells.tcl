@@ -13,16 +13,20 @@ set tables [macros_of fakeram7_64x256]
 set banks [macros_of fakeregfile_64x64]
 set columns [expr {[llength $banks] / 2}]
 set table_east [expr {[[[lindex $tables 0] getBBox] xMax] + $halo}]
-set bank_band_west [expr {[[[lindex $banks 0] getBBox] xMin] - round($::env(BANK_CHANNEL) * $dbu)}]
-set bank_band_east [expr {[$core xMax] - round($::env(OUTPUT_BAND) * $dbu)}]
+set bank_band_west [expr {[[[lindex $banks 0] getBBox] xMin] - round($::env(MACRO_BACK_HALO) * $dbu)}]
+set pair_pitch [expr {[[[lindex $banks 1] getBBox] xMax] - [[[lindex $banks 0] getBBox] xMin] + round(2 * $::env(MACRO_BACK_HALO) * $dbu)}]
+set bank_band_east [expr {$bank_band_west + $columns / 2 * $pair_pitch}]
 set merge_south [expr {[[[lindex $banks $columns] getBBox] yMax] + $halo}]
 set merge_north [expr {[[[lindex $banks 0] getBBox] yMin] - $halo}]
 set strip [expr {round($::env(EQ_STRIP) * $dbu)}]
 set regport_south [expr {[$core yMax] - round($::env(SPARE_REGPORT_DEPTH) * $dbu)}]
 
+# The channel of each pair of bank columns, between the two pin faces
+set channel_centre [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 1] getBBox] xMin]) / 2}]
+
 # Region of a cluster centre: the input strip and the gap between the tables, the output strip, the kernel band
 # with the register port and CSR at its north end, and in the bank band the strips along the south
-# and north edges, the channel in front of each bank's pins and the merge region between the rows
+# and north edges, the merge region between the rows and each pair's channel in the north and south rows
 proc region_of {x y} {
     if {$x < $::table_east} { return input }
     if {$x < $::bank_band_west} {
@@ -32,8 +36,8 @@ proc region_of {x y} {
     if {$y < [$::core yMin] + $::strip} { return eqsouth }
     if {$y > [$::core yMax] - $::strip} { return eqnorth }
     if {$y > $::merge_south && $y < $::merge_north} { return merge }
-    set column [expr {int(($x - $::bank_band_west) / round($::env(BANK_PITCH) * $::dbu))}]
-    return bank[expr {$y < $::merge_south ? $column + $::columns : $column}]
+    set pair [expr {int(($x - $::bank_band_west) / $::pair_pitch)}]
+    return pair${pair}[expr {$y < $::merge_south ? "south" : "north"}]
 }
 
 # Free places in the rows
@@ -105,13 +109,13 @@ proc nearest_place {x y width reach} {
 }
 
 # Cluster centres
-# Columns sit at the bank pitch, one in each bank channel clear of the pin keep-out, and rows run
-# from the centre of the south equalizer strip to that of the north one. A grid point inside a macro
-# moves to the nearest free site when that lies within half a pitch, and is dropped otherwise, as
-# is one that lands within half a pitch of a cluster already kept.
-set pitch_x [expr {round($::env(BANK_PITCH) * $dbu)}]
-set first_bank [[lindex $banks 0] getBBox]
-set column_x [expr {[$first_bank xMin] - $halo - round(($::env(PIN_KEEPOUT) + $::env(SPARE_CHANNEL_OFFSET)) * $dbu)}]
+# Columns sit at half the pitch of the bank pairs, one in the middle of each pair's channel and one
+# on the line where two pairs stand back to back, and rows run from the centre of the south
+# equalizer strip to that of the north one. A grid point inside a macro moves to the nearest free
+# site when that lies within half a pitch, and is dropped otherwise, as is one that lands within
+# half a pitch of a cluster already kept.
+set pitch_x [expr {$pair_pitch / 2}]
+set column_x $channel_centre
 while {$column_x - $pitch_x >= [$core xMin]} {
     set column_x [expr {$column_x - $pitch_x}]
 }
@@ -150,12 +154,8 @@ set clusters {}
 set counts [dict create]
 foreach centre [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
     lassign $centre x y region
-    if {[string match bank* $region]} {
-        set name $region
-    } else {
-        dict incr counts $region
-        set name $region[expr {[dict get $counts $region] - 1}]
-    }
+    dict incr counts $region
+    set name $region[expr {[dict get $counts $region] - 1}]
     lappend clusters [list $name $x $y]
 }
 
