@@ -6,6 +6,7 @@ export FLOW_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)/synth
 
 include flow/settings.mk
+include flow/outline.mk
 include tools/tools.mk
 -include tb/tb.mk
 
@@ -214,11 +215,13 @@ early: $(BUILD)/spare_cells.odb
 
 # Floorplan and scan targets of the placed design; CHECK_STAGE=detail_place judges the legalized one
 CHECK_STAGE ?= spare_cells
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(BUILD)/floorplan.def
+CHECK_FLOORPLAN_SCRIPT = python3 scripts/check_floorplan.py $(FROZEN_OUTLINE)
+CHECK_FLOORPLAN = $(CHECK_FLOORPLAN_SCRIPT) $(BUILD)/floorplan.def
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	$(CHECK_FLOORPLAN) $(BUILD)/$(CHECK_STAGE).def $(BUILD)/scan_chains.txt
 
-# The check must fail on a design whose in_valid pin sits on the east edge, and on a missing file
+# The check must fail on a design whose in_valid pin sits on the east edge, on a floorplan whose die
+# is one site wider than the frozen one, and on a missing file
 $(BUILD)/bad_pin.def: $(BUILD)/$(CHECK_STAGE).odb
 	awk '/^DIEAREA/ { east = $$7 } \
 		/^    - in_valid / { moving = 1 } \
@@ -226,14 +229,24 @@ $(BUILD)/bad_pin.def: $(BUILD)/$(CHECK_STAGE).odb
 		{ print }' $(BUILD)/$(CHECK_STAGE).def > $@
 	@grep -A4 "^    - in_valid " $@ | grep -q -E "(PLACED|FIXED) \( [1-9]" || { echo "in_valid was not moved"; exit 1; }
 
-check-floorplan-test: $(BUILD)/bad_pin.def
+$(BUILD)/bad_die.def: $(BUILD)/floorplan.odb
+	$(call widen_die,$(BUILD)/floorplan.def,$@)
+
+check-floorplan-test: $(BUILD)/bad_pin.def $(BUILD)/bad_die.def
 	@if $(CHECK_FLOORPLAN) $(BUILD)/bad_pin.def $(BUILD)/scan_chains.txt > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	@grep "MISS" $(LOGS)/check_floorplan_bad.log
+	@grep -q "^MISS  pin in_valid on the east edge" $(LOGS)/check_floorplan_bad.log || \
+		{ echo "check_floorplan did not report in_valid on the east edge"; exit 1; }
+	@if $(CHECK_FLOORPLAN_SCRIPT) $(BUILD)/bad_die.def $(BUILD)/$(CHECK_STAGE).def $(BUILD)/scan_chains.txt \
+		> $(LOGS)/check_floorplan_bad_die.log 2>&1; then echo "check_floorplan passed a die other than the frozen one"; exit 1; fi
+	@grep "MISS" $(LOGS)/check_floorplan_bad_die.log
+	@grep -q "^MISS  die .*, frozen " $(LOGS)/check_floorplan_bad_die.log || \
+		{ echo "check_floorplan did not report the die against the frozen one"; exit 1; }
 	@if $(CHECK_FLOORPLAN) $(BUILD)/missing.def $(BUILD)/scan_chains.txt >> $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a missing file"; exit 1; fi
 	@tail -1 $(LOGS)/check_floorplan_bad.log
-	@echo "check_floorplan fails on a moved pin and on a missing file, as it must"
+	@echo "check_floorplan fails on a moved pin, on a die other than the frozen one and on a missing file, as it must"
 
 versions:
 	@$(TOOL_VERSIONS)

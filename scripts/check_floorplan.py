@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds the floorplan and the placed design to the floorplan and scan targets.
 
-The LEF files and the flow's settings come from the environment, as make exports them.
+The LEF files and the flow's settings come from the environment, as make exports them, and the
+release's frozen outline from the command line.
 """
 
 import argparse
@@ -9,10 +10,9 @@ import os
 import re
 import sys
 
-from netlist import Unreadable, read_changes, spare_summary, spare_type, split_spares, used_spares
+from netlist import (Unreadable, add_outline_options, judge_outline, read_changes, spare_summary, spare_type,
+                     split_spares, used_spares)
 
-UTILIZATION_TOLERANCE = 2.0   # percentage points around CORE_UTILIZATION
-ASPECT_TOLERANCE = 0.1        # around CORE_ASPECT
 BAND_TOLERANCE = 1.0          # um, for macro places against the band edges
 PIN_EDGE_TOLERANCE = 0.2      # um, pins stand inside the die by half their length
 TOP_SIGNAL_LAYER = 7          # signals on M1 to M7, supplies above
@@ -75,6 +75,7 @@ def read_def(path):
         text = handle.read()
     design = {}
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     design["die"] = die
     rows = re.findall(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+)", text, re.M)
@@ -147,6 +148,7 @@ def main(argv):
     parser.add_argument("placed_def", metavar="PLACED_DEF", help="placed or routed design")
     parser.add_argument("chains_path", metavar="SCAN_CHAINS", help="chain list of the stitching step or of a metal-only ECO")
     parser.add_argument("--changes", help="change list of a metal-only ECO, whose spares are design cells")
+    add_outline_options(parser)
     options = parser.parse_args(argv[1:])
     floorplan_def, placed_def, chains_path = options.floorplan_def, options.placed_def, options.chains_path
     misses = []
@@ -156,20 +158,17 @@ def main(argv):
     floorplan = read_def(floorplan_def)
     placed = read_def(placed_def)
 
-    # Outline and utilization at the floorplan
+    # Outline and utilization at the floorplan, against the release's frozen outline
     x0, y0, x1, top_row = floorplan["core"]
     width = x1 - x0
     height = top_row + sizes[floorplan["site"]][1] - y0
     cells, macros = cell_area(floorplan, sizes, with_taps=False)
     utilization = 100.0 * (cells + macros) / (width * height)
-    target = float(setting("CORE_UTILIZATION"))
-    print(f"core {width:.2f} x {height:.2f} um, cells {cells:.1f} um2, macros {macros:.1f} um2")
-    check(misses, abs(utilization - target) <= UTILIZATION_TOLERANCE,
-          f"utilization at floorplan {utilization:.1f} %, target {target:.0f} +- {UTILIZATION_TOLERANCE}")
-    aspect = width / height
-    target_aspect = float(setting("CORE_ASPECT"))
-    check(misses, abs(aspect - target_aspect) <= ASPECT_TOLERANCE,
-          f"aspect ratio {aspect:.2f} (east-west over north-south), target {target_aspect} +- {ASPECT_TOLERANCE}")
+    print(f"core {width:.3f} x {height:.3f} um, cells {cells:.1f} um2, macros {macros:.1f} um2")
+    for ok, result in judge_outline(options, floorplan["die"], (x0, y0, x1, y0 + height), floorplan["units"], utilization):
+        check(misses, ok, result)
+    check(misses, placed["die"] == floorplan["die"] and placed["core"] == floorplan["core"],
+          "placed design on the floorplan's die and core")
     placed_cells, placed_macros = cell_area(placed, sizes, with_taps=True)
     print(f"utilization placed {100.0 * (placed_cells + placed_macros) / (width * height):.1f} % with taps, scan flops, buffers and spares")
 

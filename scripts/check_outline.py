@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-"""Utilization of cells and macros over the core, and the outline's aspect ratio."""
+"""Die, core, utilization and core ratio of the floorplan against the release's frozen outline."""
 
 import argparse
 import sys
 
-from netlist import Unreadable, read_def, read_lefs, spare_summary, split_spares
+from netlist import Unreadable, add_outline_options, judge_outline, read_def, read_lefs, spare_summary, split_spares
 
-START_UTILIZATION_PCT = 54.0
-UTILIZATION_TOLERANCE = 2.0
-ASPECT_RANGE = (1.5, 1.7)
 NOT_COUNTED = ("CORE WELLTAP", "CORE SPACER")
 
 
@@ -48,6 +45,7 @@ def main():
     parser.add_argument("start_def", help="the floorplan, before any cell is added")
     parser.add_argument("placed_def")
     parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEF files")
+    add_outline_options(parser)
     options = parser.parse_args()
 
     masters, sites = read_lefs(options.lefs)
@@ -82,23 +80,17 @@ def main():
 
     aspect = die_width / die_height
     core_aspect = (x1 - x0) / (y1 - y0)
-    print(f"core aspect ratio {core_aspect:.3f}")
 
     print(f"FIGURE utilization_start_pct {start_pct:.2f}")
     print(f"FIGURE utilization_placed_pct {placed_pct:.2f}")
     print(f"FIGURE aspect_ratio {aspect:.3f}")
-    misses = []
-    if abs(start_pct - START_UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization at the floorplan {start_pct:.2f} %, wanted "
-                      f"{START_UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE:.0f} %")
-    if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
-        misses.append(f"outline aspect ratio {aspect:.3f} (east-west over north-south), wanted "
-                      f"{ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    print(f"FIGURE core_ratio {core_aspect:.3f}")
+    results = judge_outline(options, start.die, (x0, y0, x1, y1), start.units, start_pct)
+    misses = [text for ok, text in results if not ok]
     for miss in misses:
         print(f"MISS {miss}")
     if not misses:
-        print(f"PASS utilization {START_UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE:.0f} % at the floorplan, "
-              f"aspect ratio within {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+        print("PASS " + "; ".join(text for _, text in results))
     return 1 if misses else 0
 
 

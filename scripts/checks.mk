@@ -111,8 +111,8 @@ $(CHECKS)/bad/gating_tie.v: FORCE
 check-gating-vt-tie-bad: $(CHECKS)/bad/gating_tie.v
 	$(call expect_miss,$(CHECK_GATING_VT) $< $(CHECK_LEFS),check_gating_vt_tie,clocked.from.a.tie.cell)
 
-# Utilization and aspect ratio
-CHECK_OUTLINE = $(PYTHON) scripts/check_outline.py
+# Die, core, utilization and core ratio against the release's frozen outline
+CHECK_OUTLINE = $(PYTHON) scripts/check_outline.py $(FROZEN_OUTLINE)
 
 check-outline:
 	$(CHECK_OUTLINE) $(START_DEF) $(FINAL_DEF) $(CHECK_LEFS)
@@ -125,8 +125,22 @@ $(CHECKS)/bad/outline.def: FORCE
 		/^ROW / && $$5 + 0 >= half { next } { print }' $(START_DEF) > $@
 	@grep -q "^ROW" $@ || { echo "no rows left in $@"; exit 1; }
 
-check-outline-bad: $(CHECKS)/bad/outline.def
-	$(call expect_miss,$(CHECK_OUTLINE) $< $< $(CHECK_LEFS),check_outline)
+# Bad floorplan, with the die one site wider on the east, for this check and the floorplan check.
+# awk reads the DEF twice, first for the site step of its rows.
+define widen_die
+	@mkdir -p $(dir $(2))
+	awk 'BEGIN { print "# Generated from $(1), a bad input with the die one site wider" } \
+		FNR == NR { if ($$1 == "ROW" && step == "") step = $$12; next } \
+		/^DIEAREA/ && step != "" { $$7 += step; widened = 1 } { print } END { exit !widened }' $(1) $(1) > $(2)
+endef
+
+$(CHECKS)/bad/outline_die.def: FORCE
+	$(call widen_die,$(START_DEF),$@)
+
+check-outline-bad: $(CHECKS)/bad/outline.def $(CHECKS)/bad/outline_die.def
+	$(call expect_miss,$(CHECK_OUTLINE) $< $< $(CHECK_LEFS),check_outline,die.*frozen core.*frozen utilization.*frozen)
+	$(call expect_miss,$(CHECK_OUTLINE) $(CHECKS)/bad/outline_die.def $(CHECKS)/bad/outline_die.def $(CHECK_LEFS),check_outline_die, \
+		die.[0-9.]*.x.[0-9.]*.um.*frozen)
 
 # Scan shift through every chain
 CHECK_SCAN_SHIFT = $(PYTHON) scripts/check_scan_shift.py --simulator "$(SIM_NETLIST)" --chains $(SCAN_CHAIN_LIST) \

@@ -230,6 +230,55 @@ def read_def(path, with_nets=True):
     return design
 
 
+# Frozen outline
+
+START_UTILIZATION_TOLERANCE = 2.0
+
+
+def add_outline_options(parser):
+    """The release's frozen outline, which make passes from the project's outline settings."""
+    group = parser.add_argument_group("frozen outline of the release")
+    group.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                       help="die in um, at the origin")
+    group.add_argument("--core", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                       help="core in um, centred in the die")
+    group.add_argument("--start-utilization", type=float, required=True, metavar="PERCENT",
+                       help=f"cells and macros over the core at the floorplan, within "
+                            f"{START_UTILIZATION_TOLERANCE:g} points")
+    group.add_argument("--core-ratio", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"),
+                       help="window of the core's width over its height")
+
+
+def judge_outline(options, die, core, units, start_pct):
+    """Die, core, starting utilization and core ratio against the frozen outline, as (ok, text)
+    pairs. Boxes are (x0, y0, x1, y1) in um, and the die and core are compared on the DEF's grid."""
+    def grid(box):
+        return tuple(round(value * units) for value in box)
+
+    def size(box):
+        return f"{box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um"
+
+    width, height = options.die
+    core_width, core_height = options.core
+    margin_x, margin_y = (width - core_width) / 2, (height - core_height) / 2
+    frozen_die = (0.0, 0.0, width, height)
+    frozen_core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
+    ratio = (core[2] - core[0]) / (core[3] - core[1])
+    low, high = options.core_ratio
+    return [
+        (grid(die) == grid(frozen_die),
+         f"die {size(die)} at ({die[0]:.3f}, {die[1]:.3f}), frozen {size(frozen_die)} at the origin"),
+        (grid(core) == grid(frozen_core),
+         f"core {size(core)} at ({core[0]:.3f}, {core[1]:.3f}), frozen {size(frozen_core)} "
+         f"at ({margin_x:.3f}, {margin_y:.3f})"),
+        (abs(start_pct - options.start_utilization) <= START_UTILIZATION_TOLERANCE,
+         f"utilization at the floorplan {start_pct:.2f} %, frozen {options.start_utilization:g} "
+         f"+- {START_UTILIZATION_TOLERANCE:g} %"),
+        (low <= ratio <= high,
+         f"core ratio {ratio:.3f} (east-west over north-south), frozen {low:g} to {high:g}"),
+    ]
+
+
 # Verilog
 
 TOKEN = re.compile(r"""
