@@ -48,7 +48,6 @@ handoff: $(HANDOFF_VIEWS)
 HANDOFF_CHECK := $(dir $(BUILD))handoff_check
 TOP_CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(*[clock["period_ns"] for clock in \
 	json.load(open("design.json"))["clocks"] if clock["port"] == "core_clk"])')
-FROZEN_DIE := 175.5 110.97
 TOP_READ = TOP_CORNER=$(1) TOP_LIBERTY=$(2) TOP_LEF=$(3) TOP_WORK=$(4) TOP_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v \
 	TOP_CORE_PERIOD_NS=$(TOP_CORE_PERIOD_NS) $(LAYOUT) flow/top_read.tcl
 CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py
