@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Footprint of a block abstract against that of a released base: size, class and pins."""
 
+import argparse
 import re
 import sys
 from decimal import Decimal, InvalidOperation
 
 SHOWN = 20
+SIDES = ("west", "east", "south", "north")
+SUPPLY = ("POWER", "GROUND")
 IGNORED_PIN_WORDS = ("PROPERTY", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "MUSTJOIN")
 
 
@@ -132,8 +135,9 @@ def describe(rect):
     return f"{layer} {x0} {y0} {x1} {y1}"
 
 
-def compare_pin(reference, new, reference_size, new_size):
-    """Differences of one pin, as text."""
+def compare_pin(reference, new, reference_size, new_size, exact):
+    """Differences of one pin, as text. Exact compares every rectangle, otherwise a signal pin's
+    rectangles are compared by layer and dimensions, and a supply pin's by layer alone."""
     differences = []
     for field in ("direction", "use", "shape"):
         if reference[field] != new[field]:
@@ -146,6 +150,10 @@ def compare_pin(reference, new, reference_size, new_size):
     new_layers = sorted({rect[0] for rect in new["rects"]})
     if reference_layers != new_layers:
         differences.append(f"layers {','.join(reference_layers)} became {','.join(new_layers)}")
+    if not exact:
+        if new["use"] not in SUPPLY and dimensions(reference["rects"]) != dimensions(new["rects"]):
+            differences.append(f"rectangles {shapes(reference['rects'])} became {shapes(new['rects'])}")
+        return differences
     reference_rects = sorted(reference["rects"])
     new_rects = sorted(new["rects"])
     if reference_rects != new_rects:
@@ -162,12 +170,56 @@ def compare_pin(reference, new, reference_size, new_size):
     return differences
 
 
+def dimensions(rects):
+    return sorted((layer, x1 - x0, y1 - y0) for layer, x0, y0, x1, y1 in rects)
+
+
+def shapes(rects):
+    return ", ".join(f"{layer} {width} x {height}" for layer, width, height in dimensions(rects))
+
+
+def along(rects, side):
+    """A pin's place along its edge: the lowest x on the north and south edges, the lowest y on the
+    west and east edges."""
+    return min(rect[1] if side in ("south", "north") else rect[2] for rect in rects)
+
+
+def order_misses(reference, new, names):
+    """Pins that stand in another order along their edge than in the reference, by edge. Only the
+    pins that keep their edge are compared, since a pin that left its edge is reported as such."""
+    misses = []
+    out_of_order = 0
+    for side in SIDES:
+        on_side = [name for name in names
+                   if edges(reference["pins"][name]["rects"], reference["size"]) == side
+                   and edges(new["pins"][name]["rects"], new["size"]) == side]
+        reference_order = sorted(on_side, key=lambda name: (along(reference["pins"][name]["rects"], side), natural(name)))
+        new_order = sorted(on_side, key=lambda name: (along(new["pins"][name]["rects"], side), natural(name)))
+        moved = [place for place, (was, now) in enumerate(zip(reference_order, new_order)) if was != now]
+        print(f"{side} edge: {len(on_side)} pins, {len(moved)} out of the reference's order")
+        if moved:
+            out_of_order += len(moved)
+            first = moved[0]
+            direction = "from the south" if side in ("west", "east") else "from the west"
+            misses.append(f"{side} edge: {len(moved)} of {len(on_side)} pins out of the reference's order, first at "
+                          f"place {first + 1} {direction}: {new_order[first]} where the reference has "
+                          f"{reference_order[first]}")
+    return misses, out_of_order
+
+
 def main(argv):
-    if len(argv) != 3:
-        print("usage: check_footprint.py REFERENCE.lef NEW.lef")
-        return 2
-    reference = read_abstract(argv[1])
-    new = read_abstract(argv[2])
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("reference", metavar="REFERENCE.lef")
+    parser.add_argument("new", metavar="NEW.lef")
+    parser.add_argument("--mode", choices=("size", "order"), default="size",
+                        help="size: the same size and every pin rectangle in place; order: a die of its own, "
+                             "with every pin on the same edge and layers and in the same order along its edge")
+    parser.add_argument("--die", nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the new abstract's frozen die in um")
+    options = parser.parse_args(argv[1:])
+    reference = read_abstract(options.reference)
+    new = read_abstract(options.new)
+    exact = options.mode == "size"
     misses = []
 
     # Macro
@@ -175,9 +227,13 @@ def main(argv):
         misses.append(f"macro {reference['name']} became {new['name']}")
     if reference["class"] != new["class"]:
         misses.append(f"class {reference['class']} became {new['class']}")
-    if reference["size"] != new["size"]:
+    if exact and reference["size"] != new["size"]:
         misses.append(f"size {reference['size'][0]} x {reference['size'][1]} um became "
                       f"{new['size'][0]} x {new['size'][1]} um")
+    if options.die:
+        die = tuple(number(value, "--die") for value in options.die)
+        if new["size"] != die:
+            misses.append(f"size {new['size'][0]} x {new['size'][1]} um, frozen die {die[0]} x {die[1]} um")
 
     # Pins
     reference_pins = reference["pins"]
@@ -191,27 +247,36 @@ def main(argv):
     common = sorted(set(reference_pins) & set(new_pins), key=natural)
     changed = 0
     for name in common:
-        differences = compare_pin(reference_pins[name], new_pins[name], reference["size"], new["size"])
+        differences = compare_pin(reference_pins[name], new_pins[name], reference["size"], new["size"], exact)
         if differences:
             changed += 1
             misses.append(f"pin {name}: {'; '.join(differences)}")
+    out_of_order = 0
+    if not exact:
+        edge_misses, out_of_order = order_misses(reference, new, common)
+        misses += edge_misses
 
-    print(f"reference {argv[1]}: {reference['name']}, {len(reference_pins)} pins")
-    print(f"new       {argv[2]}: {new['name']}, {len(new_pins)} pins")
+    print(f"reference {options.reference}: {reference['name']}, {reference['size'][0]} x {reference['size'][1]} um, "
+          f"{len(reference_pins)} pins")
+    print(f"new       {options.new}: {new['name']}, {new['size'][0]} x {new['size'][1]} um, {len(new_pins)} pins")
     print(f"FIGURE footprint_width_um {new['size'][0]}")
     print(f"FIGURE footprint_height_um {new['size'][1]}")
     print(f"FIGURE footprint_pins_reference {len(reference_pins)}")
     print(f"FIGURE footprint_pins_new {len(new_pins)}")
     print(f"FIGURE footprint_pins_compared {len(common)}")
     print(f"FIGURE footprint_pins_changed {changed}")
+    if not exact:
+        print(f"FIGURE footprint_pins_out_of_order {out_of_order}")
     for miss in misses[:SHOWN]:
         print(f"MISS {miss}")
     if len(misses) > SHOWN:
         print(f"{len(misses) - SHOWN} more differences not shown, {len(misses)} in all")
-    if not misses:
+    if not misses and exact:
         print(f"PASS same footprint: size, class and {len(common)} pins with their edges, layers and rectangles")
+    elif not misses:
+        print(f"PASS same pins on a die of its own: class and {len(common)} pins with their edges, layers, "
+              f"rectangle sizes and order along each edge")
     return 1 if misses else 0
-
 
 if __name__ == "__main__":
     try:
