@@ -95,6 +95,13 @@ and the equalizer bus input is on the south edge below its output, on M5.
      - M5
      - ``eq_in_``
 
+``make footprint-check`` holds each release's abstract to that of 1.0.
+A release on 1.0's outline must match it in size and in every pin
+rectangle. A release on a smaller die must keep every pin on the same edge
+and layers, with the same rectangle size and in the same order along its
+edge, so a top's pin assignment still holds, but the places along the edge
+move and the top's floorplan changes with the block.
+
 The block's cells sit 2 um inside its die edge (the core margin), so copies
 need no placement halo of their own. Every edge carries pins, though, so the top
 must leave a routing channel on each side wide enough for the buses that

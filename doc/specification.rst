@@ -399,6 +399,14 @@ first synthesis (4,937 um2 of standard cells and 4,985 um2 of macros) at
      - 107.19
      - 18,383.5
 
+The outline check (``make check-outline``) and the floorplan check in CI
+hold the floorplan to the frozen outline of its release. The die and the
+core must match it exactly on the DEF's grid, with the core centred in the
+die, the utilization of cells and macros at the floorplan must lie within 2
+points of the release's starting utilization, and the core ratio within
+the release's window (54% and 1.5 to 1.7 for this outline). A miss names
+the frozen figures that were expected.
+
 After freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
