@@ -2,7 +2,7 @@
 # ASAP7's R, L and SL flavours of a cell share one footprint and pin shapes, so a cell moves one
 # flavour up (SL to L, L to R) without new routing. A swap stands only where every path through
 # the cell keeps VT_SETUP_FLOOR at SS. Spares, ties, the clock network and the scan_en tree keep
-# their cells.
+# their cells, and so do the paths between the ports and their registers.
 
 source flow/common.tcl
 load_clocked_stage clock_trim
@@ -43,6 +43,49 @@ foreach name [concat [cells_behind core_clk 1] [cells_behind cfg_clk 1] [cells_b
 }
 set clock_and_scan [dict size $excluded]
 
+# Port paths
+# A path between a port and its register is timed at the top against the hand-off views, so its
+# slack is the top's budget and not the block's to spend. In release 3.2 this stage took the scan
+# ports' bound in the views from 140 to 53 ps and the data inputs' from 101 to 47 ps. The cells
+# from each input to the registers it reaches, and from each output back to the registers that
+# drive it, the registers included, keep their flavour.
+proc boundary_cells {bterm} {
+    set found {}
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $found [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            dict set found [$inst getName] 1
+            if {[is_flop $inst]} continue
+            foreach next [$inst getITerms] {
+                if {[$next getSigType] ne "SIGNAL"} continue
+                if {$input ? [$next isOutputSignal] : [$next isInputSignal]} {
+                    lappend nets [$next getNet]
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+set port_cells 0
+set clocks_and_enable {core_clk cfg_clk scan_en}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clocks_and_enable} continue
+    foreach name [boundary_cells $bterm] {
+        if {![dict exists $excluded $name]} {
+            dict set excluded $name 1
+            incr port_cells
+        }
+    }
+}
+
 # The next flavour up, or nothing for an RVT cell
 proc slower_master {master} {
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
@@ -79,7 +122,7 @@ set summary [open $reports/vt_swap.rpt w]
 puts $summary "# threshold voltage recovery at SS with the stage's extraction, floor $floor ps"
 puts $summary "before: [vt_counts], setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
  hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-puts $summary "left out: $clock_and_scan cells of the clock network and the scan_en tree, spares, ties and dont_touch cells"
+puts $summary "left out: $clock_and_scan cells of the clock network and the scan_en tree, $port_cells on port paths, spares, ties and dont_touch cells"
 
 # Passes
 # Cells go in order of slack, most first. A swap that takes its cell's paths under the floor is
