@@ -36,8 +36,7 @@ proc region_of {x y} {
     if {$y < [$::core yMin] + $::strip} { return eqsouth }
     if {$y > [$::core yMax] - $::strip} { return eqnorth }
     if {$y > $::merge_south && $y < $::merge_north} { return merge }
-    set pair [expr {int(($x - $::bank_band_west) / $::pair_pitch)}]
-    return pair${pair}[expr {$y < $::merge_south ? "south" : "north"}]
+    return [expr {$y < $::merge_south ? "southchannel" : "northchannel"}]
 }
 
 # Free places in the rows
@@ -53,10 +52,19 @@ set taken [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
     set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    # Rows reach into the wider halo of a macro's pin face, which must stay clear too
+    set halo_box [$inst getHalo]
+    if {$halo_box ne "NULL"} {
+        set bx0 [expr {$bx0 - [$halo_box xMin]}]
+        set by0 [expr {$by0 - [$halo_box yMin]}]
+        set bx1 [expr {$bx1 + [$halo_box xMax]}]
+        set by1 [expr {$by1 + [$halo_box yMax]}]
+    }
     foreach entry $rows {
         lassign $entry row x0 y0 x1 y1
-        if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
-            dict lappend taken $row [list [$box xMin] [$box xMax]]
+        if {$by0 < $y1 && $by1 > $y0 && $bx0 < $x1 && $bx1 > $x0} {
+            dict lappend taken $row [list $bx0 $bx1]
         }
     }
 }

@@ -189,39 +189,69 @@ def main(argv):
               f"tap table {name} at the west {corner} corner, pins east ({component['orient']})")
     corners = {("north" if components[n]["place"][1] > y0 + height / 2 else "south") for n in tables}
     check(misses, corners == {"north", "south"}, "tap tables at both west corners")
-    bank_west = x1 - float(setting("OUTPUT_BAND")) - (len(banks) // 2) * float(setting("BANK_PITCH"))
+    # Banks in mirrored pairs: in each pair the west column's banks have their pins east (FN) and
+    # the east column's west (N), across a channel of BANK_CHANNEL between their halos
+    pin_halo = halo
+    back_halo = float(setting("MACRO_BACK_HALO"))
     columns = len(banks) // 2
+    bank_width = sizes["fakeregfile_64x64"][0]
+    channel = float(setting("BANK_CHANNEL"))
+    pair_pitch = 2 * bank_width + 2 * pin_halo + channel + 2 * back_halo
+    bank_west = x1 - float(setting("OUTPUT_BAND")) - (columns // 2) * pair_pitch
+    pin_side = {}
     for index, name in enumerate(banks):
         component = components[name]
         x, y = component["place"]
+        column = index % columns
         row = "north" if index < columns else "south"
         twin = banks[index + columns] if index < columns else banks[index - columns]
         in_row = (y > y0 + height / 2) == (row == "north")
         same_column = abs(components[twin]["place"][0] - x) < 0.01
-        check(misses, component["orient"] == "N" and x >= bank_west - BAND_TOLERANCE and in_row and same_column,
-              f"bank {name} in the bank band ({x:.1f} um), {row} row, pins west ({component['orient']})")
+        if column % 2 == 0:
+            wanted, pins = "FN", "east"
+            partner = banks[index + 1]
+            facing = abs(components[partner]["place"][0] - (x + bank_width + 2 * pin_halo + channel)) < BAND_TOLERANCE
+        else:
+            wanted, pins = "N", "west"
+            partner = banks[index - 1]
+            facing = abs(x - (components[partner]["place"][0] + bank_width + 2 * pin_halo + channel)) < BAND_TOLERANCE
+        pin_side[name] = pins
+        check(misses, component["orient"] == wanted and x >= bank_west - BAND_TOLERANCE and in_row and same_column and facing,
+              f"bank {name} in the bank band ({x:.1f} um), {row} row, pins {pins} facing bank {partner} "
+              f"across the channel ({component['orient']})")
+    for name in tables:
+        pin_side[name] = "east"
+
+    # Halos: MACRO_HALO on the pin face, MACRO_BACK_HALO on the other sides, as left, bottom, right, top
+    def wanted_halo(name):
+        return [pin_halo if pin_side[name] == "west" else back_halo, back_halo,
+                pin_halo if pin_side[name] == "east" else back_halo, back_halo]
     for name in tables + banks:
         component = components[name]
-        check(misses, component["halo"] is not None and min(component["halo"]) >= halo,
-              f"halo of {name}: {component['halo']}")
+        check(misses, component["halo"] is not None and all(h >= w - 0.0005 for h, w in zip(component["halo"], wanted_halo(name))),
+              f"halo of {name}: {component['halo']}, wanted at least {wanted_halo(name)}")
 
-    # Keep-outs: no row under a macro or its halo, and once legalized no cell there either
-    def macro_box(name):
+    # Keep-outs: no row under a macro or its narrow halo, and once legalized no cell inside its halo.
+    # Fill and decaps may stand in the rows under a pin face's wider halo.
+    def macro_box(name, sides):
         mx, my = components[name]["place"]
         mw, mh = sizes[components[name]["master"]]
-        return mx - halo + 0.001, my - halo + 0.001, mx + mw + halo - 0.001, my + mh + halo - 0.001
-    boxes = [macro_box(name) for name in tables + banks]
+        left, bottom, right, top = sides
+        return mx - left + 0.001, my - bottom + 0.001, mx + mw + right - 0.001, my + mh + top - 0.001
+    row_boxes = [macro_box(name, [back_halo] * 4) for name in tables + banks]
+    boxes = [macro_box(name, wanted_halo(name)) for name in tables + banks]
     row_height = sizes[placed["site"]][1]
-    covered = [r for r in placed["rows"] for b in boxes
+    covered = [r for r in placed["rows"] for b in row_boxes
                if r[0] < b[2] and r[2] > b[0] and r[1] < b[3] and r[1] + row_height > b[1]]
-    check(misses, not covered, f"no row under a macro or its halo ({len(covered)} found)")
+    check(misses, not covered, f"no row under a macro or its narrow halo ({len(covered)} found)")
     row_ys = {round(r[1], 3) for r in placed["rows"]}
-    cells = [(n, c) for n, c in components.items() if not c["master"].startswith(("fake", "TAPCELL")) and c["place"]]
+    cells = [(n, c) for n, c in components.items()
+             if not c["master"].startswith(("fake", "TAPCELL", "FILLER", "DECAP")) and c["place"]]
     if all(round(c["place"][1], 3) in row_ys for _, c in cells):
         intruders = [n for n, c in cells for b in boxes
                      if c["place"][0] < b[2] and c["place"][0] + sizes[c["master"]][0] > b[0]
                      and c["place"][1] < b[3] and c["place"][1] + sizes[c["master"]][1] > b[1]]
-        check(misses, not intruders, f"no cell inside a macro halo ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
+        check(misses, not intruders, f"no cell but fill inside a macro halo ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
     else:
         print("note  cells are not legalized yet, so the halos are judged by the rows alone")
 
