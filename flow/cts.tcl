@@ -132,9 +132,18 @@ foreach gate [clock_gates] {
 puts "clock tree: $moved_gates gates at the centre of their registers, $leaf_buffers leaf buffers under them"
 detailed_placement
 
-# Tree
+# Trees
+# The builder runs on both clocks first, since a run on core_clk's net alone stops at the gates.
+# It then builds cfg_clk again on its own, from cells and leaves sized for its 85 registers. From
+# the trunk's cells it took four levels of BUFx16f and came 24 ps later than in release 3.1.
 set clock_tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -balance_levels]
+run_hook clock_tree
+clock_tree_synthesis {*}$clock_tree_options
+
+set clock_tree_options [list -clk_nets cfg_clk -buf_list $::env(CFG_CTS_BUFFERS) -root_buf $::env(CFG_CTS_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CFG_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CFG_CTS_CLUSTER_DIAMETER) \
     -balance_levels]
 run_hook clock_tree
 clock_tree_synthesis {*}$clock_tree_options
@@ -397,7 +406,12 @@ foreach gate [clock_gates] {
             sizes $::env(CTS_LEAF_SIZES) kind gate_leaf chain {} gate $gate_name]
     }
 }
+# cfg_clk's leaves stay within its own cells
 foreach clock {core_clk cfg_clk} {
+    set sizes $::env(CTS_LEAF_SIZES)
+    if {$clock eq "cfg_clk"} {
+        set sizes [lmap cell $::env(CFG_CTS_BUFFERS) { lindex [split $cell _] 0 }]
+    }
     foreach net [tree_nets [$block findNet $clock]] {
         set registers [register_loads $net]
         if {[llength $registers] == 0} continue
@@ -407,7 +421,7 @@ foreach clock {core_clk cfg_clk} {
             }
         }
         dict set branches [$leaf getName] [dict create cell $leaf \
-            probes [sample [lmap iterm $registers { pin_name $iterm }]] sizes $::env(CTS_LEAF_SIZES) kind leaf chain {}]
+            probes [sample [lmap iterm $registers { pin_name $iterm }]] sizes $sizes kind leaf chain {}]
     }
 }
 

@@ -125,6 +125,19 @@ export CTS_LEAF_MAX_CAP := 20
 export CTS_CLUSTER_SIZE := 33
 export CTS_CLUSTER_DIAMETER := 30
 export CTS_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+# cfg_clk's own tree, for its 85 registers at 0.59 fF each (50 fF in all)
+# No net of it carries more than one leaf's 20 fF, which a BUFx4 drives, so the trunk's BUFx6f and
+# up would only add input load and internal power
+export CFG_CTS_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The root drives the leaf inputs (0.55 fF each) and the wire between the register groups along
+# the north edge (up to 70 um, 12 fF on M5), under 20 fF with nine leaves
+export CFG_CTS_ROOT_BUFFER := BUFx4_ASAP7_75t_L
+# A leaf takes at most the core's 20 fF, 33 registers. The builder splits leaves further for its
+# own slew aim at SS and gave about 10 registers a leaf, as it did in release 3.2.
+export CFG_CTS_CLUSTER_SIZE := 33
+# The registers sit in groups beside their pins, tens of um apart. At 30 um a leaf stays within
+# one group, with about 6 ps of wire between its registers, and spends no load on a gap.
+export CFG_CTS_CLUSTER_DIAMETER := 30
 # The input ports' capture gate stays 2.5 ps behind the mean register arrival, as in the 3.1 tree
 # at this stage (308.3 against 305.8 ps), within 1 ps
 export CTS_INPUT_CAPTURE_GATE := u_input.u_input_gate.u_icg
