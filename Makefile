@@ -232,7 +232,12 @@ $(BUILD)/bad_pin.def: $(BUILD)/$(CHECK_STAGE).odb
 $(BUILD)/bad_die.def: $(BUILD)/floorplan.odb
 	$(call widen_die,$(BUILD)/floorplan.def,$@)
 
-check-floorplan-test: $(BUILD)/bad_pin.def $(BUILD)/bad_die.def
+# A west bank of a pair turned to face west, away from its partner
+$(BUILD)/bad_bank.def: $(BUILD)/$(CHECK_STAGE).odb
+	awk '/^    - g_bank\\\[0\\\]\.u_bank\.u_ram\.u_macro / { turned = sub(/\) FN /, ") N ") } { print } END { exit !turned }' \
+		$(BUILD)/$(CHECK_STAGE).def > $@
+
+check-floorplan-test: $(BUILD)/bad_pin.def $(BUILD)/bad_die.def $(BUILD)/bad_bank.def
 	@if $(CHECK_FLOORPLAN) $(BUILD)/bad_pin.def $(BUILD)/scan_chains.txt > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	@grep "MISS" $(LOGS)/check_floorplan_bad.log
@@ -243,10 +248,15 @@ check-floorplan-test: $(BUILD)/bad_pin.def $(BUILD)/bad_die.def
 	@grep "MISS" $(LOGS)/check_floorplan_bad_die.log
 	@grep -q "^MISS  die .*, frozen " $(LOGS)/check_floorplan_bad_die.log || \
 		{ echo "check_floorplan did not report the die against the frozen one"; exit 1; }
+	@if $(CHECK_FLOORPLAN) $(BUILD)/bad_bank.def $(BUILD)/scan_chains.txt > $(LOGS)/check_floorplan_bad_bank.log 2>&1; then \
+		echo "check_floorplan passed a bank turned away from its partner"; exit 1; fi
+	@grep -q "^MISS  bank g_bank.*0.*pins east facing" $(LOGS)/check_floorplan_bad_bank.log || \
+		{ echo "check_floorplan did not report the turned bank"; exit 1; }
+	@grep "MISS  bank" $(LOGS)/check_floorplan_bad_bank.log
 	@if $(CHECK_FLOORPLAN) $(BUILD)/missing.def $(BUILD)/scan_chains.txt >> $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a missing file"; exit 1; fi
 	@tail -1 $(LOGS)/check_floorplan_bad.log
-	@echo "check_floorplan fails on a moved pin, on a die other than the frozen one and on a missing file, as it must"
+	@echo "check_floorplan fails on a moved pin, on a die other than the frozen one, on a turned bank and on a missing file, as it must"
 
 versions:
 	@$(TOOL_VERSIONS)

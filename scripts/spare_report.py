@@ -11,9 +11,10 @@ import sys
 from netlist import SPARE_CLUSTERS, SPARE_TYPES, Unreadable, def_statements, read_changes, read_lefs, unescape, \
     used_spares
 
-BANKS = 8
-REQUIRED_REGIONS = ["input", "kernel", "regport", "merge"] + [f"bank{j}" for j in range(BANKS)] + \
-    ["output", "eqnorth", "eqsouth"]
+# Each pair of bank columns has a channel in the north row and one in the south row
+BANK_PAIRS = 2
+REQUIRED_REGIONS = ["input", "kernel", "regport", "merge"] + \
+    [f"{row}channel{pair}" for row in ("north", "south") for pair in range(BANK_PAIRS)] + ["output", "eqnorth", "eqsouth"]
 REGION_NAMES = {
     "input": "input strip", "kernel": "kernel band", "regport": "register port and CSR",
     "merge": "merge, between the bank rows", "output": "output band",
@@ -139,12 +140,12 @@ def keep(path, name, words, nets, instances, net_names):
 
 
 def parse_name(name):
-    """Cluster, region, type and number of a spare or tie name, or None. Each bank channel is a region."""
+    """Cluster, region, type and number of a spare or tie name, or None. Each bank pair's channel in a row is a region."""
     match = SPARE_NAME.match(name)
     if not match:
         return None
     cluster, word, _, kind, number = match.groups()
-    return {"cluster": cluster, "region": cluster if word == "bank" else word, "type": kind, "number": int(number)}
+    return {"cluster": cluster, "region": cluster if word.endswith("channel") else word, "type": kind, "number": int(number)}
 
 
 def master_fits(kind, master):
@@ -415,7 +416,7 @@ def main():
     for name in order:
         cluster = clusters[name]
         region = cluster["region"]
-        description = REGION_NAMES.get(region, f"channel of bank {region[4:]}")
+        description = REGION_NAMES.get(region, f"{region[:5]} channel of bank pair {region[-1]}")
         x, y = cluster["center"]
         lines.append(f"  {name:10s} {description:30s} centre {x:8.2f} {y:8.2f}  {len(cluster['spares'])} spares")
         for spare in sorted(cluster["spares"], key=lambda item: (SPARE_TYPES.index(spares[item]["type"]),
