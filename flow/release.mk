@@ -148,7 +148,9 @@ footprint-check-bad: $(RELEASE_CHECK)/moved_pin.lef $(RELEASE_CHECK)/taller.lef 
 SPARE_STAGE ?= 6_final
 SPARE_DEF = $(BUILD)/$(SPARE_STAGE).def
 SPARE_REPORT_FILE := $(dir $(BUILD))reports/spare_cells.rpt
-SPARE_REPORT = $(PYTHON) scripts/spare_report.py
+# No point of the standard-cell area may lie farther from a cluster than in release 3.2
+SPARE_MAX_REACH := 14.4
+SPARE_REPORT = $(PYTHON) scripts/spare_report.py --max-reach $(SPARE_MAX_REACH)
 
 spare-report: $(BUILD)/$(SPARE_STAGE).odb
 	@mkdir -p $(dir $(SPARE_REPORT_FILE))
@@ -172,6 +174,8 @@ $(RELEASE_CHECK)/spare_cells.def: $(BUILD)/$(SPARE_STAGE).odb
 spare-report-bad: $(RELEASE_CHECK)/spare_cells.def
 	$(call expect_status,$(SPARE_REPORT) --out $(RELEASE_CHECK)/spare_cells_bad.rpt $< $(CHECK_LEFS),spare_report,1)
 	$(call expect_status,$(SPARE_REPORT) $(RELEASE_CHECK)/missing.def $(CHECK_LEFS),spare_report_missing,2)
+	$(call expect_status,$(PYTHON) scripts/spare_report.py --max-reach 5 --out $(RELEASE_CHECK)/spare_reach_bad.rpt \
+		$(SPARE_DEF) $(CHECK_LEFS),spare_report_reach,1)
 
 # Placed layout, or that of SPARE_PICTURE_STAGE, with the spare clusters highlighted. The highlight
 # uses the viewer's selection, which works only with its GUI started, offscreen here.

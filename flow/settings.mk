@@ -62,7 +62,6 @@ export TABLE_INSET := 5.5
 # and the kernel band share the width that the tables, banks and output band leave, so that both
 # bands come to the same density (band budget, run r27).
 export BANK_CHANNEL := 9.0
-export BANK_PITCH := 20.4
 # The bank rows stand 6.5 um from the north and south core edges: 1 um of halo and 1.2 um clear of
 # the 4.32 um equalizer strips, which leaves 29.6 um for the merge between the rows
 export BANK_ROW_INSET := 6.5
@@ -103,10 +102,11 @@ export SCAN_CFG_CHAIN := 15
 export SCAN_BAND := 6.0
 export ASYNC_INPUTS := core_rst_n cfg_rst_n
 
-# Spare cells, in clusters on a grid at the bank pitch east-west and SPARE_GRID_ROWS rows from
+# Spare cells, in clusters on a grid at half the pitch of the bank pairs east-west and SPARE_GRID_ROWS rows from
 # the south equalizer strip to the north one. Each cluster holds one of each entry of SPARE_MIX.
-export SPARE_GRID_ROWS := 6
-export SPARE_CHANNEL_OFFSET := 2.0
+# Seven rows, an odd count, put the middle row through the gap between the tables. With six, the
+# gap was the one place of the standard-cell area more than 14.4 um from a cluster (21.4 um).
+export SPARE_GRID_ROWS := 7
 export SPARE_REGPORT_DEPTH := 16.0
 export SPARE_TIE := TIELOx1_ASAP7_75t_R
 export SPARE_MIX := sdfh=SDFHx1_ASAP7_75t_R icg=ICGx1_ASAP7_75t_R \

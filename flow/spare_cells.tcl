@@ -26,7 +26,7 @@ set channel_centre [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks
 
 # Region of a cluster centre: the input strip and the gap between the tables, the output strip, the kernel band
 # with the register port and CSR at its north end, and in the bank band the strips along the south
-# and north edges, the merge region between the rows and each pair's channel in the north and south rows
+# and north edges, the merge region between the rows, and the north and south bank rows with their channels
 proc region_of {x y} {
     if {$x < $::table_east} { return input }
     if {$x < $::bank_band_west} {
@@ -36,7 +36,7 @@ proc region_of {x y} {
     if {$y < [$::core yMin] + $::strip} { return eqsouth }
     if {$y > [$::core yMax] - $::strip} { return eqnorth }
     if {$y > $::merge_south && $y < $::merge_north} { return merge }
-    return [expr {$y < $::merge_south ? "southchannel" : "northchannel"}]
+    return [expr {$y < $::merge_south ? "southbanks" : "northbanks"}]
 }
 
 # Free places in the rows

@@ -43,9 +43,9 @@ def unescape(name):
 
 # Spare cells
 # Spares are found by name alone: spare_<cluster>_<type>_<n>, with the cluster a region word and an
-# index (kernel3, northchannel1), and each input of a spare on the net <spare>_tie of its own tie cell.
+# index (kernel3, northbanks1), and each input of a spare on the net <spare>_tie of its own tie cell.
 
-SPARE_CLUSTERS = ("input", "kernel", "regport", "merge", "bank", "northchannel", "southchannel", "output", "eqnorth", "eqsouth")
+SPARE_CLUSTERS = ("input", "kernel", "regport", "merge", "northbanks", "southbanks", "output", "eqnorth", "eqsouth")
 SPARE_TYPES = ("sdfh", "icg", "nand2", "nor2", "inv", "aoi22", "oai22", "ao21", "oa21", "xor2", "buf", "tie")
 SPARE = re.compile(rf"^spare_((?:{'|'.join(SPARE_CLUSTERS)})\d+)_({'|'.join(SPARE_TYPES)})_(\d+)$")
 

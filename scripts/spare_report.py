@@ -11,14 +11,12 @@ import sys
 from netlist import SPARE_CLUSTERS, SPARE_TYPES, Unreadable, def_statements, read_changes, read_lefs, unescape, \
     used_spares
 
-# Each pair of bank columns has a channel in the north row and one in the south row
-BANK_PAIRS = 2
-REQUIRED_REGIONS = ["input", "kernel", "regport", "merge"] + \
-    [f"{row}channel{pair}" for row in ("north", "south") for pair in range(BANK_PAIRS)] + ["output", "eqnorth", "eqsouth"]
+REQUIRED_REGIONS = ["input", "kernel", "regport", "merge", "northbanks", "southbanks", "output", "eqnorth", "eqsouth"]
 REGION_NAMES = {
     "input": "input strip", "kernel": "kernel band", "regport": "register port and CSR",
     "merge": "merge, between the bank rows", "output": "output band",
     "eqnorth": "north equalizer strip", "eqsouth": "south equalizer strip",
+    "northbanks": "north bank row and channels", "southbanks": "south bank row and channels",
 }
 
 # Masters of each type. A logic type may take any drive strength of its function.
@@ -140,12 +138,12 @@ def keep(path, name, words, nets, instances, net_names):
 
 
 def parse_name(name):
-    """Cluster, region, type and number of a spare or tie name, or None. Each bank pair's channel in a row is a region."""
+    """Cluster, region, type and number of a spare or tie name, or None."""
     match = SPARE_NAME.match(name)
     if not match:
         return None
     cluster, word, _, kind, number = match.groups()
-    return {"cluster": cluster, "region": cluster if word.endswith("channel") else word, "type": kind, "number": int(number)}
+    return {"cluster": cluster, "region": word, "type": kind, "number": int(number)}
 
 
 def master_fits(kind, master):
@@ -238,6 +236,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", help="report file; standard output when not given")
     parser.add_argument("--changes", help="change list of a metal-only ECO, whose spares are reported as used")
+    parser.add_argument("--max-reach", type=float,
+                        help="largest distance in um from any point of the standard-cell area to a cluster centre")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("lefs", metavar="LEF", nargs="+", help="technology, cell and macro LEF files")
     options = parser.parse_args()
@@ -370,6 +370,9 @@ def main():
     spans, macros = cell_area(layout, masters, sites, units)
     if centers:
         samples, worst, worst_manhattan = farthest_point(spans, macros, centers, layout["die"], units)
+        if options.max_reach is not None and worst[1] is not None and worst[0] > options.max_reach:
+            misses.append(f"the point {worst[1][0]:.2f} {worst[1][1]:.2f} um lies {worst[0]:.2f} um from the nearest "
+                          f"cluster, over the limit of {options.max_reach:.2f} um")
         if not samples:
             raise Unreadable("no sample point falls in the standard-cell area")
     else:
@@ -416,7 +419,7 @@ def main():
     for name in order:
         cluster = clusters[name]
         region = cluster["region"]
-        description = REGION_NAMES.get(region, f"{region[:5]} channel of bank pair {region[-1]}")
+        description = REGION_NAMES[region]
         x, y = cluster["center"]
         lines.append(f"  {name:10s} {description:30s} centre {x:8.2f} {y:8.2f}  {len(cluster['spares'])} spares")
         for spare in sorted(cluster["spares"], key=lambda item: (SPARE_TYPES.index(spares[item]["type"]),
