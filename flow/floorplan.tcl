@@ -130,6 +130,26 @@ for {set column 0} {$column < $columns} {incr column} {
 puts [format "bands: tables to %.2f, kernel to %.2f, banks to %.2f, output to %.2f um" \
     $table_east $bank_band_west $bank_band_east $core_x1]
 
+# Rows are cut back by the narrow halo only, so the legalizer would place cells in the wider halo
+# of a pin face (2,116 cells on a 4.0 layout). A hard blockage there keeps it clear. It stops short
+# of the endcaps that the taps step puts at the row ends beside the macro.
+set endcap_width [expr {double([[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]) / $dbu}]
+set endcap_reach [expr {$::env(MACRO_BACK_HALO) + ceil($endcap_width / $site_width + 1) * $site_width}]
+foreach macro [concat $tables $banks] {
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    set y0 [expr {[microns [$box yMin]] - $::env(MACRO_BACK_HALO)}]
+    set y1 [expr {[microns [$box yMax]] + $::env(MACRO_BACK_HALO)}]
+    if {[$halo xMax] > [$halo xMin]} {
+        set x0 [expr {[microns [$box xMax]] + $endcap_reach}]
+        set x1 [expr {[microns [$box xMax]] + $::env(MACRO_HALO)}]
+    } else {
+        set x0 [expr {[microns [$box xMin]] - $::env(MACRO_HALO)}]
+        set x1 [expr {[microns [$box xMin]] - $endcap_reach}]
+    }
+    create_blockage -region [list $x0 [expr {max($y0, $core_y0)}] $x1 [expr {min($y1, $core_y1)}]]
+}
+
 # Soft blockages along the bank pins keep global placement off the pin escape.
 # The legalizer may still put cells there.
 if {$::env(PIN_KEEPOUT) > 0} {
