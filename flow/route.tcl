@@ -40,7 +40,9 @@ report_tns -min -digits 1 >> $summary
 # Only the nets of changed cells are routed again, when the incremental session closes.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+set ::setup_repair_options [list -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)]
+run_hook setup_repair
+repair_timing {*}$::setup_repair_options
 
 # Power recovery
 # Cells on paths with slack to spare get a smaller drive here, before detailed routing, because
