@@ -4,6 +4,15 @@ source flow/common.tcl
 load_clocked_stage vt_swap
 
 set reports $flow_dir/reports
+set block [ord::get_db_block]
+
+# The hard blockages in the pin faces' halos have kept logic out. Fill must run through them, or
+# the n-well of a row between two pin faces reaches no tap.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # Fill every gap in the rows; the taps stay
 filler_placement $::env(FILL_CELLS)
