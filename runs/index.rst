@@ -293,3 +293,23 @@ rehearsal.
      - 0
      - 6299
      - ``r25_release_3_2.rst``
+   * - r27
+     - de50381
+     - 4.0 trial, routed, every sign-off check but the record passed
+     - +27.9
+     - 0
+     - +5.5
+     - 2 before repair, 0 after
+     - 0
+     - 6266
+     - ``r27_area_trials.rst``
+   * - r27
+     - e6b192b and later
+     - 4.0 candidate c, routed, power check missed (34.02 mW), 2,116 cells in halos
+     - +28.9
+     - 0
+     - +6.0
+     - 2 before repair, 4 after
+     - 0
+     - 6381
+     - ``r27_area_trials.rst``
