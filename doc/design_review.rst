@@ -34,6 +34,12 @@ estimates, the die area and the pin count, found them right and gave
 DR-G1 to DR-G6. The plan of release 3.2 (3.1's power recovered at
 1.125 GHz on the same footprint) was read once for faults in its targets,
 its measurements and the order of its steps, which gave DR-H1 to DR-H10.
+The plan of release 4.0 (3.2's netlist, bench, clocks, constraints and pins
+on a die of at most 85% of 3.2's) was read once from the requirements, the
+plan and 3.2's records, scripts and settings, without running anything. It
+recomputed the outline with the floorplan script's rounding, the band
+widths against the kernel's area, the pins per edge, the spare grid and the
+gap between the tables, which gave DR-J1 to DR-J9.
 
 .. list-table::
    :header-rows: 1
@@ -640,6 +646,89 @@ its measurements and the order of its steps, which gave DR-H1 to DR-H10.
        changes add and split gates.
      - Enables first, then the tree, planned and compared once.
      - The order of the commits and of runs r23 and r24.
+   * - DR-J1
+     - serious
+     - With 3.2's table, bank and output bands kept, the kernel band at 85%
+       is about 23 um wide and its 2,000 um2 of cells would fill 94 to 99%
+       of it, where 3.2 fills about 54%. The 73% average over the core
+       hides this.
+     - The bands are budgeted from 3.2's cell area by unit before any
+       trial. Halos of 1 um on sides without pins, banks in mirrored pairs
+       sharing a channel, and narrower output band and input strip give the
+       kernel band 45.5 um. The average free-area density at 85% is 67%,
+       so no band can stay at 3.2's densest (59%); the budget evens the
+       bands to 59 to 71% instead.
+     - Run r27: cell area by unit and band (``make band-budget``), the
+       trial's density and overflow by band.
+   * - DR-J2
+     - serious
+     - The specification's 54% starting utilization cannot hold on the
+       smaller die with the same netlist (at least 64%), so the outline and
+       floorplan checks would fail on every 4.0 floorplan.
+     - 4.0 starts at 64% by design as the area derivative, stated in the
+       specification and the README; 3.2 keeps the mission's outline. Each
+       release's frozen outline stands in the project settings, and the
+       checks hold each release to its own.
+     - ``make check-outline`` and the floorplan check on 4.0 (64.1%), and
+       with ``OUTLINE_RELEASE=3.2`` on 3.2's build (54.2%).
+   * - DR-J3
+     - serious
+     - The script rounds the core up to sites and rows, so a core of
+       157.7 x 98.6 um becomes 366 rows and a die of 16,593.5 um2, over the
+       goal. At a ratio of 1.65 the tables no longer fit under the goal.
+     - The outline is given in sites and rows: 2,921 by 365, die
+       161.730 x 102.330 um (16,549.8 um2), ratio 1.601, within 1.55 to
+       1.63.
+     - The floorplan's DEF die before the trial (run r27); the sign-off
+       goal on ``die_area_um2`` in the release run r28.
+   * - DR-J4
+     - moderate
+     - The spare grid's rules at the new outline do not give 3.2's 49
+       clusters.
+     - The grid runs at half the pitch of the bank pairs, one column in
+       each pair's channel. The count follows from the grid, the pool stays
+       within 1 to 2% of the placed cells, and no point is farther than
+       14.4 um from a cluster.
+     - ``make spare-report`` in the release run r28.
+   * - DR-J5
+     - moderate
+     - Once the new limits are taken, the 3.2 layout fails the die goal
+       until the new floorplan lands, and the hand-off make file still
+       names the old die.
+     - The limits were taken first with the die goal listed as open; every
+       setting that names a die now reads the release's frozen outline.
+     - The lock check; the die goal in the release run r28.
+   * - DR-J6
+     - moderate
+     - If three attempts miss 85%, the verdict is SIGNOFF OPEN and the
+       fallback outline has only reached global route.
+     - A miss would leave the best outline routed and signed off in full
+       and the goal listed. The first arrangement closed.
+     - Runs r27 and r28.
+   * - DR-J7
+     - moderate
+     - The placement density setting of 0.62 lies under the 66% of movable
+       cells in the free area at 85%, so global placement would stop.
+     - The setting follows from the budget: 0.70.
+     - The trial's placement log (least feasible density 0.662, run r27).
+   * - DR-J8
+     - moderate
+     - The gap between the tables falls from 13.6 to about 5 um for about
+       200 registered input wires, so part of the input data crosses the
+       tables on M6, and the north region covers the south table's address
+       pins.
+     - Stated in the specification; the trial's congestion map is read at
+       the gap.
+     - Run r27: two M5 edges of one track over capacity at the north
+       table's pin face above the gap before repair, none after.
+   * - DR-J9
+     - moderate
+     - The trial gate looked at overflow and setup only, while half load
+       has 0.16 mW of margin in 3.2.
+     - The trial also estimates power on placement parasitics with r25's
+       activity mapped by net name.
+     - Run r27: 18.08 mW at half load against 3.2's 18.55 mW at the same
+       stage.
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the

@@ -378,84 +378,168 @@ capture edge at SS (run r09).
 Floorplan
 ---------
 
-The RTL is frozen, and with it the outline. The core was sized from the
-first synthesis (4,937 um2 of standard cells and 4,985 um2 of macros) at
-54% utilization and a ratio of 1.6, and snapped to the placement grid.
+The RTL is frozen, and with it the outline of each release. The mission's
+part (releases 1.0 to 3.2) was sized from the first synthesis (4,937 um2
+of standard cells and 4,985 um2 of macros) at the specification's 54%
+starting utilization and a ratio of 1.6. Release 4.0 is the area
+derivative of release 3.2: the same netlist on a die of at most 85% of
+3.2's, because the DSP carries 64 engines and each square micron counts 64
+times. It starts at 64.1% by design. Holding 54% on the smaller die would
+need 31% fewer cells, which would cut function, so 4.0 departs from the
+starting utilization and keeps every other target. Release 3.2 stays the
+part for a top built around its footprint and still builds from its
+commit.
 
-.. list-table:: Frozen outline
+.. list-table:: Frozen outlines
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 20 20 20 20 20
 
    * - outline
-     - width (um)
-     - height (um)
-     - area (um2)
-   * - die
+     - 3.2 die
+     - 3.2 core
+     - 4.0 die
+     - 4.0 core
+   * - width (um)
      - 175.5
-     - 110.97
-     - 19,475.2
-   * - core
      - 171.504
+     - 161.730
+     - 157.734
+   * - height (um)
+     - 110.97
      - 107.19
+     - 102.330
+     - 98.55
+   * - area (um2)
+     - 19,475.2
      - 18,383.5
+     - 16,549.8
+     - 15,544.7
+   * - start utilization
+     - 54%
+     -
+     - 64%
+     -
+
+The 4.0 core is given in sites and rows, 2,921 sites of 0.054 um by 365
+rows of 0.27 um, because the floorplan script rounds a core up to whole
+sites and rows. The two tap tables stacked with a 2 um halo between them
+need 362 rows, and at a ratio of 1.6 the least die with them is
+160.2 x 101.4 um. A core of 157.7 x 98.6 um would round up to 366 rows and
+a die of 16,593.5 um2, over the goal of 16,554 um2. Within the goal the
+ratio can lie between 1.55 and 1.63, and 4.0 takes 1.601.
 
 The outline check (``make check-outline``) and the floorplan check in CI
 hold the floorplan to the frozen outline of its release. The die and the
 core must match it exactly on the DEF's grid, with the core centred in the
 die, the utilization of cells and macros at the floorplan must lie within 2
 points of the release's starting utilization, and the core ratio within
-the release's window (54% and 1.5 to 1.7 for this outline). A miss names
-the frozen figures that were expected.
+the release's window (54% and 1.5 to 1.7 for 3.2, 64% and 1.55 to 1.63
+for 4.0). A miss names the frozen figures that were expected.
 
 After freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
 Data flows from west to east, in bands whose widths follow from the macro
-sizes. The core's west edge is at x = 2.0 um.
+sizes and, in 4.0, from a budget of each unit's cell area. The core's west
+edge is at x = 2.0 um. The east edges below are those of 4.0, with 3.2's
+in parentheses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 16 18 66
 
    * - band
      - east edge (um)
      - contents
    * - tables
-     - 43.3
+     - 42.75 (43.3)
      - the tap tables at the north-west and south-west corners, pins facing
        east, inset from the west edge by a strip that holds the input
        registers
    * - kernel
-     - 79.9
+     - 88.29 (79.9)
      - the multipliers, lanes in order from north to south, with the
        position unit in the middle
    * - banks
-     - 161.5
-     - four columns of two banks (bank ``j`` north, bank ``j+4`` south)
-       with pins facing west, each with its update logic in a channel in
-       front of its pins; merge and rotation between the two rows
+     - 151.73 (161.5)
+     - in 4.0 two pairs of bank columns (bank ``j`` north, bank ``j+4``
+       south, columns 0 to 3 from west to east), each pair's pin faces
+       across one channel that holds the update logic of its banks; merge
+       and rotation between the two rows
    * - output
-     - 173.5
+     - 159.73 (173.5)
      - output formatting and output registers, lanes in order from north
        to south
 
-The bank band is derived from the macro pitch. A bank is 8.36 um wide and
-needs a channel of about 10 um in front of its pins, plus 2 um halos, so a
-column takes 20.4 um and four columns 81.6 um. Four banks stacked would need
-about 128 um of height against a core of 107.2 um, which is why the banks
-stand in two rows, inset 8 um from the north and south edges. The tables
-are inset 6 um from the west edge, which leaves the strip for the input
-registers. A soft placement blockage fills the gap between the two tables,
-because the placer otherwise put the table 0 tap registers there and pulled
-that table's wires round its corner, which left the last congested gcells
-of global routing. From release 3.0 each table's 208 tap registers are held
-in a region 4 um wide and 30 um long in front of its read pins, reaching
-toward the middle of the core. Without it, placement left about a fifth of
-them west of the tables, and their read data ran back over the tables on
-M6, the only horizontal layer that a table leaves free (run r15).
+On the smaller die the cells fill 67% of the area that the macros and
+halos leave, against 54% in 3.2, so no band can stay at 3.2's densest
+(59% by band). The 4.0 bands were budgeted from 3.2's layout, unit by
+unit, so that every band comes to about the same density, and the first
+trial closed (run r27):
+
+.. list-table:: Band budget of 4.0
+   :header-rows: 1
+   :widths: 14 12 14 14 46
+
+   * - band
+     - width (um)
+     - free (um2)
+     - cells (um2)
+     - reason for the width
+   * - input strip
+     - 5.5
+     - 446
+     - 265
+     - the input registers and their hold buffers at about 60%
+   * - kernel
+     - 45.54
+     - 4,488
+     - 3,101
+     - what the other bands leave, at about 69%
+   * - banks
+     - 63.44
+     - 3,526
+     - 2,513
+     - two pairs with a 9 um channel each, at about 71%
+   * - output
+     - 8.0
+     - 788
+     - 484
+     - the output unit at about 60%
+
+A bank is 8.36 um wide and 28 um tall. In 3.2 every bank had a column of
+its own, 20.4 um with its channel and 2 um halos, so four columns took
+81.6 um. In 4.0 the west bank of each pair is mirrored, so that the two
+banks face each other across one 9 um channel, and the pairs stand back to
+back. A pair is 31.72 um wide and the band 63.44 um. Four banks stacked
+would need about 128 um of height, which is why the banks stand in two
+rows, inset 6.5 um from the north and south core edges (8 um in 3.2),
+which leaves 29.6 um for the merge between the rows and 1.2 um between a
+bank's halo and the equalizer strip. A macro keeps a 2 um halo on its pin
+face for the pins' escape and 1 um on the other sides (2 um all round up
+to 3.2), which gives about 500 um2 back to the cells. Rows run up to the
+1 um halo, so a hard placement blockage covers the rest of each pin face's
+halo, short of the endcaps at the row ends. Without it the legalizer put
+2,116 cells there (run r27). The tables are inset
+5.5 um from the west edge (6 um in 3.2), which leaves the strip for the
+input registers. A soft placement blockage fills the gap between the two
+tables, because the placer otherwise put the table 0 tap registers there
+and pulled that table's wires round its corner, which left the last
+congested gcells of global routing. In 4.0 the gap is 4.85 um, and the
+legalizer still puts about 70 um2 of cells in it. Part of the input data
+now crosses the tables on M6 and comes down east of the tap register
+regions, and the north table's pin face just above the gap is where global
+routing met its only overflow in 4.0, two M5 edges of one track that the
+route after repair cleared (run r27). From release 3.0 each table's 208
+tap registers are held in a region 4 um wide and 30 um long in front of
+its read pins, reaching toward the middle of the core. Without it,
+placement left about a fifth of them west of the tables, and their read
+data ran back over the tables on M6, the only horizontal layer that a
+table leaves free (run r15). The placement density is set at 0.70 in 4.0
+(0.62 up to 3.2), just over the densest band of the budget at placement.
 
 The equalizer bus enters on the south edge and leaves on the north edge in
-one column over the east part of the bank array. Its first register stage
+one column, 61.2 um wide, over the east part of the bank array. Its first register stage
 sits in a strip along the south edge and its second in a strip along the
 north edge, each held there by a placement region. The router takes the
 wires between them over the banks on M5 and M7 (the banks block only M1 to
@@ -574,32 +658,34 @@ a flop or clock gate included. The netlist then shows a regular net on every
 spare input, and a fix that uses a spare frees its tie cell as a constant
 for the next one. Outputs are left open.
 
-The pool is 49 clusters of 14, so 686 spares and 686 tie cells. That is
-1.6% of the 42,028 placed standard cells of run r07, and we sized it in
-the 1 to 2% range because a metal-only respin serves fixes of a few gates
-up to a few tens, while a larger change needs a new base anyway. A fix of
-that size finds every type in the nearest cluster and a second set within
-one pitch. The pool takes 121 um2 (1.9% of the cell area) and 0.66 points of
-utilization.
+Up to release 3.2 the pool was 49 clusters of 14, so 686 spares and 686
+tie cells, 1.6% of the 42,028 placed standard cells of run r07. We sized it
+in the 1 to 2% range because a metal-only respin serves fixes of a few
+gates up to a few tens, while a larger change needs a new base anyway. A
+fix of that size finds every type in the nearest cluster and a second set
+within one pitch.
 
-The clusters sit on a grid of 20.4 um east-west (the bank pitch) by
-20.57 um north-south. One column runs through every bank channel, 6 um west
-of the bank's halo and clear of the pin keep-out, and the others follow at
-the same pitch, so the westmost falls in the input strip and the eastmost
-in the output strip. Six rows run from the middle of the south equalizer
-strip to the middle of the north one. A grid point inside a macro moves to
-the nearest free site within half a pitch and is dropped otherwise (four
-points inside the tap tables), and a point that then lands within half a
-pitch of a kept cluster is dropped too (one in the gap between the
-tables). That leaves 7 clusters in the input strip and the gap between the
-tables, 10 in the kernel band, 2 at the register port and CSR, one in each
-bank channel, 8 in the merge region between the bank rows, 4 in each
-equalizer strip and 6 in the output strip. No point of the standard-cell
-area is farther than 14.4 um from a cluster centre in a straight line, or
-20.3 um along x and y (at 73.75, 14.25 um, in the kernel band).
+The clusters sit on a grid. Up to 3.2 it was 20.4 um east-west (the bank
+pitch) by 20.57 um north-south, with one column in every bank channel,
+and no point of the standard-cell area lay farther than 14.4 um from a
+cluster centre. In 4.0 the columns stand at half the pitch of the bank
+pairs, 15.86 um, one in the middle of each pair's channel and one on the
+line where the pairs stand back to back, and the others follow at the same
+pitch, so the westmost falls in the input strip and the eastmost in the
+output band. Seven rows, 15.71 um apart, run from the middle of the south
+equalizer strip to the middle of the north one. An odd count puts the
+middle row through the gap between the tables, which with six rows was the
+one place more than 14.4 um from a cluster (21.4 um). A grid point inside a
+macro moves to the nearest free site clear of the halos within half a
+pitch and is dropped otherwise, and a point that then lands within half a
+pitch of a kept cluster is dropped too. That leaves 62 clusters, 868 spares
+and 868 tie cells, 1.9% of the placed standard cells, and no point of the
+standard-cell area is farther than 11.2 um from a cluster centre.
+``make spare-report`` fails a layout where a point lies farther than
+14.4 um.
 
 A spare is named ``spare_<cluster>_<type>_<n>`` (for example
-``spare_bank5_nand2_1``, in the channel of bank 5) and its tie cell
+``spare_northbanks1_nand2_1``, in the north bank row) and its tie cell
 ``spare_<cluster>_tie_<n>``, driving the net ``<spare>_tie``. The spares
 are created after global placement and after the scan chains are stitched,
 so the stitcher never sees a spare flop, and they are placed FIXED before
@@ -644,6 +730,14 @@ their own far ahead of the registers. Each macro then gets a BUFx6f driver,
 hung on a tree net at least 60 ps ahead of the mean arrival at its own
 unit's registers (its bank, or the tap registers for a table), with BUFx2
 delay buffers until it comes within half a step of that mean.
+
+``cfg_clk`` drives only the 85 registers of the register port, about
+50 fF of clock pins and leaf wire in all. From release 4.0 its tree is
+built again on its own after the core's, from BUFx2 to BUFx4 with a BUFx4
+at the root, because no net of it needs more than one leaf's drive. Release
+3.2 built it from the trunk's BUFx6f and larger cells in 4 levels, which
+drew 44 uW where the new tree of 2 levels draws 10 uW, and arrived 24 ps
+later than in 3.1.
 
 After that every branch (a gate with its registers, each leaf buffer
 under a gate, a leaf of ungated registers, or a macro driver) is brought
@@ -690,12 +784,22 @@ in the tree, so the gate enables are timed as a class of their own.
 
 Power is recovered in two steps after the tree. The repair on global routes
 gives up setup slack down to 20 ps for smaller drives, before detailed
-routing, because another drive strength has other pin shapes. On the
+routing, because another drive strength has other pin shapes. Its setup
+repair, which aims at 5 ps, changes only the cells of failing paths. Left
+to itself, the router's repair sized every cell together once a bank loop
+landed 1.2 ps under that aim, and moved 3,603 cells to a faster threshold
+voltage (run r27). On the
 routed database a stage then moves cells one threshold voltage up (SL to L,
 L to R), which keeps footprint and pins, wherever every path through the
 cell keeps 25 ps at SS, and takes swaps back on any path that ends under
 that. Spares, ties, dont_touch cells, the clock network and the ``scan_en``
-tree keep their cells.
+tree keep their cells. From release 4.0 so do the cells between each port
+and its registers, the registers included, because those paths are timed
+at the top against the hand-off views and their slack is the top's
+budget. In release 3.2 the stage had taken the scan ports' setup bound in
+the views from 140 to 53 ps, by slowing the last flop of scan chain 6 and
+the inverters and buffer behind it by 91 ps, and the data inputs' bound
+from 101 to 47 ps.
 
 Pins
 ~~~~
