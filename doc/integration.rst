@@ -4,13 +4,17 @@ Pohang-FRC integration notes
 Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
-interface document. Release 3.2 is the 1.125 GHz speed grade of release
-2.0, with the same ports, the same cycles at every port and 1.0's
-footprint, at less power than releases 3.0 and 3.1, and release 2.0 stays
-the 1.0625 GHz part. The clock and the budgets below are those of 3.0 to
-3.2, and the layout, power and IR figures (insertion delay, ``scan_en``,
-the top read) are those of 3.2 from its release run r25. What changed for
-the top since 1.1 is at the end.
+interface document. Release 4.0 is the area derivative of release 3.2:
+the same netlist, ports, cycles, clocks and budgets on a die of
+161.730 x 102.330 um, 85% of 3.2's, with every pin on the same edge and
+layer and in the same order. The top's floorplan changes with 4.0, because
+the block is smaller and the pins move along their edges. Release 3.2 is
+the 1.125 GHz part on 1.0's footprint and stays the part for a top built
+around that footprint, and release 2.0 stays the 1.0625 GHz part. The
+clock and the budgets below are those of 3.0 to 4.0, and the layout,
+power and IR figures (insertion delay, ``scan_en``, the top read) are
+those of 4.0 from its release run r28. What changed for the top since 1.1
+is at the end.
 
 Views
 -----
@@ -28,7 +32,8 @@ checkout, and ``make handoff-check`` reads them as the top would.
      - routed layout merged with the standard cells; the SRAM macros are
        black boxes without GDS in this kit
    * - ``pohang_frc.lef``
-     - abstract, 175.5 x 110.97 um, with the signal pins on their edges,
+     - abstract, 161.730 x 102.330 um (175.5 x 110.97 um up to 3.2), with
+       the signal pins on their edges,
        the supply pins on M8 and M9, and M1 to M9 obstructed elsewhere
    * - ``pohang_frc_SS.lib``, ``pohang_frc_FF.lib``
      - timing views, each written in a session with only that corner's
@@ -113,30 +118,30 @@ Power
 -----
 
 The supply pins are the block's M9 straps, 1.6 um wide at a 10 um pitch
-and running the full height of the core (y from 1.881 to 109.089 um): VSS
-at x = 3.198 + 10k um and VDD at x = 5.798 + 10k um, k = 0 to 16, from the
-block's origin. The M8 straps under them run east to west at the same
-pitch. The top's grid lands on the block by running its own M9 straps of
-each net straight over the block's pins of that net (same x, same width),
-which keeps every one of the 34 straps fed. The block's static drop was analysed with every M9 strap as an ideal
-source: 1.42% (9.91 mV) at the sustained workload at 1.125 GHz, at a bank
-(1.34% in release 2.0, run r21 for 3.1). The top's own
-drop adds to this, and the 3% budget of the requirements is shared between
-the two levels.
+and running the full height of the core (y from 1.881 to 100.449 um): VSS
+at x = 3.198 + 10k um and VDD at x = 5.798 + 10k um, k = 0 to 15, from the
+block's origin (k = 0 to 16 and y up to 109.089 um in 3.2). The M8 straps
+under them run east to west at the same pitch. The top's grid lands on the
+block by running its own M9 straps of each net straight over the block's
+pins of that net (same x, same width), which keeps every one of the 32
+straps fed. The block's static drop was analysed with every M9 strap as an
+ideal source: 1.48% (10.4 mV) at the sustained workload at 1.125 GHz, at
+a bank (1.42% in 3.2). The top's own drop adds to this, and the 3% budget
+of the requirements is shared between the two levels.
 
 Power at the sustained workload is given in the README's table. In
-release 3.2 at 1.125 GHz the standard cells take 32.21 mW (full load),
-18.57 mW (half load) and 0.555 mW (idle), measured from activity at 888 ps
-(run r25), and the macros the specification's estimate of 29.7 mW (eight
-banks at 2.65 mW and two tables at 4.24 mW), 61.9 mW in all. Release 3.1
-took 34.40, 19.82 and 0.857 mW under the same testbench and check, and
+release 4.0 at 1.125 GHz the standard cells take 32.16 mW (full load),
+18.44 mW (half load) and 0.520 mW (idle), measured from activity at 888 ps
+(run r28), and the macros the specification's estimate of 29.7 mW (eight
+banks at 2.65 mW and two tables at 4.24 mW), 61.8 mW in all. Release 3.2
+took 32.21, 18.57 and 0.555 mW under the same testbench and check, and
 release 2.0 at 1.0625 GHz 30.11, 17.50 and 0.69 mW and 28 mW of macro
 estimate.
 
 Clocks and timing
 -----------------
 
-``core_clk`` runs at 1.125 GHz (888.9 ps) in releases 3.0 to 3.2 and at
+``core_clk`` runs at 1.125 GHz (888.9 ps) in releases 3.0 to 4.0 and at
 1.0625 GHz (941.2 ps) in release 2.0. ``cfg_clk`` stays at 4.0 ns, and the
 two are asynchronous, now 4.5 core cycles to a configuration cycle. The
 uncertainty is the same at either speed (28 ps setup, 8 ps hold). Each
@@ -144,9 +149,9 @@ port budget counts from the mean clock arrival at the block's registers,
 so the top balances its tree to the block's clock pins allowing for the
 block's insertion delay.
 
-The insertion figures below are those of release 3.2. Its tree is built
-again and is earlier than 3.1's by about 46 ps at SS in the views, so a top
-balanced to 3.0 or 3.1 must be balanced again to 3.2's views.
+The insertion figures below are those of release 4.0. Its tree is built
+on the smaller layout and is earlier than 3.2's by about 31 ps at SS in
+the views, so a top balanced to 3.2 must be balanced again to 4.0's views.
 
 .. list-table:: Insertion delay from the clock pin to the registers
    :header-rows: 1
@@ -156,16 +161,16 @@ balanced to 3.0 or 3.1 must be balanced again to 3.2's views.
      - ``core_clk``
      - ``cfg_clk``
    * - SS
-     - 214.4 to 242.3 ps, midpoint 228.4
-     - 85.1 to 90.2 ps, midpoint 87.7
+     - 179.7 to 215.5 ps, midpoint 197.6
+     - 97.3 to 104.1 ps, midpoint 100.7
    * - FF
-     - 128.1 to 149.3 ps, midpoint 138.7
-     - 53.2 to 57.3 ps, midpoint 55.2
+     - 106.2 to 132.3 ps, midpoint 119.2
+     - 53.4 to 57.3 ps, midpoint 55.3
 
 These are the Liberty views' figures, from the clock pin without a port
 driver. The sign-off command, which puts a BUFx2 in front of each port,
-reads a mean of 271.6 ps at SS and 154.7 ps at FF for ``core_clk`` (295.6
-and 172.3 ps in 3.1, 252 and 151 ps in 2.0).
+reads a mean of 236.2 ps at SS and 134.5 ps at FF for ``core_clk`` (271.6
+and 154.7 ps in 3.2, 295.6 and 172.3 ps in 3.1).
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -197,19 +202,22 @@ path (Pohang-FRC specification, section "Port budgets").
 The Liberty views fold each register's own insertion into its arcs. Timed
 with an ideal clock at the top, a port's slack then counts from the
 earliest insertion for setup and the latest for hold, which is optimistic
-by up to the insertion spread (27.9 ps at SS for ``core_clk`` in 3.2). The
+by up to the insertion spread (35.8 ps at SS for ``core_clk`` in 4.0). The
 hand-off check therefore also judges each port's slack less that spread.
-In release 3.2's one-instance top at 888.9 ps, every port meets its budget
-on both counts at SS and at FF. The smallest bounds are 47.1 ps for setup
-at SS (``in_``) and 8.7 ps for hold at FF (``in_``), against 63.0 and
-11.2 ps in 3.1, and the release record gives the table. The data inputs'
-hold bounds fell by about 12 ps because their paths are now repaired to
-4 ps, their own budget, in place of the 16 ps of the block's inside paths. A top that times the block flat from the netlist, the
-SPEF and the resolved SDC gets the block's own figures and needs no such
-allowance. Such a top reads hold inside the block a few ps worse than the
-block alone, which is why the block repairs its inside paths to 16 ps. After
-extraction it keeps 7.5 ps at FF, on an ``in_`` port path, whose hold is the
-top's budget.
+In release 4.0's one-instance top at 888.9 ps, every port meets its budget
+on both counts at SS and at FF. The smallest bounds are 46.2 ps for setup
+at SS (``in_``) and 6.3 ps for hold at FF (``in_``), against 47.1 and
+8.7 ps in 3.2, and the release record gives the table. From 4.0 the
+threshold voltage stage leaves every path between a port and its registers
+alone, since that slack is the top's budget, and the scan ports' setup
+bound at SS is back at 150.1 ps (52.8 ps in 3.2, 135.2 ps in 3.1). The
+data inputs' paths are repaired to 4 ps of hold, their own budget, in place
+of the 16 ps of the block's inside paths. A top that times the block flat
+from the netlist, the SPEF and the resolved SDC gets the block's own
+figures and needs no such allowance. Such a top reads hold inside the
+block a few ps worse than the block alone, which is why the block repairs
+its inside paths to 16 ps. After extraction it keeps 8.8 ps at FF, on an
+``in_`` port path, whose hold is the top's budget.
 
 Resets
 ------
@@ -239,19 +247,20 @@ flops have an inverting output, so a chain inverts once for each flop. In
 shift mode both clocks run at 5.0 ns with ``scan_en`` at 1.
 
 ``scan_en`` reaches 6,779 SE pins (flops and clock gates) through a tree
-of 14 levels. At SS it must settle at the block's pin at least 1,218 ps
-before a capture edge of ``core_clk`` (622 ps for ``cfg_clk``), and must
-not change earlier than 211 ps after the edge before it. At FF these are
-587 ps and 133 ps. Changing ``scan_en`` in the middle of a 5.0 ns shift
+of 13 levels. At SS it must settle at the block's pin at least 1,058 ps
+before a capture edge of ``core_clk`` (542 ps for ``cfg_clk``), and must
+not change earlier than 142 ps after the edge before it. At FF it must
+settle 524 ps before a ``core_clk`` edge (270 ps for ``cfg_clk``). Changing ``scan_en`` in the middle of a 5.0 ns shift
 cycle leaves more than 1.4 ns on either side. Launch-off-shift at the
 functional clock is not possible.
 
 Spare cells
 -----------
 
-From release 1.1 the block carries 686 spare cells in 49 clusters, each
-with its own tie cell, for fixes in metal alone (the specification gives
-the mix and the grid). They change nothing at the ports. Release 1.1 has
+From release 1.1 the block carries spare cells, each with its own tie
+cell, for fixes in metal alone (the specification gives the mix and the
+grid): 686 in 49 clusters up to 3.2, and 868 in 62 clusters in 4.0.
+They change nothing at the ports. Release 1.1 has
 1.0's footprint: the same size and the same 1,290 pins on the same edges,
 layers and places, so it drops into the top where 1.0 stood. The spare
 flops are clocked by nothing and take no place in a scan chain, so the
@@ -342,6 +351,22 @@ and reaches the registers about 24 ps earlier at SS, so the top's tree must
 be balanced again to 3.2's views, and the data inputs' hold bounds are
 about 12 ps smaller. The scan chains have new orders (16 chains), and the
 patterns come from the new chain list.
+
+Release 4.0
+-----------
+
+Release 4.0 has the ports, registers, cycles, INFO value and 1,290 pins of
+3.2, each pin on the same edge and layer and in the same order along its
+edge, on a die of 161.730 x 102.330 um, so the top's floorplan, its pin
+assignment places and its routing channels change with 4.0
+(``make footprint-check`` compares 4.0 with 1.0 by every pin's edge,
+layer, rectangle and order). Every layer is new, so its views replace
+those of 3.2 as a whole. The tree is built again and reaches the registers
+about 31 ps earlier at SS, so the top's tree must be balanced again to
+4.0's views. ``cfg_clk`` has a tree of its own small cells (2 levels). The
+scan chains have new orders (16 chains, up to 440 flops), and the patterns
+come from the new chain list. The block draws the same power as 3.2
+within 0.05 mW, and its M9 supply pins are 16 of each net instead of 17.
 
 Estimates
 ---------

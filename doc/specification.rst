@@ -1029,6 +1029,15 @@ slower flavour, was not split by a run of its own. Repairing the data
 inputs' hold to their own budget gave 0.2 mW. The aim of 31.9 mW is not
 reached.
 
+Release 4.0 holds the goals of 3.2 on its smaller die and measured
+32.16 mW at full load, 18.44 mW at half load (57.34%, within the 18.70 mW
+that its saving allows) and 0.520 mW idle (release run r28). Against 3.2
+the logic draws 13.66 mW (14.05), the registers 13.20 mW (13.04) and the
+clock network 5.26 mW (5.21), by the breakdown's sums. A build with 2,116 cells in the pin
+faces' halos and a repair that moved 3,603 cells to a faster threshold
+voltage read 34.02 mW (run r27), which is why the halos are blocked and
+the setup repair on global routes touches failing paths only.
+
 Verification
 ------------
 
