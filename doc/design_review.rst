@@ -686,10 +686,12 @@ gap between the tables, which gave DR-J1 to DR-J9.
      - The spare grid's rules at the new outline do not give 3.2's 49
        clusters.
      - The grid runs at half the pitch of the bank pairs, one column in
-       each pair's channel. The count follows from the grid, the pool stays
-       within 1 to 2% of the placed cells, and no point is farther than
-       14.4 um from a cluster.
-     - ``make spare-report`` in the release run r28.
+       each pair's channel, with seven rows so that one runs through the
+       gap between the tables. The count follows from the grid (62
+       clusters, 868 spares, 1.9% of the placed cells), and no point is
+       farther than 11.2 um from a cluster; the spare report fails a
+       layout with a point farther than 14.4 um.
+     - ``make spare-report`` and its bad input in the release run r28.
    * - DR-J5
      - moderate
      - Once the new limits are taken, the 3.2 layout fails the die goal
