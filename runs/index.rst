@@ -6,7 +6,7 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded in
-the release run r25 for the design of release 3.2 and for its metal-only
+the release run r28 for the design of release 4.0 and for its metal-only
 rehearsal.
 
 .. list-table::
@@ -313,3 +313,13 @@ rehearsal.
      - 0
      - 6381
      - ``r27_area_trials.rst``
+   * - r28
+     - a12d5f2
+     - release 4.0 release run, SIGNOFF PASS (recorded), rehearsal SIGNOFF PASS
+     - +25.5
+     - 0
+     - +8.8
+     - 0 before and after repair
+     - 0
+     - 6318.6
+     - ``r28_release_4_0.rst``
