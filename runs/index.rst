@@ -323,3 +323,13 @@ rehearsal.
      - 0
      - 6318.6
      - ``r28_release_4_0.rst``
+   * - r29
+     - d6456b0
+     - release 4.0 clean-checkout run, record checked, SIGNOFF PASS, rehearsal SIGNOFF PASS
+     - +25.5
+     - 0
+     - +8.8
+     - 0 before and after repair
+     - 0
+     - 6318.6
+     - ``r28_release_4_0.rst``

@@ -246,3 +246,24 @@ What was not run
 The tree's offsets for the branches outside the top gate were not measured
 again on 4.0. ``make bench-periods`` and ``make lanes6`` run on the RTL,
 which did not change, and were not run again.
+
+r29: the clean-checkout run
+---------------------------
+
+Run r29 cloned commit d6456b0 (the release commit 876726b with only
+``releases.txt`` and the README's row of 4.0 changed) into an empty folder
+and ran ``make signoff`` without ``--record`` (1,770 s). It built the same
+DEF and GDS bytes (f4324c8d..., f0e76340...), passed the record check
+against ``runs/signoff.csv`` as the release run wrote it, and left it
+unchanged:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS pohang_frc_rehearsal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every own check, the hand-off read and the footprint check passed again.
+CI (``.ci/run``) passed its 11 steps on a clean clone of d6456b0 with an
+empty HOME (333 s).
