@@ -204,7 +204,7 @@ pin faces' 2 um halos, where rows now run (the floorplan check on the
 rehearsal's layout found them). And global route read the worst setup at
 3.8 ps, a bank loop under the repair's 5 ps margin, upon which the
 router's repair sized every cell together and moved 3,603 cells to a
-faster threshold voltage (RSZ-9969), which the threshold voltage stage
+faster threshold voltage (see tools/README.rst), which the threshold voltage stage
 could not take back on paths under its 25 ps floor.
 
 The fix for each: a hard placement blockage over the wider part of each
