@@ -21,8 +21,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they carry twice the cell derate.
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
+# The register-file macros have a typical view only, so they carry twice the cell derate.
+foreach macro {fakeregfile_64x64} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }

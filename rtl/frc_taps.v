@@ -90,11 +90,13 @@ module frc_taps #(
     // The data path and the register port never use a table in the same
     // cycle, because register accesses are refused while enabled or draining.
     // The data path row is zero whenever no frame is open, so the two rows
-    // can simply be ORed.
+    // can simply be ORed. No row is written in a core reset, since the
+    // tables keep their contents through it and the access state is unknown
+    // at the first reset edge after power-up.
     wire       access_on0   = !access_table && (access_read || (access_finish && access_write));
     wire       access_on1   =  access_table && (access_read || (access_finish && access_write));
-    wire       write_row0   = !access_table && access_finish && access_write;
-    wire       write_row1   =  access_table && access_finish && access_write;
+    wire       write_row0   = !access_table && access_finish && access_write && rst_n;
+    wire       write_row1   =  access_table && access_finish && access_write && rst_n;
     wire [5:0] address0     = table_row0 | (access_row & {6{access_on0}});
     wire [5:0] address1     = table_row1 | (access_row & {6{access_on1}});
 
@@ -116,6 +118,7 @@ module frc_taps #(
 
     tap_table_ram u_table0 (
         .clk        (gated_clk),
+        .test_enable (test_enable),
         .enable     (table_enable[0] || access_on0),
         .write      (write_row0),
         .address    (address0),
@@ -125,6 +128,7 @@ module frc_taps #(
 
     tap_table_ram u_table1 (
         .clk        (gated_clk),
+        .test_enable (test_enable),
         .enable     (table_enable[1] || access_on1),
         .write      (write_row1),
         .address    (address1),

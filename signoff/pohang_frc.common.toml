@@ -11,10 +11,6 @@ sdc = ["constraints/pohang_frc.shift.sdc"]
 
 # macros: the kit gives LEF and Liberty, the models are our own
 [[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.v"]
-
-[[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 

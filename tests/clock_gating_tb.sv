@@ -5,7 +5,7 @@
 module clock_gating_tb;
 
   localparam int LANES = 8;
-  localparam int GATES = 100;
+  localparam int GATES = 102;
   localparam int VALIDS = 61;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 4;
@@ -28,13 +28,14 @@ module clock_gating_tb;
   localparam int TOP = 0;
   localparam int INPUT = 1;
   localparam int TAPS = 2;
-  localparam int POSITION = 7;
-  localparam int MERGE = 12;
-  localparam int BUS = 14;
-  localparam int KERNEL = 16;
-  localparam int BANKS = 48;
-  localparam int OUTPUT = 80;
-  localparam int CSR = 96;
+  localparam int TABLES = 7;
+  localparam int POSITION = 9;
+  localparam int MERGE = 14;
+  localparam int BUS = 16;
+  localparam int KERNEL = 18;
+  localparam int BANKS = 50;
+  localparam int OUTPUT = 82;
+  localparam int CSR = 98;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -115,8 +116,8 @@ module clock_gating_tb;
 
   // A row register loads in the cycle after its table was read, unless a
   // core reset at the reading edge flushed the beat or access.
-  wire [1:0] table_read_now = {dut.u_taps.u_table1.u_macro.ce_in & !dut.u_taps.u_table1.u_macro.we_in,
-                               dut.u_taps.u_table0.u_macro.ce_in & !dut.u_taps.u_table0.u_macro.we_in};
+  wire [1:0] table_read_now = {dut.u_taps.u_table1.enable & !dut.u_taps.u_table1.write,
+                               dut.u_taps.u_table0.enable & !dut.u_taps.u_table0.write};
   logic [1:0] table_read_last = 2'b00;
 
   wire [VALIDS-1:0] valid_flops = {
@@ -184,6 +185,12 @@ module clock_gating_tb;
   assign rule_before[TAPS + 3] = dut.u_taps.access_finish | reset_active;
   assign gate_clock[TAPS + 4] = dut.u_taps.index_clk;
   assign rule_before[TAPS + 4] = dut.u_input.beat_valid | reset_active;
+
+  // A table's write clock runs exactly in the cycles that write a row
+  assign gate_clock[TABLES] = dut.u_taps.u_table0.write_clk;
+  assign rule_before[TABLES] = dut.u_taps.u_table0.write;
+  assign gate_clock[TABLES + 1] = dut.u_taps.u_table1.write_clk;
+  assign rule_before[TABLES + 1] = dut.u_taps.u_table1.write;
 
   assign gate_clock[POSITION] = dut.u_position.config_clk;
   assign rule_before[POSITION] = dut.u_csr.sweep_running | reset_active;
@@ -266,6 +273,8 @@ module clock_gating_tb;
     gate_name[TAPS + 2] = "u_taps.u_row_gate1";
     gate_name[TAPS + 3] = "u_taps.u_finish_gate";
     gate_name[TAPS + 4] = "u_taps.u_index_gate";
+    gate_name[TABLES] = "u_taps.u_table0.u_write_gate";
+    gate_name[TABLES + 1] = "u_taps.u_table1.u_write_gate";
     gate_name[POSITION] = "u_position.u_config_gate";
     gate_name[POSITION + 1] = "u_position.u_fraction_gate";
     gate_name[POSITION + 2] = "u_position.u_base_gate";
@@ -546,8 +555,8 @@ module clock_gating_tb;
     end while (status[0] !== 1'b1);
   endtask
 
-  // Tables are loaded through the hierarchy, because the test needs only
-  // known taps and final flags, not particular ones.
+  // Tables are loaded slice by slice through the hierarchy, because the test
+  // needs only known taps and final flags, not particular ones.
   task automatic load_tables();
     for (int row = 0; row < 64; row++) begin
       logic [255:0] word0;
@@ -556,8 +565,14 @@ module clock_gating_tb;
         word0[32*slot +: 32] = random32() & TABLE_BITS;
         word1[32*slot +: 32] = random32() & TABLE_BITS;
       end
-      dut.u_taps.u_table0.u_macro.mem[row] = word0;
-      dut.u_taps.u_table1.u_macro.mem[row] = word1;
+      dut.u_taps.u_table0.g_slice[0].u_macro.mem[row] = word0[63:0];
+      dut.u_taps.u_table0.g_slice[1].u_macro.mem[row] = word0[127:64];
+      dut.u_taps.u_table0.g_slice[2].u_macro.mem[row] = word0[191:128];
+      dut.u_taps.u_table0.g_slice[3].u_macro.mem[row] = word0[255:192];
+      dut.u_taps.u_table1.g_slice[0].u_macro.mem[row] = word1[63:0];
+      dut.u_taps.u_table1.g_slice[1].u_macro.mem[row] = word1[127:64];
+      dut.u_taps.u_table1.g_slice[2].u_macro.mem[row] = word1[191:128];
+      dut.u_taps.u_table1.g_slice[3].u_macro.mem[row] = word1[255:192];
     end
   endtask
 
