@@ -34,6 +34,17 @@ proc macros_of {master_name} {
     lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
 }
 
+# Instances of a master whose names start with a prefix, in name order
+proc macros_under {master_name prefix} {
+    set found {}
+    foreach inst [macros_of $master_name] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Every name in the constraints must match, so a warning while reading them stops the stage.
 # With the tree built, reading them times the design, and the fast Liberty then warns of arcs
 # that its XOR and XNOR cells lack (STA-1122); those are no fault of the constraints.

@@ -97,9 +97,24 @@ proc add_leaf_buffers {gate} {
 }
 
 # Macro clock pins
-# The tree builder would put the ten macros on a branch of their own, clocked well before the
+# The tree builder would put the sixteen macros on a branch of their own, clocked well before the
 # registers that feed them. Their pins leave the net here and join the register tree afterwards.
+# A table's write clock gate drives only the slices' write clock pins, which stay on it.
+proc write_clock_net {net} {
+    set gate 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set gate [string match ICG* [$master getName]]
+        } elseif {![$master isBlock]} {
+            return 0
+        }
+    }
+    return $gate
+}
+
 set macro_clock_pins {}
+set write_clock_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -107,11 +122,15 @@ foreach inst [$block getInsts] {
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        if {[write_clock_net $net]} {
+            incr write_clock_pins
+            continue
+        }
         lappend macro_clock_pins [list $iterm [$net getName]]
         $iterm disconnect
     }
 }
-puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off their nets"
+puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off their nets, $write_clock_pins left on write clock gates"
 
 # Gates and their leaves
 # Each gate moves to the centre of its registers, and its registers get their leaf buffers before
@@ -328,15 +347,21 @@ foreach entry $macro_clock_pins {
 set branches {}
 set hooks {}
 dict for {inst_name iterms} $macro_pins_by_inst {
-    set unit [join [lrange [split $inst_name .] 0 end-2] .]
+    # The unit is the nearest level above the macro's wrapper that holds registers
+    set levels [lrange [split $inst_name .] 0 end-2]
     set unit_registers {}
-    foreach inst [$block getInsts] {
-        if {[is_flop $inst] && [string first "$unit." [$inst getName]] == 0} {
-            lappend unit_registers [pin_name [lindex [clock_pins $inst] 0]]
+    while {[llength $unit_registers] == 0 && [llength $levels]} {
+        set unit [join $levels .]
+        foreach inst [$block getInsts] {
+            if {[is_flop $inst] && [string first "$unit." [$inst getName]] == 0} {
+                lappend unit_registers [pin_name [lindex [clock_pins $inst] 0]]
+            }
         }
+        set levels [lrange $levels 0 end-1]
     }
     set unit_registers [sample $unit_registers]
-    set target [mean_arrival $unit_registers]
+    set offset [expr {[string match u_taps.* $inst_name] ? $::env(TABLE_CLOCK_DELAY) : 0}]
+    set target [expr {[mean_arrival $unit_registers] + $offset}]
 
     set net_name [lindex [lsearch -inline -index 0 $macro_clock_pins [lindex $iterms 0]] 1]
     lassign [[lindex $iterms 0] getAvgXY] found x y
@@ -382,7 +407,7 @@ dict for {inst_name iterms} $macro_pins_by_inst {
         set arrival [mean_arrival $pin_names]
     }
     dict set branches [string map {\\ {}} $inst_name] [dict create cell $driver probes $pin_names \
-        target_pins $unit_registers sizes $::env(CTS_DRIVER_SIZES) kind macro chain $chain \
+        target_pins $unit_registers offset $offset sizes $::env(CTS_DRIVER_SIZES) kind macro chain $chain \
         hook [format "%s, %.1f um away, %.1f ps before its delay buffers" [$hook getName] [microns $best_distance] $before]]
 }
 
@@ -392,6 +417,21 @@ foreach gate [clock_gates] {
     if {[llength $registers] == 0} continue
     dict set branches [string map {\\ {}} [$gate getName]] [dict create cell $gate probes [sample $registers] \
         sizes $::env(CTS_GATE_SIZES) kind gate chain {}]
+}
+# A table's write clock gate drives only the slices' write clock pins. It is tuned last, to the
+# mean arrival at the same slices' read clock pins, since the address net reaches both ports.
+foreach gate [clock_gates] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {![write_clock_net $net]} continue
+    set write_pins {}
+    set read_pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend write_pins [pin_name $iterm]
+        lappend read_pins [pin_name [[$iterm getInst] findITerm rclk]]
+    }
+    dict set branches [string map {\\ {}} [$gate getName]] [dict create cell $gate probes $write_pins \
+        target_pins $read_pins sizes $::env(CTS_GATE_SIZES) kind write_gate chain {}]
 }
 # Each leaf buffer under a gate is a branch of its own too, tuned after its gate, since leaves of
 # one gate with other loads and wires otherwise spread its registers by up to 15 ps
@@ -496,7 +536,7 @@ proc outside_top_gate {cell} {
 set tuned_cells {}
 # The leaves of grouped gates get a second pass, because tuning one leaf changes the load on its
 # gate's net and moves the leaves beside it by a few ps.
-foreach kind {gate gate_leaf gate_leaf_again leaf macro} {
+foreach kind {gate gate_leaf gate_leaf_again leaf macro write_gate} {
     dict for {name branch} $branches {
         if {$kind eq "gate_leaf_again"} {
             if {[dict get $branch kind] ne "gate_leaf" || ![grouped [dict get $branch gate]]} continue
@@ -505,7 +545,7 @@ foreach kind {gate gate_leaf gate_leaf_again leaf macro} {
         set probes [dict get $branch probes]
         set before [mean_arrival $probes]
         if {$kind eq "macro"} {
-            set target [mean_arrival [dict get $branch target_pins]]
+            set target [expr {[mean_arrival [dict get $branch target_pins]] + [dict get $branch offset]}]
             set chain [dict get $branch chain]
             set arrival $before
             while {$target - $arrival > 0.5 * $::env(MACRO_CLOCK_STEP) && [llength $chain] < $::env(MACRO_CLOCK_MAX_BUFFERS)} {
@@ -524,6 +564,8 @@ foreach kind {gate gate_leaf gate_leaf_again leaf macro} {
                 dict set branch sizes $::env(CTS_LEAF_SIZES)
                 dict set branch slew_limit $::env(CTS_MAX_SLEW)
             }
+        } elseif {$kind eq "write_gate"} {
+            set target [mean_arrival [dict get $branch target_pins]]
         } else {
             with_output_to_variable text [list report_arrival -scene slow [get_pins [lindex $probes 0]]]
             regexp {\((\S+) \^\)} $text -> clock
@@ -533,7 +575,7 @@ foreach kind {gate gate_leaf gate_leaf_again leaf macro} {
         if {[grouped $name] || ([dict exists $branch gate] && [grouped [dict get $branch gate]])} {
             set tolerance $::env(CTS_GROUP_TOLERANCE)
         }
-        if {$kind ne "macro" && $clock eq "core_clk" && [outside_top_gate $cell]} {
+        if {$kind ni {macro write_gate} && $clock eq "core_clk" && [outside_top_gate $cell]} {
             set target [expr {$target + $::env(CTS_OUTSIDE_TOP_GATE_OFFSET)}]
             set tolerance $::env(CTS_GROUP_TOLERANCE)
         }

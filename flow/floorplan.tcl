@@ -83,28 +83,44 @@ proc set_halo {inst pins} {
     odb::dbBox_create $inst $west $back $east $back
 }
 
-# Tap tables at the north-west and south-west corners, mirrored so their pins face the kernel.
-# The strip between them and the west edge holds the input registers.
-set tables [macros_of fakeram7_64x256]
-set table_x [expr {$core_x0 + $::env(TABLE_INSET)}]
-set table_height [expr {double([[[lindex $tables 0] getMaster] getHeight]) / $dbu}]
-set table_width [expr {double([[[lindex $tables 0] getMaster] getWidth]) / $dbu}]
-place_macro_at [lindex $tables 0] $table_x [expr {$core_y1 - $table_height}] MY
-place_macro_at [lindex $tables 1] $table_x $core_y0 MY
-foreach table $tables {
-    set_halo $table east
+# Tap table slices
+# Each table is a row of four register-file slices, table 0 along the north core edge and table 1
+# along the south, so that a table's address and enable stay in one row. A row stands in two
+# mirrored pairs like the banks, each pair's two pin faces across one channel, which holds the
+# slices' tap registers. The input strip lies west of the rows and the kernel between them.
+set tables {}
+foreach table {u_taps.u_table0 u_taps.u_table1} {
+    lappend tables [macros_under fakeregfile_64x64 $table.]
 }
-set table_east [expr {$table_x + $table_width + $::env(MACRO_HALO)}]
+set slices [concat {*}$tables]
+set slice_width [expr {double([[[lindex $slices 0] getMaster] getWidth]) / $dbu}]
+set slice_height [expr {double([[[lindex $slices 0] getMaster] getHeight]) / $dbu}]
+set back_halo $::env(MACRO_BACK_HALO)
+set slice_pair_width [expr {2 * $slice_width + 2 * $::env(MACRO_HALO) + $::env(SLICE_CHANNEL)}]
+set slice_pair_pitch [expr {$slice_pair_width + 2 * $back_halo}]
+set table_x [expr {$core_x0 + $::env(TABLE_INSET)}]
+foreach row $tables y [list [expr {$core_y1 - $slice_height}] $core_y0] {
+    foreach slice $row position {0 1 2 3} {
+        set pair_x [expr {$table_x + $position / 2 * $slice_pair_pitch}]
+        if {$position % 2 == 0} {
+            place_macro_at $slice $pair_x $y MY
+            set_halo $slice east
+        } else {
+            place_macro_at $slice [expr {$pair_x + $slice_pair_width - $slice_width}] $y R0
+            set_halo $slice west
+        }
+    }
+}
+set table_east [expr {$table_x + 2 * $slice_pair_pitch - $back_halo}]
 
 # Accumulator banks in two pairs of columns east of the kernel, bank j north and bank j+4 south,
 # columns 0 to 3 from west to east. The west bank of a pair is mirrored so that the two face each
 # other across one channel, which holds the update logic of both. The pairs stand back to back,
 # their halos touching.
-set banks [macros_of fakeregfile_64x64]
+set banks [macros_under fakeregfile_64x64 g_bank]
 set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
 set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
 set columns [expr {[llength $banks] / 2}]
-set back_halo $::env(MACRO_BACK_HALO)
 set pair_width [expr {2 * $bank_width + 2 * $::env(MACRO_HALO) + $::env(BANK_CHANNEL)}]
 set pair_pitch [expr {$pair_width + 2 * $back_halo}]
 set bank_band_east [expr {$core_x1 - $::env(OUTPUT_BAND)}]
@@ -127,7 +143,7 @@ for {set column 0} {$column < $columns} {incr column} {
         set_halo $bank $pins
     }
 }
-puts [format "bands: tables to %.2f, kernel to %.2f, banks to %.2f, output to %.2f um" \
+puts [format "bands: table rows to %.2f, kernel to %.2f, banks to %.2f, output to %.2f um" \
     $table_east $bank_band_west $bank_band_east $core_x1]
 
 # Rows are cut back by the narrow halo only, so the legalizer would place cells in the wider halo
@@ -135,7 +151,7 @@ puts [format "bands: tables to %.2f, kernel to %.2f, banks to %.2f, output to %.
 # of the endcaps that the taps step puts at the row ends beside the macro.
 set endcap_width [expr {double([[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]) / $dbu}]
 set endcap_reach [expr {$::env(MACRO_BACK_HALO) + ceil($endcap_width / $site_width + 1) * $site_width}]
-foreach macro [concat $tables $banks] {
+foreach macro [concat $slices $banks] {
     set box [$macro getBBox]
     set halo [$macro getHalo]
     set y0 [expr {[microns [$box yMin]] - $::env(MACRO_BACK_HALO)}]
@@ -165,15 +181,6 @@ if {$::env(PIN_KEEPOUT) > 0} {
         create_blockage -soft -region [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]]]
     }
 }
-
-# The gap between the two tables is left to the wires from the input strip to the kernel. Cells
-# placed there, the tap registers above all, drew the table outputs round the tables' inner corners,
-# where global routing overflowed. The blockage is soft, so the legalizer may still use it.
-set north_table [[lindex $tables 0] getBBox]
-set south_table [[lindex $tables 1] getBBox]
-create_blockage -soft -region [list [expr {$table_x - $::env(MACRO_BACK_HALO)}] \
-    [expr {[microns [$south_table yMax]] + $::env(MACRO_BACK_HALO)}] $table_east \
-    [expr {[microns [$north_table yMin]] - $::env(MACRO_BACK_HALO)}]]
 
 # Pins
 # Each list is spread evenly over a span of its edge, in the order given: north to south on the
@@ -314,16 +321,17 @@ region_for_stage eq_first_stage $first_stage $eq_x0 $core_y0 $eq_x1 [expr {$core
 region_for_stage eq_second_stage $second_stage $eq_x0 [expr {$core_y1 - $::env(EQ_STRIP)}] $eq_x1 $core_y1
 
 # Tap registers
-# Global placement left about a fifth of the tap registers west of the tables, in the input strip
-# and the gap, and their read data ran back over the tables on M6. Each table's registers are
-# fenced into a strip in front of its read pins, reaching toward the middle of the core. The fence
-# also keeps every other cell out of the strip.
+# Each slice's 52 tap registers are fenced into a strip of its pair's channel, beside its read pins
+# and reaching from them toward the middle of the core. Left free, global placement spread a table's
+# registers, a fifth of them came to lie beyond the macros, and their read data ran back over the
+# macros on M6. The fence also keeps every other cell out of the strip.
 set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
-foreach table $tables name {tap_registers_north tap_registers_south} {
+foreach slice $slices {
+    regexp {u_table(\d)\.g_slice\\?\[(\d)\\?\]} [$slice getName] -> table position
     set registers {}
     set pins_low $core_y1
     set pins_high $core_y0
-    foreach iterm [$table getITerms] {
+    foreach iterm [$slice getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         lappend registers {*}[flops_after_net [$iterm getNet]]
         lassign [$iterm getAvgXY] found x y
@@ -337,7 +345,15 @@ foreach table $tables name {tap_registers_north tap_registers_south} {
         set strip_y0 $pins_low
         set strip_y1 [expr {$pins_low + $::env(TAP_STRIP_LENGTH)}]
     }
-    region_for_stage $name $registers $table_east $strip_y0 [expr {$table_east + $::env(TAP_STRIP_WIDTH)}] $strip_y1
+    set box [$slice getBBox]
+    if {[$slice getOrient] eq "MY"} {
+        set strip_x0 [expr {[microns [$box xMax]] + $::env(MACRO_HALO)}]
+        set strip_x1 [expr {$strip_x0 + $::env(TAP_STRIP_WIDTH)}]
+    } else {
+        set strip_x1 [expr {[microns [$box xMin]] - $::env(MACRO_HALO)}]
+        set strip_x0 [expr {$strip_x1 - $::env(TAP_STRIP_WIDTH)}]
+    }
+    region_for_stage tap_registers_${table}_$position $registers $strip_x0 $strip_y0 $strip_x1 $strip_y1
 }
 
 # Taps, with the rows cut back from every macro by its back halo. The wider halo on a pin face is

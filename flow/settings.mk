@@ -23,7 +23,7 @@ export LIB_FF := $(foreach vt,$(VT_LIBS),\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
-MACROS := fakeram7_64x256 fakeregfile_64x64
+MACROS := fakeregfile_64x64
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
@@ -42,28 +42,31 @@ export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 export SYNTH_EFFORT := medium
 
 # Floorplan, lengths in um
-# Release 4.0 is the area derivative of the 3.2 part: the same netlist on a core of 2,921 sites by
-# 365 rows, the least height that holds the two tap tables stacked (362 rows) with a ratio of 1.6,
-# frozen here (die 161.730 x 102.330 um, 16,549.8 um2, 85.0% of 3.2's). It starts at about 64%
-# utilization where 3.2 started at 54%.
+# Release 5.0 builds each tap table from four register-file slices in one row along a core edge.
+# With the macro area down by 1,239 um2 and the halos up by about 390 um2, the core of 2,856
+# sites by 357 rows keeps 4.0's free area (about 9,500 um2) at a ratio of 1.6, frozen here (die
+# 158.220 x 100.170 um, 15,849.2 um2, 95.8% of 4.0's).
 export CORE_UTILIZATION := 54
 export CORE_ASPECT := 1.6
 export CORE_MARGIN := 2.0
-export CORE_WIDTH ?= 157.734
-export CORE_HEIGHT ?= 98.55
+export CORE_WIDTH ?= 154.224
+export CORE_HEIGHT ?= 96.39
 # A macro's pin face keeps 2 um for the pins' escape, its other sides 1 um, enough to keep cells
 # off its edge. Against 2 um all round this gives back about 500 um2 to the cells.
 export MACRO_HALO := 2.0
 export MACRO_BACK_HALO := 1.0
-# The input strip west of the tables holds the input registers and their hold buffers, 265 um2
-# in 3.2 (run r25), at about 60% in 4.5 um of free width
+# The input strip west of the slice rows holds the input registers and their hold buffers, 283 um2
+# in 4.0 (run r28), at about 65% in 4.5 um of free width
 export TABLE_INSET := 5.5
+# The slice rows' channels match the banks'. Each holds the tap registers of two slices and the
+# address and enable pins of both.
+export SLICE_CHANNEL := 9.0
 # The banks stand in two mirrored pairs, each pair's two pin faces across one channel. The channel
 # and the kernel band share the width that the tables, banks and output band leave, so that both
 # bands come to the same density (band budget, run r27).
 export BANK_CHANNEL := 9.0
 # The bank rows stand 6.5 um from the north and south core edges: 1 um of halo and 1.2 um clear of
-# the 4.32 um equalizer strips, which leaves 29.6 um for the merge between the rows
+# the 4.32 um equalizer strips, which leaves 27.4 um for the merge between the rows (4.0: 29.6 um)
 export BANK_ROW_INSET := 6.5
 # The output band holds the output formatting and registers, 484 um2 in 3.2, at about 60%
 export OUTPUT_BAND := 8.0
@@ -71,10 +74,11 @@ export EQ_STRIP := 4.32
 # The equalizer pins keep the 3.2 column's width, 61.2 um over the east part of the bank band
 export EQ_COLUMN := 61.2
 export PIN_KEEPOUT := 2.0
-# Each tap table's 208 registers are fenced in front of its read pins. At 0.36 um2 a scan flop, a
-# strip of 4 x 30 um is filled to 63%, about the placement density.
-export TAP_STRIP_WIDTH := 4.0
-export TAP_STRIP_LENGTH := 30.0
+# Each slice's 52 tap registers are fenced beside its read pins, which span 6.1 um of its face.
+# At 0.36 um2 a scan flop, a strip of 3.5 x 10 um is filled to 53%, leaving 2 um of the channel
+# between the two strips of a pair.
+export TAP_STRIP_WIDTH := 3.5
+export TAP_STRIP_LENGTH := 10.0
 export TAP_DISTANCE := 25
 
 # Power grid, pitches in um
@@ -182,6 +186,12 @@ export MACRO_CLOCK_BUFFER := BUFx2_ASAP7_75t_L
 export MACRO_CLOCK_STEP := 18
 export MACRO_CLOCK_LEAD := 60
 export MACRO_CLOCK_MAX_BUFFERS := 8
+# The table address and enable run from the in_ pins with 376 ps of input delay to eight pins of
+# each table's row, over about 100 um, and kept +27.5 ps on the first routed trial (run r30). The
+# slices' read data has about 550 ps to spare into the tap registers, and the address pins' hold
+# over 20 ps at FF, so the slices' read clock aims this much after the mean of the tap unit's
+# registers.
+export TABLE_CLOCK_DELAY := 20
 
 # Repair after the tree, in ps
 export CTS_SETUP_MARGIN := 10

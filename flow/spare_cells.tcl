@@ -9,10 +9,11 @@ set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Macros and the bands they set
-set tables [macros_of fakeram7_64x256]
-set banks [macros_of fakeregfile_64x64]
+set slices [macros_under fakeregfile_64x64 u_taps.]
+set banks [macros_under fakeregfile_64x64 g_bank]
 set columns [expr {[llength $banks] / 2}]
-set table_east [expr {[[[lindex $tables 0] getBBox] xMax] + $halo}]
+set table_west [lindex [lsort -integer [lmap slice $slices { [$slice getBBox] xMin }]] 0]
+set table_west [expr {$table_west - round($::env(MACRO_BACK_HALO) * $dbu)}]
 set bank_band_west [expr {[[[lindex $banks 0] getBBox] xMin] - round($::env(MACRO_BACK_HALO) * $dbu)}]
 set pair_pitch [expr {[[[lindex $banks 1] getBBox] xMax] - [[[lindex $banks 0] getBBox] xMin] + round(2 * $::env(MACRO_BACK_HALO) * $dbu)}]
 set bank_band_east [expr {$bank_band_west + $columns / 2 * $pair_pitch}]
@@ -24,11 +25,11 @@ set regport_south [expr {[$core yMax] - round($::env(SPARE_REGPORT_DEPTH) * $dbu
 # The channel of each pair of bank columns, between the two pin faces
 set channel_centre [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 1] getBBox] xMin]) / 2}]
 
-# Region of a cluster centre: the input strip and the gap between the tables, the output strip, the kernel band
+# Region of a cluster centre: the input strip, the output strip, the kernel band with the slice rows
 # with the register port and CSR at its north end, and in the bank band the strips along the south
 # and north edges, the merge region between the rows, and the north and south bank rows with their channels
 proc region_of {x y} {
-    if {$x < $::table_east} { return input }
+    if {$x < $::table_west} { return input }
     if {$x < $::bank_band_west} {
         return [expr {$y >= $::regport_south ? "regport" : "kernel"}]
     }

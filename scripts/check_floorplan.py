@@ -175,24 +175,40 @@ def main(argv):
     # Macros: orientation, band and halo
     halo = float(setting("MACRO_HALO"))
     components = placed["components"]
-    tables = sorted(n for n, c in components.items() if c["master"] == "fakeram7_64x256")
-    banks = sorted((n for n, c in components.items() if c["master"] == "fakeregfile_64x64"),
-                   key=lambda n: [int(d) for d in re.findall(r"\d+", n)])
-    check(misses, len(tables) == 2 and len(banks) == 8, f"{len(tables)} tap tables and {len(banks)} banks")
+    def by_number(name):
+        return [int(d) for d in re.findall(r"\d+", name)]
+    regfiles = [n for n, c in components.items() if c["master"] == "fakeregfile_64x64"]
+    slices = sorted((n for n in regfiles if n.startswith("u_taps.")), key=by_number)
+    banks = sorted((n for n in regfiles if n.startswith("g_bank")), key=by_number)
+    check(misses, len(slices) == 8 and len(banks) == 8 and len(regfiles) == 16,
+          f"{len(slices)} tap table slices and {len(banks)} banks")
     core_top = y0 + height
-    for name in tables:
-        component = components[name]
-        x, y = component["place"]
-        _, h = sizes[component["master"]]
-        corner = "north" if y + h > core_top - BAND_TOLERANCE - 0.1 else "south" if y < y0 + BAND_TOLERANCE else "none"
-        check(misses, component["orient"] == "FN" and corner != "none" and x - x0 <= float(setting("TABLE_INSET")) + BAND_TOLERANCE,
-              f"tap table {name} at the west {corner} corner, pins east ({component['orient']})")
-    corners = {("north" if components[n]["place"][1] > y0 + height / 2 else "south") for n in tables}
-    check(misses, corners == {"north", "south"}, "tap tables at both west corners")
-    # Banks in mirrored pairs: in each pair the west column's banks have their pins east (FN) and
-    # the east column's west (N), across a channel of BANK_CHANNEL between their halos
     pin_halo = halo
     back_halo = float(setting("MACRO_BACK_HALO"))
+    slice_width, slice_height = sizes["fakeregfile_64x64"]
+    pin_side = {}
+    # Table slices: table 0's row along the north core edge, table 1's along the south, slice s of a
+    # row in pair s // 2 from the input strip eastwards. The west slice of a pair has its pins east
+    # (FN) and the east slice west (N), across a channel of SLICE_CHANNEL between their halos.
+    slice_channel = float(setting("SLICE_CHANNEL"))
+    slice_pitch = 2 * slice_width + 2 * pin_halo + slice_channel + 2 * back_halo
+    for name in slices:
+        table, position = by_number(name)[:2]
+        component = components[name]
+        x, y = component["place"]
+        row = "north" if table == 0 else "south"
+        at_edge = abs(y + slice_height - core_top) < BAND_TOLERANCE if table == 0 else abs(y - y0) < BAND_TOLERANCE
+        pair_x = x0 + float(setting("TABLE_INSET")) + (position // 2) * slice_pitch
+        if position % 2 == 0:
+            wanted, pins, wanted_x = "FN", "east", pair_x
+        else:
+            wanted, pins, wanted_x = "N", "west", pair_x + slice_width + 2 * pin_halo + slice_channel
+        pin_side[name] = pins
+        check(misses, component["orient"] == wanted and at_edge and abs(x - wanted_x) < BAND_TOLERANCE,
+              f"table slice {name} in the {row} row at {x:.1f} um (pair at {pair_x:.1f} um), pins {pins} "
+              f"across its pair's channel ({component['orient']})")
+    # Banks in mirrored pairs: in each pair the west column's banks have their pins east (FN) and
+    # the east column's west (N), across a channel of BANK_CHANNEL between their halos
     columns = len(banks) // 2
     bank_width = sizes["fakeregfile_64x64"][0]
     channel = float(setting("BANK_CHANNEL"))
@@ -219,14 +235,12 @@ def main(argv):
         check(misses, component["orient"] == wanted and x >= bank_west - BAND_TOLERANCE and in_row and same_column and facing,
               f"bank {name} in the bank band ({x:.1f} um), {row} row, pins {pins} facing bank {partner} "
               f"across the channel ({component['orient']})")
-    for name in tables:
-        pin_side[name] = "east"
 
     # Halos: MACRO_HALO on the pin face, MACRO_BACK_HALO on the other sides, as left, bottom, right, top
     def wanted_halo(name):
         return [pin_halo if pin_side[name] == "west" else back_halo, back_halo,
                 pin_halo if pin_side[name] == "east" else back_halo, back_halo]
-    for name in tables + banks:
+    for name in slices + banks:
         component = components[name]
         check(misses, component["halo"] is not None and all(h >= w - 0.0005 for h, w in zip(component["halo"], wanted_halo(name))),
               f"halo of {name}: {component['halo']}, wanted at least {wanted_halo(name)}")
@@ -238,8 +252,8 @@ def main(argv):
         mw, mh = sizes[components[name]["master"]]
         left, bottom, right, top = sides
         return mx - left + 0.001, my - bottom + 0.001, mx + mw + right - 0.001, my + mh + top - 0.001
-    row_boxes = [macro_box(name, [back_halo] * 4) for name in tables + banks]
-    boxes = [macro_box(name, wanted_halo(name)) for name in tables + banks]
+    row_boxes = [macro_box(name, [back_halo] * 4) for name in slices + banks]
+    boxes = [macro_box(name, wanted_halo(name)) for name in slices + banks]
     row_height = sizes[placed["site"]][1]
     covered = [r for r in placed["rows"] for b in row_boxes
                if r[0] < b[2] and r[2] > b[0] and r[1] < b[3] and r[1] + row_height > b[1]]
