@@ -139,7 +139,7 @@ $(BUILD)/route.png: $(BUILD)/route.odb flow/picture.tcl
 
 finish: $(BUILD)/6_final.gds $(BUILD)/route.png
 
-# The README's pictures, routed and placed with the spare clusters, reduced to 8-bit colour
+# Pictures for the README and the release history, routed and placed with the spare clusters, reduced to 8-bit colour
 doc-pictures: $(BUILD)/route.png $(BUILD)/spare_cells.png
 	convert $(BUILD)/route.png -colors 128 PNG8:doc/images/pohang_frc_layout.png
 	convert $(BUILD)/spare_cells.png -colors 64 PNG8:doc/images/pohang_frc_placement.png
