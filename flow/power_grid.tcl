@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6
 
 # M7 straps at the top grid's pitch carry the supplies from M6 up to M8. They take 10% of M7,
 # which otherwise stays free for signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $::env(TOP_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
 
@@ -46,6 +46,28 @@ add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# A macro grid is 10.36 um wide, only just more than one M7 pitch, so the M7 offset must put a
+# whole strap of each net over every macro. At 2.0 um two banks of 5.0 got only parts of their
+# VDD straps, and the sign-off analysis read 15% of drop under them (run r30).
+set core_x0 [microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach macro [concat [macros_of fakeregfile_64x64]] {
+    set box [$macro getBBox]
+    set grid_x0 [expr {[microns [$box xMin]] - $::env(MACRO_BACK_HALO)}]
+    set grid_x1 [expr {[microns [$box xMax]] + $::env(MACRO_BACK_HALO)}]
+    foreach net_offset [list 0 [expr {0.544 + 0.16}]] net {first second} {
+        set whole 0
+        set first_strap [expr {$core_x0 + $::env(M7_STRAP_OFFSET) + $net_offset}]
+        set step [expr {int(floor(($grid_x0 - $first_strap) / $::env(TOP_STRAP_PITCH)))}]
+        foreach k [list $step [expr {$step + 1}]] {
+            set strap_x0 [expr {$first_strap + $k * $::env(TOP_STRAP_PITCH)}]
+            if {$strap_x0 >= $grid_x0 && $strap_x0 + 0.544 <= $grid_x1} { set whole 1 }
+        }
+        if {!$whole} {
+            error "the macro grid of [$macro getName] holds no whole M7 strap of the $net net"
+        }
+    }
+}
 
 pdngen
 

@@ -92,6 +92,9 @@ export M6_STRAP_PITCH := 8.64
 export MACRO_M5_STRAP_PITCH := 2.16
 export MACRO_M6_STRAP_PITCH := 4.32
 export TOP_STRAP_PITCH := 10.0
+# The M7 straps stand 9.74 um from the core's west edge (2.0 um up to 4.0, where M8 and M9 still
+# start), which puts a whole M7 strap of each net at least 2.1 um inside every macro grid of 5.0
+export M7_STRAP_OFFSET := 9.74
 
 # Placement
 export SIGNAL_LAYERS := M2-M7
