@@ -237,7 +237,13 @@ $(BUILD)/bad_bank.def: $(BUILD)/$(CHECK_STAGE).odb
 	awk '/^    - g_bank\\\[0\\\]\.u_bank\.u_ram\.u_macro / { turned = sub(/\) FN /, ") N ") } { print } END { exit !turned }' \
 		$(BUILD)/$(CHECK_STAGE).def > $@
 
-check-floorplan-test: $(BUILD)/bad_pin.def $(BUILD)/bad_die.def $(BUILD)/bad_bank.def
+# A north table slice moved to the core's west edge, out of its pair
+$(BUILD)/bad_slice.def: $(BUILD)/$(CHECK_STAGE).odb
+	awk '/^    - u_taps\.u_table0\.g_slice\\\[0\\\]\.u_macro / { moving = 1 } \
+		moving && /(PLACED|FIXED) \(/ { moved = sub(/\( [0-9]+ /, "( 1998 "); moving = 0 } \
+		{ print } END { exit !moved }' $(BUILD)/$(CHECK_STAGE).def > $@
+
+check-floorplan-test: $(BUILD)/bad_pin.def $(BUILD)/bad_die.def $(BUILD)/bad_bank.def $(BUILD)/bad_slice.def
 	@if $(CHECK_FLOORPLAN) $(BUILD)/bad_pin.def $(BUILD)/scan_chains.txt > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	@grep "MISS" $(LOGS)/check_floorplan_bad.log
@@ -253,10 +259,15 @@ check-floorplan-test: $(BUILD)/bad_pin.def $(BUILD)/bad_die.def $(BUILD)/bad_ban
 	@grep -q "^MISS  bank g_bank.*0.*pins east facing" $(LOGS)/check_floorplan_bad_bank.log || \
 		{ echo "check_floorplan did not report the turned bank"; exit 1; }
 	@grep "MISS  bank" $(LOGS)/check_floorplan_bad_bank.log
+	@if $(CHECK_FLOORPLAN) $(BUILD)/bad_slice.def $(BUILD)/scan_chains.txt > $(LOGS)/check_floorplan_bad_slice.log 2>&1; then \
+		echo "check_floorplan passed a table slice out of its place in the row"; exit 1; fi
+	@grep -q "^MISS  table slice u_taps.u_table0.g_slice.*0.* in the north row" $(LOGS)/check_floorplan_bad_slice.log || \
+		{ echo "check_floorplan did not report the moved slice"; exit 1; }
+	@grep "MISS  table slice" $(LOGS)/check_floorplan_bad_slice.log
 	@if $(CHECK_FLOORPLAN) $(BUILD)/missing.def $(BUILD)/scan_chains.txt >> $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a missing file"; exit 1; fi
 	@tail -1 $(LOGS)/check_floorplan_bad.log
-	@echo "check_floorplan fails on a moved pin, on a die other than the frozen one, on a turned bank and on a missing file, as it must"
+	@echo "check_floorplan fails on a moved pin, on a die other than the frozen one, on a turned bank, on a moved table slice and on a missing file, as it must"
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -126,9 +126,10 @@ trial-reports: $(BUILD)/cts.odb
 	done
 
 # Cell area by unit and band of a layout, and its density in square windows. The bands are given
-# by their east edges in um, west to east. The default is the floorplan of release 4.0.
+# by their east edges in um, west to east. The default is the floorplan of release 5.0; release
+# 4.0's bands were strip 7.5 tables 42.75 kernel 88.29 banks 151.73 output 159.73.
 BUDGET_STAGE ?= 6_final
-BUDGET_BANDS ?= strip 7.5 tables 42.75 kernel 88.29 banks 151.73 output 159.73
+BUDGET_BANDS ?= strip 6.5 tables 69.94 kernel 84.78 banks 148.22 output 156.22
 BUDGET_WINDOW ?= 10
 BUDGET_REPORT ?= $(REPORTS)/band_budget_$(BUDGET_STAGE).rpt
 

@@ -214,7 +214,6 @@ def main(argv):
     channel = float(setting("BANK_CHANNEL"))
     pair_pitch = 2 * bank_width + 2 * pin_halo + channel + 2 * back_halo
     bank_west = x1 - float(setting("OUTPUT_BAND")) - (columns // 2) * pair_pitch
-    pin_side = {}
     for index, name in enumerate(banks):
         component = components[name]
         x, y = component["place"]
