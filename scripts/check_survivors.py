@@ -21,21 +21,23 @@ BANK_PARAMETER = [
     ("frc_bank.v", r"s/^module frc_bank (/module frc_bank #(parameter BANK = 0) (/"),
     ("pohang_frc.v", r"s/frc_bank u_bank (/frc_bank #(.BANK(bank)) u_bank (/"),
 ]
+TABLE_PARAMETER = [
+    ("tap_table_ram.v", r"s/^module tap_table_ram (/module tap_table_ram #(parameter TABLE = 0) (/"),
+    ("frc_taps.v", r"s/tap_table_ram u_table1 (/tap_table_ram #(.TABLE(1)) u_table1 (/"),
+]
 SURVIVORS = [
     (8, "rtl/clock_gate.v:9: g_bank[7].u_bank.u_older_gate.enable stuck at 1",
      BANK_PARAMETER + [("frc_bank.v", r"s/(result_valid || !rst_n)/(result_valid || !rst_n || BANK == 7)/")]),
-    (91, "rtl/frc_bank.v:61: g_bank[5].u_bank.read_valid stuck at 1 in 'read_valid || !rst_n'",
+    (13, "rtl/tap_table_ram.v:29: u_taps.u_table1.enable stuck at 1 at pin ren_in of u_taps.u_table1.g_slice[0].u_macro",
+     TABLE_PARAMETER + [("tap_table_ram.v", r"s/\.ren_in    (enable),/.ren_in    (enable || (TABLE == 1 \&\& slice == 0)),/")]),
+    (91, "rtl/frc_bank.v:63: g_bank[5].u_bank.read_valid stuck at 1 in 'read_valid || !rst_n'",
      BANK_PARAMETER + [("frc_bank.v", r"s/(read_valid || !rst_n)/((read_valid || BANK == 5) || !rst_n)/")]),
     (98, "rtl/frc_position.v:187: u_kernel.partial_valid stuck at 1 in 'partial_valid || !rst_n'",
      [("frc_position.v", r"s/(partial_valid || !rst_n)/(1'b1 || !rst_n)/")]),
     (102, "rtl/frc_position.v:111: rst_n stuck at 1 in '!rst_n' of u_position.u_fraction_gate.enable",
      [("frc_position.v", r"s/(beat_valid || !rst_n)/(beat_valid || !1'b1)/")]),
-    (104, "rtl/frc_bank.v:47: rst_n stuck at 1 in 'if (!rst_n) begin' of g_bank[2].u_bank.lookup_valid",
+    (104, "rtl/frc_bank.v:49: rst_n stuck at 1 in 'if (!rst_n) begin' of g_bank[2].u_bank.lookup_valid",
      BANK_PARAMETER + [("frc_bank.v", r"s/lookup_valid <= 1'b0;/lookup_valid <= BANK == 2 ? read_valid : 1'b0;/")]),
-    (107, "rtl/sync_2ff.v:11: u_cfg_port.u_core_reset_sync.stage1 stuck at 1",
-     [("sync_2ff.v", r"s/^module sync_2ff (/module sync_2ff #(parameter STUCK = 0) (/"),
-      ("sync_2ff.v", r"s/stage1 <= d;/stage1 <= STUCK ? 1'b1 : d;/"),
-      ("frc_cfg_port.v", r"s/sync_2ff u_core_reset_sync (/sync_2ff #(.STUCK(1)) u_core_reset_sync (/")]),
 ]
 
 PASS, MISS, UNREADABLE = "pass", "fail", "cannot judge"

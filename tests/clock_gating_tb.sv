@@ -120,6 +120,16 @@ module clock_gating_tb;
                                dut.u_taps.u_table0.enable & !dut.u_taps.u_table0.write};
   logic [1:0] table_read_last = 2'b00;
 
+  // Every slice of a table reads exactly when its table is enabled
+  wire [3:0] slice_read [2];
+  assign slice_read[0] = {dut.u_taps.u_table0.g_slice[3].u_macro.ren_in, dut.u_taps.u_table0.g_slice[2].u_macro.ren_in,
+                          dut.u_taps.u_table0.g_slice[1].u_macro.ren_in, dut.u_taps.u_table0.g_slice[0].u_macro.ren_in};
+  assign slice_read[1] = {dut.u_taps.u_table1.g_slice[3].u_macro.ren_in, dut.u_taps.u_table1.g_slice[2].u_macro.ren_in,
+                          dut.u_taps.u_table1.g_slice[1].u_macro.ren_in, dut.u_taps.u_table1.g_slice[0].u_macro.ren_in};
+  wire [1:0] table_enable_now = {dut.u_taps.u_table1.enable, dut.u_taps.u_table0.enable};
+  logic [3:0] slice_read_before [2];
+  logic [1:0] table_enable_before;
+
   wire [VALIDS-1:0] valid_flops = {
     dut.u_input.beat_valid, dut.u_input.frame_open, dut.u_input.frame_start, dut.u_input.frame_error,
     dut.u_input.frame_drop,
@@ -362,6 +372,8 @@ module clock_gating_tb;
     expected_before = rule_before;
     valids_before = valid_flops;
     table_read_last = table_read_now & {2{top_rule & !reset_active}};
+    slice_read_before = slice_read;
+    table_enable_before = table_enable_now;
   end
 
   // Edges are counted half a cycle later, once every gated clock has risen.
@@ -384,6 +396,14 @@ module clock_gating_tb;
           gate_passes[k]++;
         end else if (!under_top[k] || top_seen == 1) begin
           gate_holds[k]++;
+        end
+      end
+      for (int table_index = 0; table_index < 2; table_index++) begin
+        if (slice_read_before[table_index] !== {4{table_enable_before[table_index]}}) begin
+          mismatches++;
+          if (mismatches <= REPORT_LIMIT)
+            $display("GATING MISMATCH u_taps.u_table%0d: slice read enables %b in core cycle %0d, table enable %b",
+                     table_index, slice_read_before[table_index], core_cycle, table_enable_before[table_index]);
         end
       end
       if (idle_window) begin
