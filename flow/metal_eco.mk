@@ -2,7 +2,7 @@
 
 export METAL_ECO_DIR ?= $(dir $(BUILD))metal_eco
 ECO_CASE ?= tests/cases/rehearsal.case
-ECO_BASE_RELEASE ?= 4.0
+ECO_BASE_RELEASE ?= 5.0
 # The change list joins the nets of one base, so it stands beside that base's sums
 export METAL_ECO_CHANGES ?= eco/rehearsal_$(ECO_BASE_RELEASE).changes
 METAL_ECO_LOGS := $(METAL_ECO_DIR)/logs
