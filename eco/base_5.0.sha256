@@ -1,2 +1,2 @@
-50627672d63f5e50d33c14524a2e833e1508bd3eb351a1f81bc57074831c0350  build/flow/6_final.def
-e73b917d0e4a02291995bf29318e8d13baf7e331ca68b0edde406d73cbf6860b  build/flow/6_final.gds
+7a30357e7f3cb86b8bcb6173a54b4a0a928c3050047cdd22476b997b179d5f55  build/flow/6_final.def
+3835d2c3094b8987ef4d40686a7c73c5d4429afd319074cbef08092fd79cdc86  build/flow/6_final.gds

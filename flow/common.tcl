@@ -115,9 +115,19 @@ proc read_clocked_constraints {{again 0}} {
 # few ps worse. A data input's hold is the top's own budget, which it reads from the hand-off views
 # against its real drivers, so during hold repair those ports get their minimum delay raised by the
 # difference and their paths aim at PORT_HOLD_MARGIN only. The minimum goes back to 0 afterwards.
+# The scan inputs of core_clk aim higher, at SCAN_PORT_HOLD_MARGIN, since the top judges their hold
+# less the spread of the view's insertion delay.
 proc port_hold_credit {on} {
     set credit [expr {$on ? $::env(HOLD_MARGIN) - $::env(PORT_HOLD_MARGIN) : 0.0}]
     set_input_delay {*}[at_mean_arrival core_clk] -min $credit [get_ports $::env(PORT_HOLD_INPUTS)]
+    set scan_inputs {}
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        if {$chain != $::env(SCAN_CFG_CHAIN)} {
+            lappend scan_inputs "scan_in\[$chain\]"
+        }
+    }
+    set credit [expr {$on ? $::env(HOLD_MARGIN) - $::env(SCAN_PORT_HOLD_MARGIN) : 0.0}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $credit [get_ports $scan_inputs]
 }
 
 # A stage after the clock tree starts from its database at both corners

@@ -207,6 +207,10 @@ export HOLD_MAX_BUFFER_PERCENT := 30
 # (four on each equalizer bit), which drew 1.03 mW at the workload (run r24).
 export PORT_HOLD_MARGIN := 4
 export PORT_HOLD_INPUTS := in_valid in_sof in_re* in_im* eq_in_coef* eq_in_valid
+# The top reads a port's hold from the views less the spread of their insertion delay, 30 ps at
+# FF in 5.0, where scan_in[2] kept 29.6 ps and read -0.2 ps (run r30). The scan inputs of core_clk
+# aim at 32 ps; their paths carry no traffic, so the buffers cost no power.
+export SCAN_PORT_HOLD_MARGIN := 32
 
 # Routing
 # M4 to M7 keep the platform's cut of 0.25. It had been 0.2 because placement left a fifth of the
