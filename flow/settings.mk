@@ -45,12 +45,12 @@ export SYNTH_EFFORT := medium
 # Release 5.0 builds each tap table from four register-file slices in one row along a core edge.
 # With the macro area down by 1,239 um2 and the halos up by about 390 um2, the core of 2,856
 # sites by 357 rows keeps 4.0's free area (about 9,500 um2) at a ratio of 1.6, frozen here (die
-# 158.220 x 100.170 um, 15,849.2 um2, 95.8% of 4.0's).
+# 158.220 x 100.170 um, 15,848.9 um2, 95.8% of 4.0's).
 export CORE_UTILIZATION := 54
 export CORE_ASPECT := 1.6
 export CORE_MARGIN := 2.0
-export CORE_WIDTH ?= 154.224
-export CORE_HEIGHT ?= 96.39
+export CORE_WIDTH := 154.224
+export CORE_HEIGHT := 96.39
 # A macro's pin face keeps 2 um for the pins' escape, its other sides 1 um, enough to keep cells
 # off its edge. Against 2 um all round this gives back about 500 um2 to the cells.
 export MACRO_HALO := 2.0
