@@ -39,7 +39,13 @@ on a die of at most 85% of 3.2's) was read once from the requirements, the
 plan and 3.2's records, scripts and settings, without running anything. It
 recomputed the outline with the floorplan script's rounding, the band
 widths against the kernel's area, the pins per edge, the spare grid and the
-gap between the tables, which gave DR-J1 to DR-J9.
+gap between the tables, which gave DR-J1 to DR-J9. The plan of release
+5.0 (4.0 with each tap table built from four register-file slices, on a die
+of at most 96% of 4.0's) was read once from the requirements, the plan,
+4.0's records, RTL, scripts and settings and the macro views, without
+running anything. It recomputed the outline and band densities at 2,856
+sites by 357 rows, the length and load of the table address path and the
+sign-off command's macro power, which gave DR-K1 to DR-K4.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +737,58 @@ gap between the tables, which gave DR-J1 to DR-J9.
        activity mapped by net name.
      - Run r27: 18.08 mW at half load against 3.2's 18.55 mW at the same
        stage.
+   * - DR-K1
+     - serious
+     - The table address and enable run from ``in_sof`` and ``in_valid``
+       (376 ps of input delay) to the slices' pins with about 430 ps at SS
+       before OCV, and 4.0 kept +44.4 ps on its worst macro input. With a
+       table's four slices in one row, the farthest pin is about 97 um
+       from ``in_sof`` and each address bit loads 8 pins (read and write
+       address of four slices, 40 fF against 5 fF), which costs about one
+       more buffer level (55 to 60 ps). The path report files these
+       endpoints under macro inputs, so the ``ports`` class would not show
+       them.
+     - Each table's slices in one row along a core edge. The band budget
+       gives the path's length and load before any trial, and the trial
+       reports it by name. Found in the trial: the slices' read clock
+       aims 20 ps after the tap unit's registers, and each write clock gate
+       is tuned to the read clock, since the address net reaches both
+       ports.
+     - Run r30: budget of 97 um and 40 fF to the farthest slice; first
+       trial +27.5 ps on ``in_sof`` to ``raddr_in`` after routing, +41.0 ps
+       with the later read clock. Release run r31: setup by class.
+   * - DR-K2
+     - serious
+     - The limits kept the SRAM's IR estimate, and the sign-off command
+       cannot run power or IR while an estimate names a macro that the
+       layout does not hold.
+     - The limits drop the SRAM's estimate with the new die goal. The
+       slices take the banks' estimate by macro name.
+     - The first sign-off run on a 5.0 layout (run r30): power and IR ran.
+   * - DR-K3
+     - moderate
+     - A slice with both clocks running every cycle draws about 8.8 mW in
+       the sign-off command's count (1.345 pJ an edge on each clock pin),
+       about 24 mW of the total on write clocks that the data path never
+       uses.
+     - The write clock runs only for writes, through a clock gate with
+       its test enable (one port on the table wrapper). The read clock
+       stays on the table's clock. The hand-off keeps the specification's
+       macro estimates and says how each total is made.
+     - Sign-off power and IR of run r31; the power tables of the README
+       and the integration notes.
+   * - DR-K4
+     - moderate
+     - The clock gating check's testbench reached into the table macro
+       (``u_macro.ce_in``, ``we_in`` and ``mem``), which does not exist
+       behind four slices, so the check would not build.
+     - The testbench reads the table term from the wrapper's ports, loads
+       the tables slice by slice and checks the two write clock gates. Its
+       run from an unknown state then showed a write gate passing an edge
+       at the first reset edge, so no row is written while the core is in
+       reset.
+     - ``make check-clock-gating`` (102 gates, 4 runs) and its bad input,
+       ``make check-survivors``.
 
 The review also worked through the bypass depth with gaps between beats,
 the number of relative positions and contributions at both STEP limits, the
@@ -768,6 +826,12 @@ none is listed as equivalent.
      - bank 7's older-result clock runs in every cycle; the word it
        reloads is not used
      - clock gating check
+   * - 13
+     - ``u_taps.u_table1.enable`` stuck at 1 at the read enable of slice 0
+       (release 5.0)
+     - slice 0 of table 1 reads in every cycle; nothing captures the
+       extra reads
+     - clock gating check (slice read enables)
    * - 91
      - ``read_valid`` stuck at 1 in ``read_valid || !rst_n`` (bank 5
        lookup gate)
@@ -794,4 +858,5 @@ none is listed as equivalent.
      - ``u_cfg_port.u_core_reset_sync.stage1`` stuck at 1
      - the register port never sees the core reset and acknowledges a
        request raised during it one or two ``cfg_clk`` edges early
-     - bench runs ``test=core_reset`` and ``test=both_resets``
+     - bench runs ``test=core_reset`` and ``test=both_resets`` (a
+       survivor of the draws up to 4.0, killed in the draw on 5.0's RTL)

@@ -4,17 +4,17 @@ Pohang-FRC integration notes
 Pohang-FRC is delivered as a hard block for the DSP top, one copy for each
 of the 64 engines. This note gives what the top needs to place, connect,
 time and power it. The ports and the register map are in the Pohang-FRC
-interface document. Release 4.0 is the area derivative of release 3.2:
-the same netlist, ports, cycles, clocks and budgets on a die of
-161.730 x 102.330 um, 85% of 3.2's, with every pin on the same edge and
-layer and in the same order. The top's floorplan changes with 4.0, because
-the block is smaller and the pins move along their edges. Release 3.2 is
-the 1.125 GHz part on 1.0's footprint and stays the part for a top built
-around that footprint, and release 2.0 stays the 1.0625 GHz part. The
-clock and the budgets below are those of 3.0 to 4.0, and the layout,
-power and IR figures (insertion delay, ``scan_en``, the top read) are
-those of 4.0 from its release run r28. What changed for the top since 1.1
-is at the end.
+interface document. Release 5.0 is release 4.0 with each tap table built
+from four register-file slices: the same ports, cycles, clocks and budgets
+on a die of 158.220 x 100.170 um, 95.8% of 4.0's, with every pin on the
+same edge and layer and in the same order. The top's floorplan changes
+with 5.0, because the block is smaller and the pins move along their
+edges. Release 4.0 stays the part with the SRAM tables for a top built
+around its footprint, release 3.2 the part on 1.0's footprint, and release
+2.0 the 1.0625 GHz part. The clock and the budgets below are those of 3.0
+to 5.0, and the layout, power and IR figures (insertion delay,
+``scan_en``, the top read) are those of 5.0 from its release run r31. What
+changed for the top since 1.1 is at the end.
 
 Views
 -----
@@ -29,10 +29,11 @@ checkout, and ``make handoff-check`` reads them as the top would.
    * - view
      - contents
    * - ``pohang_frc.gds``
-     - routed layout merged with the standard cells; the SRAM macros are
-       black boxes without GDS in this kit
+     - routed layout merged with the standard cells; the register-file
+       macros are black boxes without GDS in this kit
    * - ``pohang_frc.lef``
-     - abstract, 161.730 x 102.330 um (175.5 x 110.97 um up to 3.2), with
+     - abstract, 158.220 x 100.170 um (161.730 x 102.330 um in 4.0, 175.5 x
+       110.97 um up to 3.2), with
        the signal pins on their edges,
        the supply pins on M8 and M9, and M1 to M9 obstructed elsewhere
    * - ``pohang_frc_SS.lib``, ``pohang_frc_FF.lib``
@@ -118,25 +119,33 @@ Power
 -----
 
 The supply pins are the block's M9 straps, 1.6 um wide at a 10 um pitch
-and running the full height of the core (y from 1.881 to 100.449 um): VSS
-at x = 3.198 + 10k um and VDD at x = 5.798 + 10k um, k = 0 to 15, from the
-block's origin (k = 0 to 16 and y up to 109.089 um in 3.2). The M8 straps
-under them run east to west at the same pitch. The top's grid lands on the
-block by running its own M9 straps of each net straight over the block's
-pins of that net (same x, same width), which keeps every one of the 32
-straps fed. The block's static drop was analysed with every M9 strap as an
-ideal source: 1.48% (10.4 mV) at the sustained workload at 1.125 GHz, at
-a bank (1.42% in 3.2). The top's own drop adds to this, and the 3% budget
-of the requirements is shared between the two levels.
+and running the full height of the core (y from 1.881 to 98.289 um): VSS
+at x = 3.198 + 10k um, k = 0 to 15, and VDD at x = 5.798 + 10k um, k = 0 to
+14, from the block's origin (16 of each net up to y = 100.449 um in 4.0).
+The M8 straps under them run east to west at the same pitch. The top's grid
+lands on the block by running its own M9 straps of each net straight over
+the block's pins of that net (same x, same width), which keeps every one of
+the 31 straps fed. The block's static drop was analysed with every M9 strap
+as an ideal source: 1.72% (12.0 mV) at the sustained workload at 1.125 GHz (1.48% in
+4.0). The top's own drop adds to this, and the 3% budget of the
+requirements is shared between the two levels.
 
-Power at the sustained workload is given in the README's table. In
-release 4.0 at 1.125 GHz the standard cells take 32.16 mW (full load),
-18.44 mW (half load) and 0.520 mW (idle), measured from activity at 888 ps
-(run r28), and the macros the specification's estimate of 29.7 mW (eight
-banks at 2.65 mW and two tables at 4.24 mW), 61.8 mW in all. Release 3.2
-took 32.21, 18.57 and 0.555 mW under the same testbench and check, and
-release 2.0 at 1.0625 GHz 30.11, 17.50 and 0.69 mW and 28 mW of macro
-estimate.
+Two power totals are given, made in different ways. The hand-off figures
+take the standard cells as measured by the project's power check from the
+locked testbench's activity at 888 ps, and each macro at the
+specification's estimate: 2.65 mW a bank and 4.24 mW a table at
+1.125 GHz, whatever the number of slices. In release 5.0 the standard
+cells take 32.70 mW (full load), 18.78 mW (half load) and 0.529 mW
+(idle) (run r31), and the macros 29.7 mW, 62.38 mW in all. Release 4.0
+took 32.16, 18.44 and 0.520 mW and the same macro estimate, and release
+2.0 at 1.0625 GHz 30.11, 17.50 and 0.69 mW and 28 mW of macro estimate.
+The sign-off command's total is larger, 149.9 mW in run r31
+against 117.7 mW for 4.0 (run r28), because it charges each macro its
+Liberty power, 1.345 pJ an edge on each clock pin (about 3.0 mW a pin at
+1.125 GHz), plus an estimate by macro name, so each slice carries a bank's
+2.65 mW. With its write clock gated a slice comes to about 5.8 mW there,
+and a table to about 23 mW. Its IR analysis loads the macros the same way,
+which is pessimistic, and the 3% limit was held on it.
 
 Clocks and timing
 -----------------
@@ -149,9 +158,9 @@ port budget counts from the mean clock arrival at the block's registers,
 so the top balances its tree to the block's clock pins allowing for the
 block's insertion delay.
 
-The insertion figures below are those of release 4.0. Its tree is built
-on the smaller layout and is earlier than 3.2's by about 31 ps at SS in
-the views, so a top balanced to 3.2 must be balanced again to 4.0's views.
+The insertion figures below are those of release 5.0 (run r31). Its tree
+reaches the registers about 50 ps later than 4.0's at SS in the views,
+so a top balanced to 4.0 must be balanced again to 5.0's views.
 
 .. list-table:: Insertion delay from the clock pin to the registers
    :header-rows: 1
@@ -161,16 +170,16 @@ the views, so a top balanced to 3.2 must be balanced again to 4.0's views.
      - ``core_clk``
      - ``cfg_clk``
    * - SS
-     - 179.7 to 215.5 ps, midpoint 197.6
-     - 97.3 to 104.1 ps, midpoint 100.7
+     - 225.5 to 270.6 ps, midpoint 248.0
+     - 73.4 to 83.0 ps, midpoint 78.2
    * - FF
-     - 106.2 to 132.3 ps, midpoint 119.2
-     - 53.4 to 57.3 ps, midpoint 55.3
+     - 129.9 to 160.4 ps, midpoint 145.2
+     - 40.3 to 46.7 ps, midpoint 43.5
 
 These are the Liberty views' figures, from the clock pin without a port
 driver. The sign-off command, which puts a BUFx2 in front of each port,
-reads a mean of 236.2 ps at SS and 134.5 ps at FF for ``core_clk`` (271.6
-and 154.7 ps in 3.2, 295.6 and 172.3 ps in 3.1).
+reads a mean of 261.5 ps at SS for ``core_clk`` (236.2 ps in 4.0, 271.6 ps
+in 3.2, 295.6 ps in 3.1).
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -202,12 +211,15 @@ path (Pohang-FRC specification, section "Port budgets").
 The Liberty views fold each register's own insertion into its arcs. Timed
 with an ideal clock at the top, a port's slack then counts from the
 earliest insertion for setup and the latest for hold, which is optimistic
-by up to the insertion spread (35.8 ps at SS for ``core_clk`` in 4.0). The
-hand-off check therefore also judges each port's slack less that spread.
-In release 4.0's one-instance top at 888.9 ps, every port meets its budget
-on both counts at SS and at FF. The smallest bounds are 46.2 ps for setup
-at SS (``in_``) and 6.3 ps for hold at FF (``in_``), against 47.1 and
-8.7 ps in 3.2, and the release record gives the table. From 4.0 the
+by up to the insertion spread (45.1 ps at SS and 30.5 ps at FF for
+``core_clk`` in 5.0, 35.8 ps at SS in 4.0). The hand-off check therefore
+also judges each port's slack less that spread. In release 5.0's
+one-instance top at 888.9 ps, every port meets its budget on both counts
+at SS and at FF. The smallest bounds are 45.8 ps for setup at SS (``in_``)
+and 4.1 ps for hold at FF (``eq_in``), against 46.2 and 6.3 ps in 4.0, and
+the release record gives the table. The scan inputs of ``core_clk`` aim
+their hold at 32 ps in the block, so that their bound at FF stays positive
+(14.7 ps) against the wider spread. From 4.0 the
 threshold voltage stage leaves every path between a port and its registers
 alone, since that slack is the top's budget, and the scan ports' setup
 bound at SS is back at 150.1 ps (52.8 ps in 3.2, 135.2 ps in 3.1). The
@@ -246,11 +258,11 @@ holds the ``cfg_clk`` flops and the others the ``core_clk`` flops. Scan
 flops have an inverting output, so a chain inverts once for each flop. In
 shift mode both clocks run at 5.0 ns with ``scan_en`` at 1.
 
-``scan_en`` reaches 6,779 SE pins (flops and clock gates) through a tree
-of 13 levels. At SS it must settle at the block's pin at least 1,058 ps
-before a capture edge of ``core_clk`` (542 ps for ``cfg_clk``), and must
-not change earlier than 142 ps after the edge before it. At FF it must
-settle 524 ps before a ``core_clk`` edge (270 ps for ``cfg_clk``). Changing ``scan_en`` in the middle of a 5.0 ns shift
+``scan_en`` reaches 6,781 SE pins (flops and clock gates) through a tree
+of 14 levels. At SS it must settle at the block's pin at least 1,011.6 ps
+before a capture edge of ``core_clk`` (565.9 ps for ``cfg_clk``), and must
+not change earlier than 261.2 ps after the edge before it. At FF it must
+settle 522.8 ps before a ``core_clk`` edge (290.7 ps for ``cfg_clk``). Changing ``scan_en`` in the middle of a 5.0 ns shift
 cycle leaves more than 1.4 ns on either side. Launch-off-shift at the
 functional clock is not possible.
 
@@ -352,6 +364,21 @@ be balanced again to 3.2's views, and the data inputs' hold bounds are
 about 12 ps smaller. The scan chains have new orders (16 chains), and the
 patterns come from the new chain list.
 
+Release 5.0
+-----------
+
+Release 5.0 has the ports, registers, cycles, INFO value and 1,290 pins
+of 4.0, each pin on the same edge and layer and in the same order along
+its edge, on a die of 158.220 x 100.170 um, so the top's floorplan, its pin
+places and its routing channels change with 5.0 (``make footprint-check``
+compares 5.0 with 1.0 by every pin's edge, layer, rectangle and order).
+Each tap table is now four ``fakeregfile_64x64`` slices, sixteen macros in
+all, and every layer is new, so its views replace those of 4.0 as a whole.
+The tree reaches the registers about 25 ps later than 4.0's at SS (mean 261.5 against 236.2 ps) at SS, so the top's tree
+must be balanced again to 5.0's views. The scan chains have new orders, and
+the patterns come from the new chain list. The M9 supply pins are
+15 of VDD and 16 of VSS instead of 16 of each. Power and IR figures are made as described under Power.
+
 Release 4.0
 -----------
 
@@ -371,9 +398,10 @@ within 0.05 mW, and its M9 supply pins are 16 of each net instead of 17.
 Estimates
 ---------
 
-The SRAM macros (two ``fakeram7_64x256`` tap tables and eight
-``fakeregfile_64x64`` banks) have typical-only timing views and no layout.
-Their timing carries a 10% derate at every corner, their power is the
-specification's estimate, and the IR analysis used their Liberty power plus
-that estimate. Every figure that rests on them (macro paths, power, IR
-drop) is an estimate, and the GDS holds them as black boxes.
+The macros (from 5.0 sixteen ``fakeregfile_64x64``, eight table slices and
+eight banks; up to 4.0 two ``fakeram7_64x256`` tables and eight banks) have
+typical-only timing views and no layout. Their timing carries a 10% derate
+at every corner, their power is the specification's estimate, and the IR
+analysis used their Liberty power plus an estimate by macro name. Every
+figure that rests on them (macro paths, power, IR drop) is an estimate, and
+the GDS holds them as black boxes.

@@ -1,8 +1,9 @@
 Pohang-FRC release history
 ==========================
 
-Release 4.0 serves the 1.125 GHz speed grade on the smaller die, release
-3.2 the same speed grade (888.9 ps, for an ADC at 144 GS/s) on the
+Release 5.0 serves the 1.125 GHz speed grade with the tap tables in
+register files on a die 95.8% of 4.0's, release 4.0 the same speed grade
+with the SRAM tables on 85.0% of 3.2's die, release 3.2 the same speed grade (888.9 ps, for an ADC at 144 GS/s) on the
 mission's footprint, which is 1.0's, and release 2.0 the 1.0625 GHz part.
 Each builds from its own commit. Release 3.1 is the same speed grade at 3.1's
 power, and release 3.0 has the layout of 3.1 but is not signed off.
@@ -89,6 +90,19 @@ power, and release 3.0 has the layout of 3.1 but is not signed off.
        own check, the hand-off views read by a top at SS and FF, and 1.0's
        pins by edge, layer and order. It starts at 64% utilization by
        design. Open: the spread of 12 groups of branches.
+   * - 5.0
+     - (this commit)
+     - Release 4.0 with each tap table built from four 64 x 64
+       register-file slices, sixteen macros, on a die of 158.220 x
+       100.170 um, 95.8% of 4.0's (runs r30 and r31): slice rows along the
+       north and south core edges in mirrored pairs, a later read clock for
+       the slices, write clocks gated and tuned to the read clocks, no table
+       write in a core reset, the M7 straps moved over the macro grids and
+       the scan inputs' hold aimed at 32 ps. SIGNOFF PASS on the design with
+       the die goal and on the rehearsal rebased on 5.0, every own check,
+       the hand-off views read by a top at SS and FF, and 1.0's pins by
+       edge, layer and order. Open: half load 0.05 mW over the 18.73 mW set
+       for it, and the spread of 6 groups of branches.
 
 Rebuilding a release
 --------------------
@@ -180,6 +194,22 @@ signs it off with ``signoff/pohang_frc_rehearsal.toml``. That
 configuration leaves M1 out of the sign-off command's frozen layer rule,
 because the rule counts each new VIA12 on an M1 cell pin as an M1 change.
 The mask comparison holds M1 to the base instead.
+
+Release 5.0
+-----------
+
+Release 5.0 is release 4.0 with each tap table built from four
+register-file slices behind the same wrapper ports and timing, on a die of
+158.220 x 100.170 um (15,848.9 um2, 95.8% of 4.0's). The core is 2,856
+sites by 357 rows (154.224 x 96.39 um) and starts at 58.6% utilization.
+Table 0's slices stand along the north core edge and table 1's along the
+south, each row in two mirrored pairs whose channels hold the tap
+registers, so the input data runs east between the rows instead of
+crossing two stacked SRAMs. The band budget, the seven trials and the
+first sign-off runs on a 5.0 layout are in run r30, and the release run is
+r31 (commit 42e2087), which gave SIGNOFF PASS on the design and on the
+rehearsal. The README gives its targets and power. Its figures against
+4.0's, band by band, are in the release record of 5.0 (run r31).
 
 Release 4.0
 -----------

@@ -176,10 +176,10 @@ Memories
      - use
      - size (um)
      - note
-   * - ``fakeram7_64x256``
-     - 2
-     - tap tables, single port
-     - 33.25 x 46.8
+   * - ``fakeregfile_64x64``
+     - 8
+     - tap table slices, four a table (5.0)
+     - 8.36 x 28.0
      - pins on the left edge (M4)
    * - ``fakeregfile_64x64``
      - 8
@@ -187,13 +187,22 @@ Memories
      - 8.36 x 28.0
      - pins on the left edge (M4)
 
-Both macros have typical timing views only. They carry a 10% derate, and
-every figure that rests on them is an estimate. We wrote our own behavioral
-models of both (``rtl/macros``), with the pins of their LEF views, because
-the kit ships none for the table and a model with other ports for the
-register file. A table row holds eight 32-bit slots and has no write mask,
-so a register write of one slot reads the row, replaces the slot and writes
-the row back. A bank word holds I in bits 23:0 and Q in bits 47:24, and the
+Up to release 4.0 each tap table was one ``fakeram7_64x256`` single-port
+macro (33.25 x 46.8 um). From release 5.0 each table is four register-file
+slices behind the same wrapper ports and cycle timing: slice ``s`` holds
+row bits 64s+63 to 64s (slots 2s and 2s+1) with its write mask tied to all
+ones. Every slice reads on each enabled edge with the wrapper's enable,
+a write included, and that old row is never captured. Its read clock is
+the table's clock, and its write clock comes through a clock gate that
+opens only for a row write. A row is written only while the engine is
+disabled, and never while the core is in reset.
+
+The register file has typical timing views only. It carries a 10% derate,
+and every figure that rests on it is an estimate. We wrote our own
+behavioral model (``rtl/macros``) with the pins of its LEF view, because
+the kit's model has other ports. A table row holds eight 32-bit slots, so a
+register write of one slot reads the row, replaces the slot and writes the
+row back. A bank word holds I in bits 23:0 and Q in bits 47:24, and the
 write mask is tied to all ones.
 
 Control
@@ -386,38 +395,51 @@ derivative of release 3.2: the same netlist on a die of at most 85% of
 3.2's, because the DSP carries 64 engines and each square micron counts 64
 times. It starts at 64.1% by design. Holding 54% on the smaller die would
 need 31% fewer cells, which would cut function, so 4.0 departs from the
-starting utilization and keeps every other target. Release 3.2 stays the
-part for a top built around its footprint and still builds from its
-commit.
+starting utilization and keeps every other target. Release 5.0 builds each
+tap table from four register-file slices (see Memories) on a die of at
+most 96% of 4.0's. The macros take 1,239 um2 less and their halos about
+390 um2 more, so holding 4.0's free area the die falls to about 95%, and
+5.0 starts at 58.6%. Releases 4.0 and 3.2 stay the parts for a top built
+around their footprints and still build from their commits.
 
 .. list-table:: Frozen outlines
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 14 14 14 14 14 14
 
    * - outline
      - 3.2 die
      - 3.2 core
      - 4.0 die
      - 4.0 core
+     - 5.0 die
+     - 5.0 core
    * - width (um)
      - 175.5
      - 171.504
      - 161.730
      - 157.734
+     - 158.220
+     - 154.224
    * - height (um)
      - 110.97
      - 107.19
      - 102.330
      - 98.55
+     - 100.170
+     - 96.39
    * - area (um2)
      - 19,475.2
      - 18,383.5
      - 16,549.8
      - 15,544.7
+     - 15,848.9
+     - 14,865.7
    * - start utilization
      - 54%
      -
      - 64%
+     -
+     - 59%
      -
 
 The 4.0 core is given in sites and rows, 2,921 sites of 0.054 um by 365
@@ -428,21 +450,28 @@ need 362 rows, and at a ratio of 1.6 the least die with them is
 a die of 16,593.5 um2, over the goal of 16,554 um2. Within the goal the
 ratio can lie between 1.55 and 1.63, and 4.0 takes 1.601.
 
+The 5.0 core is 2,856 sites by 357 rows (ratio 1.600). Its goal is a die
+of at most 15,887 um2 after the rounding, with a ratio of 1.55 to 1.65.
+Three slices stacked with their halos would need 88 um, so the slices of a
+table stand in one row along a core edge. The die of 15,848.9 um2 is 95.8%
+of 4.0's and leaves about 9,500 um2 free of macros and halos, against
+9,349 um2 in 4.0.
+
 The outline check (``make check-outline``) and the floorplan check in CI
 hold the floorplan to the frozen outline of its release. The die and the
 core must match it exactly on the DEF's grid, with the core centred in the
 die, the utilization of cells and macros at the floorplan must lie within 2
 points of the release's starting utilization, and the core ratio within
 the release's window (54% and 1.5 to 1.7 for 3.2, 64% and 1.55 to 1.63
-for 4.0). A miss names the frozen figures that were expected.
+for 4.0, 59% and 1.55 to 1.65 for 5.0). A miss names the frozen figures that were expected.
 
 After freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
 Data flows from west to east, in bands whose widths follow from the macro
-sizes and, in 4.0, from a budget of each unit's cell area. The core's west
-edge is at x = 2.0 um. The east edges below are those of 4.0, with 3.2's
-in parentheses.
+sizes and, from 4.0, from a budget of each unit's cell area. The core's
+west edge is at x = 2.0 um. The east edges below are those of 5.0, with
+4.0's in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -451,33 +480,37 @@ in parentheses.
    * - band
      - east edge (um)
      - contents
-   * - tables
-     - 42.75 (43.3)
-     - the tap tables at the north-west and south-west corners, pins facing
-       east, inset from the west edge by a strip that holds the input
-       registers
+   * - input strip
+     - 6.50 (7.50)
+     - the input registers and their hold buffers
+   * - table rows
+     - 69.94 (42.75)
+     - in 5.0 table 0's four slices along the north core edge and table
+       1's along the south, each row in two mirrored pairs whose pin faces
+       share a channel with the slices' tap registers; between the rows
+       the multipliers, lanes in order from north to south (in 4.0 the two
+       table macros at the west corners)
    * - kernel
-     - 88.29 (79.9)
-     - the multipliers, lanes in order from north to south, with the
-       position unit in the middle
+     - 84.78 (88.29)
+     - the rest of the multipliers, with the position unit in the middle
    * - banks
-     - 151.73 (161.5)
-     - in 4.0 two pairs of bank columns (bank ``j`` north, bank ``j+4``
-       south, columns 0 to 3 from west to east), each pair's pin faces
-       across one channel that holds the update logic of its banks; merge
-       and rotation between the two rows
+     - 148.22 (151.73)
+     - two pairs of bank columns (bank ``j`` north, bank ``j+4`` south,
+       columns 0 to 3 from west to east), each pair's pin faces across one
+       channel that holds the update logic of its banks; merge and
+       rotation between the two rows
    * - output
-     - 159.73 (173.5)
+     - 156.22 (159.73)
      - output formatting and output registers, lanes in order from north
        to south
 
-On the smaller die the cells fill 67% of the area that the macros and
-halos leave, against 54% in 3.2, so no band can stay at 3.2's densest
-(59% by band). The 4.0 bands were budgeted from 3.2's layout, unit by
-unit, so that every band comes to about the same density, and the first
-trial closed (run r27):
+The bands of 5.0 were budgeted on paper from 4.0's routed layout before any
+trial, with no band over 4.0's densest (the kernel band at 70.9%). The cell
+areas are those of 4.0 by band, and the kernel's share (3,194 um2 with the
+tap, position and register units) is spread over the table rows band and
+the kernel column, which then come to the same density (run r30):
 
-.. list-table:: Band budget of 4.0
+.. list-table:: Band budget of 5.0
    :header-rows: 1
    :widths: 14 12 14 14 46
 
@@ -487,56 +520,70 @@ trial closed (run r27):
      - cells (um2)
      - reason for the width
    * - input strip
-     - 5.5
-     - 446
-     - 265
-     - the input registers and their hold buffers at about 60%
+     - 4.5
+     - 434
+     - 283
+     - the input registers and their hold buffers at 65%
+   * - table rows
+     - 63.44
+     - 3,476
+     - 2,263
+     - two pairs of slices with a 9 um channel each, as the banks, at 65%
    * - kernel
-     - 45.54
-     - 4,488
-     - 3,101
-     - what the other bands leave, at about 69%
+     - 14.84
+     - 1,430
+     - 931
+     - what the other bands leave, at 65%
    * - banks
      - 63.44
-     - 3,526
-     - 2,513
-     - two pairs with a 9 um channel each, at about 71%
+     - 3,389
+     - 2,307
+     - as in 4.0, on a core 2.16 um lower, at 68%
    * - output
      - 8.0
-     - 788
-     - 484
-     - the output unit at about 60%
+     - 771
+     - 535
+     - the output unit at 69%
 
-A bank is 8.36 um wide and 28 um tall. In 3.2 every bank had a column of
-its own, 20.4 um with its channel and 2 um halos, so four columns took
-81.6 um. In 4.0 the west bank of each pair is mirrored, so that the two
-banks face each other across one 9 um channel, and the pairs stand back to
-back. A pair is 31.72 um wide and the band 63.44 um. Four banks stacked
-would need about 128 um of height, which is why the banks stand in two
-rows, inset 6.5 um from the north and south core edges (8 um in 3.2),
-which leaves 29.6 um for the merge between the rows and 1.2 um between a
-bank's halo and the equalizer strip. A macro keeps a 2 um halo on its pin
-face for the pins' escape and 1 um on the other sides (2 um all round up
-to 3.2), which gives about 500 um2 back to the cells. Rows run up to the
-1 um halo, so a hard placement blockage covers the rest of each pin face's
-halo, short of the endcaps at the row ends. Without it the legalizer put
-2,116 cells there (run r27). The tables are inset
-5.5 um from the west edge (6 um in 3.2), which leaves the strip for the
-input registers. A soft placement blockage fills the gap between the two
-tables, because the placer otherwise put the table 0 tap registers there
-and pulled that table's wires round its corner, which left the last
-congested gcells of global routing. In 4.0 the gap is 4.85 um, and the
-legalizer still puts about 70 um2 of cells in it. Part of the input data
-now crosses the tables on M6 and comes down east of the tap register
-regions, and the north table's pin face just above the gap is where global
-routing met its only overflow in 4.0, two M5 edges of one track that the
-route after repair cleared (run r27). From release 3.0 each table's 208
-tap registers are held in a region 4 um wide and 30 um long in front of
-its read pins, reaching toward the middle of the core. Without it,
-placement left about a fifth of them west of the tables, and their read
-data ran back over the tables on M6, the only horizontal layer that a
-table leaves free (run r15). The placement density is set at 0.70 in 4.0
-(0.62 up to 3.2), just over the densest band of the budget at placement.
+A bank or a slice is 8.36 um wide and 28 um tall. In 3.2 every bank had a
+column of its own, 20.4 um with its channel and 2 um halos, so four columns
+took 81.6 um. From 4.0 the west macro of each pair is mirrored, so that the
+two face each other across one 9 um channel, and the pairs stand back to
+back. A pair is 31.72 um wide and a row of two pairs 63.44 um. Four banks
+stacked would need about 128 um of height, which is why the banks stand in
+two rows, inset 6.5 um from the north and south core edges (8 um in 3.2),
+which leaves 27.4 um for the merge between the rows (29.6 um in 4.0) and
+1.2 um between a bank's halo and the equalizer strip. A macro keeps a 2 um
+halo on its pin face for the pins' escape and 1 um on the other sides
+(2 um all round up to 3.2), which gives about 500 um2 back to the cells.
+Rows run up to the 1 um halo, so a hard placement blockage covers the rest
+of each pin face's halo, short of the endcaps at the row ends. Without it
+the legalizer put 2,116 cells there (run r27).
+
+The slices of a table stand in one row so that its address and enable stay
+in one row. These start at ``in_sof`` and ``in_valid`` with 376 ps of input
+delay and end on the slices' pins with 50 ps of setup and the macro derate,
+which leaves about 430 ps at SS before OCV. On paper the farthest pin (the
+read address of slice 3) is about 97 um from ``in_sof``, and each address
+bit loads eight pins (read and write address of four slices, 40 fF against
+5 fF for the SRAM in 4.0). The first trial kept +27.5 ps on this path after
+routing, so the slices' read clock aims 20 ps after the mean of the tap
+unit's registers (see Clock tree), since their read data has about 550 ps
+to spare into the tap registers. The write clock gates cannot follow it by
+their size alone and arrive about 30 ps earlier, so in the release run the
+write address is the worst end of the path at +48.0 ps and the read
+address keeps +70.7 ps (run r31). Each slice's 52 tap registers are held in
+a region 3.5 um wide and 10 um long in the channel, beside its read pins
+and reaching toward the middle of the core. The region keeps every other
+cell out of it. From release 3.0 to 4.0 each table's 208 tap registers
+were held in one region in front of its read pins, because placement left
+about a fifth of them west of the tables and their read data ran back over
+the tables on M6 (run r15). The soft blockage over the gap between the 4.0
+tables went with them. Over a slice only M5 to M7 are free, so the nets
+between a row's two channels cross the slices on M6. The input strip is
+4.5 um free (5.5 um inset less the 1 um halo). The placement density stays
+at 0.70 (0.62 up to 3.2), just over the densest band of the budget at
+placement.
 
 The equalizer bus enters on the south edge and leaves on the north edge in
 one column, 61.2 um wide, over the east part of the bank array. Its first register stage
@@ -549,7 +596,12 @@ forces this.
 Signals route on M2 to M7, with M1 left to the cells, and M8 and M9 carry
 only the supplies. Static IR drop must stay within 3% per rail, with the
 macro estimates of 2.65 mW for each bank and 4.24 mW for each table at
-1.125 GHz (2.5 mW and 4 mW at 1.0625 GHz in release 2.0).
+1.125 GHz (2.5 mW and 4 mW at 1.0625 GHz in release 2.0). The sign-off
+command keys its estimates by macro name, so from release 5.0 each table
+slice, being the banks' macro, carries 2.65 mW there on top of its Liberty
+power (1.345 pJ an edge on each clock pin). A table then loads the grid
+with about 23 mW against the specification's 4.24 mW, which is pessimistic,
+and the 3% limit is held on it.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -680,7 +732,14 @@ macro moves to the nearest free site clear of the halos within half a
 pitch and is dropped otherwise, and a point that then lands within half a
 pitch of a kept cluster is dropped too. That leaves 62 clusters, 868 spares
 and 868 tie cells, 1.9% of the placed standard cells, and no point of the
-standard-cell area is farther than 11.2 um from a cluster centre.
+standard-cell area is farther than 11.2 um from a cluster centre. Release
+5.0 keeps the rule on its own core. The bank pairs give the same 15.88 um
+columns, and seven rows 15.39 um apart put the middle row between the two
+slice rows, where the kernel is densest. The slices' rows are no obstacle
+beyond their halos, since a point on a slice moves or is dropped like one
+on a bank. That leaves 64 clusters, 896 spares and 896 tie cells, 1.98% of
+the 45,356 placed cells, within the 1 to 2% aimed at, and a reach of
+11.07 um.
 ``make spare-report`` fails a layout where a point lies farther than
 14.4 um.
 
@@ -704,7 +763,7 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is planned around the clock gates, and from release 3.2 by load.
-Each of the 100 gates moves to the centre of its registers and drives its
+Each of the 100 gates that drive registers moves to the centre of its registers and drives its
 leaf buffers itself, and no gate drives a register directly. The registers
 behind a gate are cut in two along the longer side of their box until each
 part fits one leaf, that is at most 20 fF of clock pins and wire and at
@@ -728,8 +787,15 @@ about 30 ps later at the same power (run r24). The macros' clock pins are
 taken off the net first, because the builder would put them on a tree of
 their own far ahead of the registers. Each macro then gets a BUFx6f driver,
 hung on a tree net at least 60 ps ahead of the mean arrival at its own
-unit's registers (its bank, or the tap registers for a table), with BUFx2
-delay buffers until it comes within half a step of that mean.
+unit's registers (its bank, or the tap unit's registers for a table
+slice), with BUFx2 delay buffers until it comes within half a step of that
+mean. From release 5.0 a table slice aims 20 ps after that mean, which the
+table address path from ``in_sof`` takes as setup slack (see Floorplan). Of
+a slice's two clock pins only the read clock joins the tree this way. Its
+write clock stays on its table's write clock gate, which drives only the
+four write clock pins and is tuned last, by its own size and threshold
+voltage, to the mean arrival at the same slices' read clock pins, because
+the address net reaches both ports.
 
 ``cfg_clk`` drives only the 85 registers of the register port, about
 50 fF of clock pins and leaf wire in all. From release 4.0 its tree is
@@ -1037,6 +1103,17 @@ clock network 5.26 mW (5.21), by the breakdown's sums. A build with 2,116 cells 
 faces' halos and a repair that moved 3,603 cells to a faster threshold
 voltage read 34.02 mW (run r27), which is why the halos are blocked and
 the setup repair on global routes touches failing paths only.
+
+Release 5.0 measured 32.70 mW at full load, 18.78 mW at half load (57.43%)
+and 0.529 mW idle (release run r31). Full load sits at its goal of 32.7 mW,
+and half load lies 0.05 mW over the 18.73 mW set for 5.0, though within the
+18.97 mW that the check's rule (3.1's half load less half the full-load
+saving) allows at 32.70 mW. Against 4.0 the clock network draws 5.60 mW
+(5.26), of which the macro clock drivers and pins take 0.44 mW (0.30) with
+sixteen macro clock pins loaded every cycle and the trunk to the gates
+0.89 mW (0.75), the logic 13.97 mW (13.66) over 306,000 um of wire
+(291,000 um), and the registers 13.06 mW (13.20). The slices' write
+clocks are gated and draw nothing in traffic.
 
 Verification
 ------------

@@ -6,7 +6,7 @@ SS corner in the functional mode and hold slack the worst of all modes and
 corners, in ps. Placement runs use ideal clocks and estimated wires, and
 routed runs are the sign-off command's figures with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command recorded in
-the release run r28 for the design of release 4.0 and for its metal-only
+the release run r31 for the design of release 5.0 and for its metal-only
 rehearsal.
 
 .. list-table::
@@ -333,3 +333,53 @@ rehearsal.
      - 0
      - 6318.6
      - ``r28_release_4_0.rst``
+   * - r30
+     - 304740f
+     - 5.0 trial 1, routed, table address path +27.5 ps after routing
+     - +24.4
+     - 0
+     - +5.5
+     - 7 before repair, 5 after
+     - 0
+     - 6363
+     - ``r30_register_file_trials.rst``
+   * - r30
+     - 304740f and later
+     - 5.0 trials 2 and 3: M6 cut over the slice rows (48 edges), write clocks early (+9.9 ps)
+     - +9.9
+     - 0
+     - +5.3
+     - 48 / 2 before repair
+     - 0
+     - \-
+     - ``r30_register_file_trials.rst``
+   * - r30
+     - 304740f and later
+     - 5.0 trial 4, first sign-off run on 5.0: IR 15.0% under banks 0 and 4
+     - +27.8
+     - 0
+     - +4.2
+     - 5 before repair, 3 after
+     - 0
+     - 6363
+     - ``r30_register_file_trials.rst``
+   * - r30
+     - 723ec6d
+     - 5.0 trial 6, sign-off: every check but the record passed, scan hold bound -0.2 ps in the FF top read
+     - +27.5
+     - 0
+     - +1.9
+     - 8 before repair, 0 after
+     - 0
+     - 6368.7
+     - ``r30_register_file_trials.rst``
+   * - r31
+     - 42e2087
+     - release 5.0 release run, SIGNOFF PASS (recorded), rehearsal SIGNOFF PASS; footprint check's 1.0 reference failed to build
+     - +28.1
+     - 0
+     - +7.3
+     - 11 before repair, 0 after
+     - 0
+     - 6371.3
+     - ``r31_release_5_0.rst``
