@@ -91,7 +91,7 @@ power, and release 3.0 has the layout of 3.1 but is not signed off.
        pins by edge, layer and order. It starts at 64% utilization by
        design. Open: the spread of 12 groups of branches.
    * - 5.0
-     - (this commit)
+     - 05c12a8
      - Release 4.0 with each tap table built from four 64 x 64
        register-file slices, sixteen macros, on a die of 158.220 x
        100.170 um, 95.8% of 4.0's (runs r30 and r31): slice rows along the
