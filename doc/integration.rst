@@ -150,7 +150,7 @@ which is pessimistic, and the 3% limit was held on it.
 Clocks and timing
 -----------------
 
-``core_clk`` runs at 1.125 GHz (888.9 ps) in releases 3.0 to 4.0 and at
+``core_clk`` runs at 1.125 GHz (888.9 ps) in releases 3.0 to 5.0 and at
 1.0625 GHz (941.2 ps) in release 2.0. ``cfg_clk`` stays at 4.0 ns, and the
 two are asynchronous, now 4.5 core cycles to a configuration cycle. The
 uncertainty is the same at either speed (28 ps setup, 8 ps hold). Each
@@ -271,7 +271,8 @@ Spare cells
 
 From release 1.1 the block carries spare cells, each with its own tie
 cell, for fixes in metal alone (the specification gives the mix and the
-grid): 686 in 49 clusters up to 3.2, and 868 in 62 clusters in 4.0.
+grid): 686 in 49 clusters up to 3.2, 868 in 62 clusters in 4.0 and 896
+in 64 clusters in 5.0.
 They change nothing at the ports. Release 1.1 has
 1.0's footprint: the same size and the same 1,290 pins on the same edges,
 layers and places, so it drops into the top where 1.0 stood. The spare
@@ -374,10 +375,11 @@ places and its routing channels change with 5.0 (``make footprint-check``
 compares 5.0 with 1.0 by every pin's edge, layer, rectangle and order).
 Each tap table is now four ``fakeregfile_64x64`` slices, sixteen macros in
 all, and every layer is new, so its views replace those of 4.0 as a whole.
-The tree reaches the registers about 25 ps later than 4.0's at SS (mean 261.5 against 236.2 ps) at SS, so the top's tree
-must be balanced again to 5.0's views. The scan chains have new orders, and
-the patterns come from the new chain list. The M9 supply pins are
-15 of VDD and 16 of VSS instead of 16 of each. Power and IR figures are made as described under Power.
+The tree reaches the registers about 25 ps later than in 4.0 at SS (mean
+261.5 against 236.2 ps), so the top's tree must be balanced again to 5.0's
+views. The scan chains have new orders, and the patterns come from the new
+chain list. The M9 supply pins are 15 of VDD and 16 of VSS instead of 16
+of each. Power and IR figures are made as described under Power.
 
 Release 4.0
 -----------

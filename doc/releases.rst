@@ -211,6 +211,25 @@ r31 (commit 42e2087), which gave SIGNOFF PASS on the design and on the
 rehearsal. The README gives its targets and power. Its figures against
 4.0's, band by band, are in the release record of 5.0 (run r31).
 
+.. |routed| image:: images/pohang_frc_layout.png
+   :width: 400
+
+.. |placed| image:: images/pohang_frc_placement.png
+   :width: 400
+
+|routed| |placed|
+
+Both pictures are of the layout of release 5.0 (run r31) and are written
+by ``make doc-pictures``. On the left is the routed design with M1 to M5.
+Table 0's four slices stand along the north edge and table 1's along the
+south, with the tap register regions (grey) in each pair's channel, the
+kernel between and beside the rows, then the two pairs of bank columns and
+the equalizer register strips along the north and south edges. On the
+right is the placement with the macros in green and the spare clusters in
+magenta, on a grid of 15.88 x 15.39 um. The block holds 45,356 placed
+cells by the sign-off command's count, the 896 spare cells and their 896
+tie cells included.
+
 Release 4.0
 -----------
 
@@ -262,22 +281,12 @@ passed its 11 steps on a clean clone of d6456b0 with an empty HOME
 Layout
 ~~~~~~
 
-.. |routed| image:: images/pohang_frc_layout.png
-   :width: 400
-
-.. |placed| image:: images/pohang_frc_placement.png
-   :width: 400
-
-|routed| |placed|
-
-Both pictures are of the layout of release 4.0 (run r28) and are written
-by ``make doc-pictures``. On the left is the routed design with M1 to M5.
-The tap tables sit at the west corners, then come the kernel band and the
-two pairs of bank columns with their pins facing each other across a
-channel, and the equalizer register strips run along the north and south
-edges. On the right is the placement with the macros in green and the
-spare clusters in magenta, on a grid of 15.86 x 15.71 um with a column in
-each pair's channel.
+The pictures of release 4.0's layout (run r28) are those of commit
+876726b in ``doc/images``. The tap tables sit at the west corners, then
+come the kernel band and the two pairs of bank columns with their pins
+facing each other across a channel, and the equalizer register strips run
+along the north and south edges. The spare clusters stand on a grid of
+15.86 x 15.71 um with a column in each pair's channel.
 
 The block holds 44,516 placed cells by the sign-off command's count, the
 868 spare cells and their 868 tie cells included (44,433 in 3.2). Every

@@ -1209,3 +1209,16 @@ Change record
        voltage on the routed database, keeping 20 ps of setup in every path
        class. The model, the cases and the testbench are those of 3.1, and
        INFO still reads revision 2.
+   * - 4.0
+     - The netlist, testbench, clocks, constraints and pins of 3.2 on a die
+       of 85% of 3.2's, with a new floorplan and mask set. There is no
+       change of RTL, model or cases.
+   * - 5.0
+     - Each tap table built from four 64 x 64 register-file slices behind
+       the same wrapper ports and cycle timing, on a die of 95.8% of 4.0's.
+       The table wrapper gains a test enable port for the clock gate of the
+       slices' write clock, and its parent the one connection. A table row
+       is no longer written while the core is in reset, because the clock
+       gating check showed the write gates passing an edge at the first
+       reset edge from an unknown state. The model, the cases and the
+       testbench are those of 4.0, and INFO still reads revision 2.
