@@ -208,7 +208,8 @@ registers, so the input data runs east between the rows instead of
 crossing two stacked SRAMs. The band budget, the seven trials and the
 first sign-off runs on a 5.0 layout are in run r30, and the release run is
 r31 (commit 42e2087), which gave SIGNOFF PASS on the design and on the
-rehearsal. The README gives its targets and power. Its figures against
+rehearsal. The clean run r32 (commit a771154) rebuilt the same bytes,
+passed the record check and every own check. The README gives its targets and power. Its figures against
 4.0's, band by band, are in the release record of 5.0 (run r31).
 
 .. |routed| image:: images/pohang_frc_layout.png

@@ -383,3 +383,13 @@ rehearsal.
      - 0
      - 6371.3
      - ``r31_release_5_0.rst``
+   * - r32
+     - a771154
+     - release 5.0 clean-checkout run, record checked, SIGNOFF PASS, rehearsal SIGNOFF PASS, every own check
+     - +28.1
+     - 0
+     - +7.3
+     - 11 before repair, 0 after
+     - 0
+     - 6371.3
+     - ``r31_release_5_0.rst``

@@ -45,6 +45,35 @@ abstract built from a first-level make (175.5 x 110.97 um), the 5.0
 abstract passes the same comparison with 1,290 pins and 0 changed or out of
 order. The clean run r32 runs the whole target with the fix.
 
+Clean run r32
+-------------
+
+Run r32 built commit a771154 (the renewed record, the fix and releases.txt)
+from a clean clone and ran ``make signoff`` without ``--record`` (1,879 s).
+It gave the same DEF and GDS bytes, the record check passed on both
+configurations, and every own check passed, the footprint check included,
+with its 1.0 reference built on 1.0's own die (175.5 x 110.97 um):
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS pohang_frc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pohang_frc_rehearsal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   FIGURE footprint_pins_compared 1290
+   FIGURE footprint_pins_changed 0
+   FIGURE footprint_pins_out_of_order 0
+
+CI (``.ci/run``) passed 11 of 11 steps on a clean clone of a771154 with an
+empty HOME (353 s). On the candidate build, ``make checks-bad`` and ``make
+eco-bad`` passed, and ``make release-views RELEASE=4.0`` rebuilt run r28's
+sums (DEF f4324c8d..., GDS f0e76340...). A footprint check run with
+``CORE_WIDTH=1 CORE_HEIGHT=1`` in the environment built its 1.0 reference
+on 1.0's die and passed.
+
+The 1.2 'tool:' row was tried again with sign-off 1.6d on 5.0's rehearsal,
+with M1 in the frozen layers: it still counts the 11 new VIA12 of the
+change as M1 changes.
+
 Power and IR ran on the first layout of 5.0 because the limits no longer
 name the SRAM (DR-K2). The sign-off command's power is 149.9 mW, against
 117.7 mW for 4.0, since each slice carries its clock pins' Liberty energy
