@@ -752,11 +752,13 @@ sign-off command's macro power, which gave DR-K1 to DR-K4.
        gives the path's length and load before any trial, and the trial
        reports it by name. Found in the trial: the slices' read clock
        aims 20 ps after the tap unit's registers, and each write clock gate
-       is tuned to the read clock, since the address net reaches both
-       ports.
+       is tuned toward the read clock, since the address net reaches both
+       ports; its size alone leaves it about 30 ps earlier.
      - Run r30: budget of 97 um and 40 fF to the farthest slice; first
        trial +27.5 ps on ``in_sof`` to ``raddr_in`` after routing, +41.0 ps
-       with the later read clock. Release run r31: setup by class.
+       with the later read clock. Release run r31: setup by class, every
+       class +28.1 ps or more, the table path +48.0 ps on the write
+       address and +70.7 ps on the read address.
    * - DR-K2
      - serious
      - The limits kept the SRAM's IR estimate, and the sign-off command
