@@ -393,3 +393,13 @@ rehearsal.
      - 0
      - 6371.3
      - ``r31_release_5_0.rst``
+   * - r33
+     - 5347d1c
+     - register port and status timing on the RTL, with a scratch testbench, for the interface document
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r33_interface_probe.rst``
