@@ -139,11 +139,16 @@ of a frame carries bins ``n*LANES`` to ``n*LANES + LANES - 1``. Where
 ``LANES`` does not divide 1024, the lanes of the last beat that would carry
 bin 1024 or higher are ignored.
 
-A frame starts on a beat with ``in_sof`` and ``in_valid`` both high, if at
-that edge the engine is enabled and ready (``CTRL.enable`` and
-``STATUS.ready``). Beats are counted on ``in_valid``, and gaps of any
-length between the beats of a frame are allowed. The frame is complete
-after its ``F``-th beat. There is no backpressure.
+A frame starts on a beat with ``in_sof`` and ``in_valid`` both high, if
+the engine is enabled and ready (``CTRL.enable`` and ``STATUS.ready``).
+Beats are counted on ``in_valid``, and gaps of any length between the
+beats of a frame are allowed. The frame is complete after its ``F``-th
+beat. There is no backpressure.
+
+Enable and ready are taken from the cycle in which the beat is at the
+pins. The beat sampled at the edge at which a disabling write takes effect
+is therefore still taken, and a frame start sampled at the edge of an
+enabling write is ignored.
 
 .. list-table:: Input cases
    :header-rows: 1
@@ -207,21 +212,24 @@ because the request and the acknowledge each cross a two-flop synchronizer.
 ``reg_ack`` does not rise while the register port's synchronized reset is
 active, which is from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
 (the fourth with a metastable first synchronizer stage). An acknowledge that
-the core has already given is held through a core reset. A core reset of
-at least 9 ``core_clk`` cycles keeps the core's synchronized reset active
-for 8.0 ns at 1.125 GHz (8.5 ns in release 2.0). A pulse that long always
-holds a ``cfg_clk`` edge well clear of both of its ends, so it always
-reaches the port, and the port stops taking new requests within three
-``cfg_clk`` edges after the core's synchronized reset becomes active. A
-shorter core reset, down to the minimum of 4 cycles, can fall between two
-``cfg_clk`` edges and is then not seen by the port. Either way, a request
-taken while the core is in reset, or pending when the core reset starts,
-is served after the core reset ends. A request that the port has not
-taken before it stops then raises ``reg_ack`` no earlier than the sixth
-``cfg_clk`` edge after ``core_rst_n`` rises. The end of the reset passes
-the core's synchronizer and two stages on ``cfg_clk`` (edges 1 and 2), the
-port takes the request at edge 3, and the acknowledge crosses back through
-two stages (edges 4 and 5) and raises ``reg_ack`` at edge 6.
+the core has given is held through a core reset. If the port sees the core's
+synchronized reset before it has taken that acknowledge, ``reg_ack`` rises
+at the third or fourth ``cfg_clk`` edge after ``core_rst_n`` rises, with the
+data that was served. A core reset of at least 9 ``core_clk`` cycles keeps
+the core's synchronized reset active for 8.0 ns at 1.125 GHz (8.5 ns in
+release 2.0). A pulse that long always holds a ``cfg_clk`` edge well clear
+of both of its ends, so it always reaches the port, and the port stops
+taking new requests within three ``cfg_clk`` edges after the core's
+synchronized reset becomes active. A shorter core reset, down to the minimum
+of 4 cycles, can fall between two ``cfg_clk`` edges and is then not seen by
+the port. Either way, a request taken while the core is in reset, or pending
+when the core reset starts, is served after the core reset ends. A request
+that the port has not taken before it stops then raises ``reg_ack`` no
+earlier than the sixth ``cfg_clk`` edge after ``core_rst_n`` rises. The end
+of the reset passes the core's synchronizer and two stages on ``cfg_clk``
+(edges 1 and 2), the port takes the request at edge 3, and the acknowledge
+crosses back through two stages (edges 4 and 5) and raises ``reg_ack`` at
+edge 6.
 
 Registers
 ---------
@@ -242,7 +250,7 @@ domain.
      - CTRL
      - RW
      - 0
-     - bit 0 ``enable``; other bits read 0
+     - bit 0 ``enable``
    * - 0x001
      - STATUS
      - RO, W1C
@@ -270,8 +278,8 @@ domain.
      - INFO
      - RO
      - see text
-     - bits 3:0 ``LANES``, bits 7:4 ``revision`` (0x28 at 8 lanes in
-       releases 2.0 and 3.0)
+     - bits 3:0 ``LANES``, bits 7:4 ``revision`` (0x28 at 8 lanes from
+       release 2.0)
    * - 0x006
      - FRAMES
      - RO
@@ -288,7 +296,8 @@ domain.
      - none
      - tap table 1, laid out as table 0
 
-Every other address is unmapped: a read returns 0 and a write does nothing.
+Bits that a register's row does not name read 0. Every other address is
+unmapped: a read returns 0 and a write does nothing.
 Writes to STATUS bits 0 and 1, INFO and FRAMES do nothing and set no flag.
 
 A table word holds tap A in bits 11:0 with its final flag in bit 12, and
@@ -302,12 +311,13 @@ Status bits
 ~~~~~~~~~~~
 
 ``ready`` is high while the engine is enabled and its clear sweep is done.
-``empty`` is high while no beat is in the pipeline. The four error flags,
-and from revision 1 the two saturation flags, are sticky and are cleared
-by writing 1 to them. A write of 0 to a flag's bit leaves it as it is, and
-a flag that is set in the same cycle as a write that clears it stays set.
-Only a core reset clears them otherwise. Enabling, disabling and the clear
-sweep leave them alone.
+``empty`` is low in cycles 1 to 8 of every beat that is taken (cycle 0 at
+the pins) and in every cycle in which an ``out_valid`` bit is high, and high
+in every other cycle. The four error flags, and from revision 1 the two
+saturation flags, are sticky and are cleared by writing 1 to them. A write
+of 0 to a flag's bit leaves it as it is, and a flag that is set in the same
+cycle as a write that clears it stays set. Only a core reset clears them
+otherwise. Enabling, disabling and the clear sweep leave them alone.
 
 .. list-table::
    :header-rows: 1
@@ -337,15 +347,22 @@ sweep leave them alone.
        or -0x8000 after the shift and rounding is not clipped at any
        SHIFT, and a lane with ``out_valid`` low never sets it.
 
-A refused write changes nothing. A refused read returns 0. STEP, FOLD, SHIFT,
+A write of STEP, FOLD or SHIFT outside its legal range is refused. A refused
+write changes nothing. A refused read returns 0. STEP, FOLD, SHIFT,
 CTRL, STATUS, INFO and FRAMES can be read at any time.
 
 The saturation flags tell firmware that SHIFT is too small for the input
 (``out_saturated``) or that the input itself is too strong for the
-accumulators (``acc_saturated``). Their timing is counted in ``core_clk``
-cycles as for the latency: the cycle in which a beat is at the input pins
-is cycle 0, and that beat's contributions update the banks in cycle 7,
-which is two cycles before the bins that it finishes leave in cycle 9.
+accumulators (``acc_saturated``).
+
+Flag timing is counted in ``core_clk`` cycles as for the latency: the cycle
+in which a beat is at the input pins is cycle 0, and that beat's
+contributions update the banks in cycle 7, which is two cycles before the
+bins that it finishes leave in cycle 9. ``frame_error`` and ``drop_error``
+are set, and FRAMES counts a frame, at the second edge after the frame
+start is at the pins. A read shows them from cycle 2, and a write of 1
+whose decode cycle is cycle 1 leaves the flag set. The saturation flags
+are set later:
 
 - ``acc_saturated`` is set from cycle 9, two cycles after the clipped
   update. For a clipped final contribution this is the cycle in which the
@@ -357,14 +374,18 @@ A register access reads and writes the registers in its decode cycle. The
 port takes a request at the first rising edge of ``cfg_clk`` at which
 ``reg_req`` is high and the port is idle. With the first ``core_clk``
 rising edge after that edge counted as edge 1, the decode cycle is the one
-between edges 3 and 4. A read therefore shows a flag when its decode cycle
-is the flag's first cycle or later. A write of 1 clears the flag at edge 4,
-unless a clip is seen in the decode cycle itself, which is the cycle before
-the flag's first cycle (cycle 8 for ``acc_saturated`` and 9 for
-``out_saturated``). A write whose decode cycle is that cycle leaves the
-flag set, and one a cycle later clears it. A core reset clears both flags,
-and no beat that was in the pipeline when the reset began can set them
-afterwards.
+between edges 3 and 4, and the core raises its acknowledge at edge 4. A
+table access that is not refused reads or writes its word in the five core
+cycles after the decode cycle, and the core raises its acknowledge at edge
+9 instead of edge 4.
+
+A read shows a flag when its decode cycle is the flag's first cycle or
+later. A write of 1 clears the flag at edge 4, unless a clip is seen in the
+decode cycle itself, which is the cycle before the flag's first cycle (cycle
+8 for ``acc_saturated`` and 9 for ``out_saturated``). A write whose decode
+cycle is that cycle leaves the flag set, and one a cycle later clears it. A
+core reset clears both flags, and no beat that was in the pipeline when the
+reset began can set them afterwards.
 
 For example, at SHIFT 1 the accumulator value -65537 gives -32768.5,
 which rounds half up to exactly -0x8000 and does not set
@@ -400,11 +421,11 @@ the saturation flags tests for a revision of at least 1.
      - 2
      - both flags as above, with the low limit exact at every SHIFT. INFO
        reads 0x28 at 8 lanes.
-   * - 3.0, 3.1
+   * - 3.0, 3.1, 3.2, 4.0, 5.0
      - 2
      - as 2.0, at 1.125 GHz. The register map and flags are unchanged, so
-       INFO does not tell 3.0 or 3.1 from 2.0. Release 3.1 has the layout
-       of 3.0.
+       INFO does not tell these releases from 2.0 or from each other.
+       Release 3.1 has the layout of 3.0.
 
 Enable, clear sweep and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +433,9 @@ Enable, clear sweep and disable
 A write that raises ``CTRL.enable`` from 0 to 1 starts a clear sweep, which
 writes zero to all 64 addresses of every bank in 64 cycles. The sweep waits
 until ``empty`` is high if beats are still draining. ``ready`` rises when
-the sweep ends, and from then on frames are accepted. Writing 1 while
+the sweep ends, and from then on frames are accepted. With the pipeline
+empty, ``ready`` rises at the 65th edge after the edge at which the
+enabling write takes effect (edge 4 of its access). Writing 1 while
 ``enable`` is already 1 does nothing.
 
 A write that clears ``CTRL.enable`` takes effect at once: the input stops,
@@ -507,9 +530,10 @@ what the core does with it.
    * - core reset after the core has served the request (its acknowledge
        has been raised)
      - the acknowledge and the read data are held through the reset until
-       the request falls, so the host sees the value that was served (a
-       read of STEP returns the value before the reset); a write that was
-       served is then undone by the reset if the register has a reset value
+       the request falls, and ``reg_ack`` rises as given under "Register
+       port", so the host sees the value that was served (a read of STEP
+       returns the value before the reset); a write that was served is then
+       undone by the reset if the register has a reset value
    * - cfg reset before the core has seen the request
      - the request may be served once or not at all: the addressed
        register or table word holds its old or its new value, and no other

@@ -6,11 +6,13 @@ in a coherent optical DSP. It takes the bins of every 32nd overlapped
 1024-point FFT frame, weights each bin by two taps, spreads the weighted
 bins over the output grid at a step of 1/rho, folds the output positions
 modulo M into eight banks of accumulators, and streams each finished output
-bin to the IFFT. Release 3.0 is hardened flat on ASAP7 at 1.125 GHz
-(888.9 ps) at the SS corner (0.63 V, 100 C), with ten SRAM macros. It is
-the block of release 2.0 at a faster clock, with the same function, the
-same cycles at every port and the footprint of 1.0. Release 2.0 stays the
-1.0625 GHz part (941.2 ps) and is built from its own commit.
+bin to the IFFT. Release 5.0 is hardened flat on ASAP7 at 1.125 GHz
+(888.9 ps) at the SS corner (0.63 V, 100 C), with eight register-file
+slices that hold its two tap tables and eight register-file macros for its
+accumulator banks. It is the block of release 2.0 at a faster clock, with
+the same function and the same cycles at every port, on a smaller die than
+release 4.0 (see Floorplan). Release 2.0 stays the 1.0625 GHz part
+(941.2 ps) and is built from its own commit.
 
 The ports, registers and every outcome seen from outside are given in the
 Pohang-FRC interface document. This document explains how the engine works
@@ -322,10 +324,11 @@ checked both bounds again:
 
 Neither argument depends on the ratio. Run r14 meets both bounds at SS with
 559 ps to spare. The ratio does change the phases at which the two sides
-meet. A disable, for example, acts 6 or 7 core cycles after the host raises
-its request at 1.125 GHz, where release 2.0 always gave 6. The interface
-document counts the decode cycle from the ``cfg_clk`` edge that takes the
-request, which holds at either ratio.
+meet. The number of core cycles from the rise of ``reg_req`` to its effect
+therefore depends on when in the ``cfg_clk`` cycle the request rises and on
+the phase of the two clocks. The interface document counts the decode cycle
+from the ``cfg_clk`` edge that takes the request, which holds at either
+ratio.
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
 synchronously on every flop that needs it. The minimum reset length is four
